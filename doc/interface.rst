@@ -1,0 +1,423 @@
+Interface of tdc_top
+====================
+
+``tdc_top`` is the digital back end of a 16-channel time-to-digital converter.
+Each channel of the front-end macro samples a 128-tap delay line on the core
+clock and presents a thermometer snapshot with a hit strobe. The block turns
+every strobed snapshot into a calibrated 32-bit hit word, buffers the words in
+four group FIFOs and sends them on a 64-bit valid/ready link. Configuration
+and status are reached over AXI4-Lite.
+
+This document gives everything that is seen at the ports and in the registers.
+The testbench and the reference model are written from it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 100 MHz
+   * - ``clk_axi``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 50 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_axi_n``
+     - in
+     - 1
+     - async
+     - AXI reset, active low
+   * - ``fe_snapshot_0`` to ``fe_snapshot_15``
+     - in
+     - 128 each
+     - clk_core
+     - thermometer snapshot of channel c, tap 0 in bit 0
+   * - ``fe_strobe``
+     - in
+     - 16
+     - clk_core
+     - hit strobe, bit c for channel c
+   * - ``ro_data``
+     - out
+     - 64
+     - clk_core
+     - readout data, first word in bits 31:0
+   * - ``ro_keep``
+     - out
+     - 2
+     - clk_core
+     - valid halves of ``ro_data``, 01 or 11
+   * - ``ro_valid``
+     - out
+     - 1
+     - clk_core
+     - readout beat valid
+   * - ``ro_ready``
+     - in
+     - 1
+     - clk_core
+     - readout beat accepted
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - clk_axi
+     - AXI4-Lite slave, 16-bit byte address, 32-bit data, no protection signals
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - shift
+     - scan chains, 15 on ``clk_core`` and one on ``clk_axi``
+
+Every output is driven from a register. In functional mode ``scan_en`` and
+``test_mode`` must be held low. In test mode both resets act directly from
+their pins, and the scan outputs are only meaningful while ``scan_en`` is high.
+
+Front-end inputs
+----------------
+
+The front end samples its delay lines at a rising edge of ``clk_core`` (the
+sampling edge E0). The snapshot and the strobe of that sample are presented
+after E0 and are captured by the block at the next rising edge (E1). A strobe
+is a single-cycle pulse, one per hit, and the snapshot is only read in the
+cycle of its strobe. Strobes of a channel that is disabled in
+``CHANNEL_ENABLE`` are ignored, and so is every strobe while the core is in
+reset.
+
+Tap i is 1 when the hit has passed tap i by E0. A clean snapshot of code k
+has taps 0 to k at 1 and taps k+1 to 127 at 0.
+
+Encoding
+~~~~~~~~
+
+Bubbles are corrected by a majority of three neighbouring taps. With ``t[-1]``
+taken as 1 and ``t[128]`` taken as 0,
+
+``b[i] = majority(t[i-1], t[i], t[i+1])`` for i = 0 to 127, and ``b[128] = 0``.
+
+Position i (0 to 127) is an edge when ``b[i] = 1`` and ``b[i+1] = 0``. The code
+is the lowest edge position. A snapshot whose corrected taps are all 0 has no
+edge; it gives no hit word, does not count in the histogram, and adds one to
+the channel's ``NO_EDGE_COUNT``. A snapshot with two or more edges gives one
+hit word from the lowest edge, with the two-edge flag set. An all-ones snapshot
+is code 127, and a snapshot with only tap 0 set is code 0.
+
+Coarse count
+~~~~~~~~~~~~
+
+The coarse count K is a 14-bit count of ``clk_core`` rising edges. Edge 0 is
+the first rising edge of ``clk_core`` at which ``rst_core_n`` is sampled high
+after a core reset. For the n-th rising edge after edge 0, K = (n - 1) modulo
+16384, and K is 0 at edge 0. The hit word of a sample taken at edge E0 carries
+time relative to K(E0).
+
+Fine time and hit time
+~~~~~~~~~~~~~~~~~~~~~~
+
+The center of code k is the calibrated time from the hit to E0, in units of
+T/65536 (T is the ``clk_core`` period). Before a channel's first calibration
+the center is the linear default ``512 k + 256``. After it, the center is the
+table entry of the channel's active half (see Calibration).
+
+The hit time is ``t = (K(E0) * 65536 - center) mod 2**30``, so a center above
+zero borrows from the coarse count and the borrow wraps from 0 to 16383. The
+word carries ``coarse = t[29:16]`` and ``fine = t[15:4]``.
+
+Hit word
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:28
+     - channel
+     - channel number
+   * - 27:14
+     - coarse
+     - ``t[29:16]``
+   * - 13:2
+     - fine
+     - ``t[15:4]``
+   * - 1
+     - two_edge
+     - the snapshot had two or more edges
+   * - 0
+     - lost
+     - at least one hit of this channel was lost since its previous word
+
+A hit is lost when its channel's input buffer is full (four hits waiting for
+the group) or its channel's FIFO holds 128 words. A lost hit adds one to the
+channel's ``LOST_COUNT`` and sets the lost flag of the channel's next word that
+is written to the FIFO. A hit lost at the input buffer does not count in the
+histogram, while one lost at a full FIFO does.
+
+Latency
+~~~~~~~
+
+A hit that meets no other hit of its group is written to its FIFO at the ninth
+rising edge after E0 (E9). The bound at the pins is twelve cycles.
+
+Groups and arbitration
+----------------------
+
+Channels 4g to 4g+3 form group g. Each group writes at most one hit word per
+cycle. When several channels of a group have hits waiting, the group serves
+them round robin, starting after the channel that it served last, so the order
+of words between channels of one group follows arrival only within a channel.
+Each channel's hit words are written in the order of their sampling edges.
+
+Readout link
+------------
+
+A beat is transferred at a rising edge of ``clk_core`` at which ``ro_valid``
+and ``ro_ready`` are both high. While ``ro_valid`` is high and ``ro_ready`` is
+low, ``ro_data`` and ``ro_keep`` hold. A beat carries one word in bits 31:0
+(``ro_keep`` = 01) or two words (``ro_keep`` = 11), never one word in the upper
+half. Words of one channel leave in their FIFO order. The order between
+channels is free.
+
+Each group's FIFO has one read port, so a group alone delivers at most one word
+per cycle. While ``ro_ready`` is high and words wait in at least two groups,
+the link carries two words per cycle.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses that are multiples of four. Bits
+not listed read 0. Writes honour ``s_axi_wstrb`` byte by byte on RW fields. A
+write to a counter clears it, whatever the data and strobes. An access to an
+address that is not listed, a write to a read-only register and a write into
+the memory window end with SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5444_4301
+     - block identifier
+   * - 0x0004
+     - ``CHANNEL_ENABLE``
+     - RW
+     - 0x0000_FFFF
+     - [15:0] strobe enable per channel
+   * - 0x0008
+     - ``CAL_CONTROL``
+     - RW
+     - 0x0000_0110
+     - [4:0] ``CAL_LOG2`` n, [8] ``CAL_ENABLE``
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``CLEAR_DONE``, [31:16] ``CALIBRATED`` per channel
+   * - 0x1000 + 0x40 c
+     - ``CH_STATUS``
+     - RO
+     - 0
+     - [0] ``ACTIVE_HALF``, [1] ``CALIBRATED``, [2] ``WAITING``, [3] ``CALIBRATING``
+   * - 0x1004 + 0x40 c
+     - ``HIT_COUNT``
+     - RO
+     - 0
+     - [24:0] increments counted since the channel's count started
+   * - 0x1008 + 0x40 c
+     - ``CAL_COUNT``
+     - RO
+     - 0
+     - [15:0] calibrations completed, wraps
+   * - 0x100C + 0x40 c
+     - ``NO_EDGE_COUNT``
+     - RC
+     - 0
+     - [15:0] snapshots without an edge, saturates at 65,535
+   * - 0x1010 + 0x40 c
+     - ``LOST_COUNT``
+     - RC
+     - 0
+     - [15:0] hits lost, saturates
+   * - 0x1014 + 0x40 c
+     - ``SKIP_COUNT``
+     - RC
+     - 0
+     - [15:0] histogram increments skipped, saturates
+   * - 0x8000 to 0xFFFC
+     - memory window
+     - RO
+     -
+     - see below
+
+c is the channel number, 0 to 15. RC means read, and cleared by a write.
+
+``CAL_LOG2`` takes 8 to 24. A write of a smaller value stores 8 and a larger
+one stores 24. With ``CAL_ENABLE`` low, channels still count to 2^n and wait,
+and no new calibration starts. A calibration in progress completes.
+
+``CLEAR_DONE`` is set when every group has cleared its histogram after the
+core reset.
+
+Memory window
+~~~~~~~~~~~~~
+
+An address in the window selects group ``addr[14:13]``, memory ``addr[12:11]``
+and word ``addr[10:2]``. Memory 0 is the histogram and memory 1 the table. The
+FIFOs (memory 2) and memory 3 end with SLVERR. The word address of both
+memories is ``{channel[1:0], bin or code[6:0]}`` within the group. A histogram
+word holds the count of its bin. A table word holds the half-0 entry in bits
+15:0 and the half-1 entry in bits 31:16.
+
+A window read waits for a cycle in which the memory's read port is free. If it
+has not found one after 16 ``clk_core`` cycles, it ends with SLVERR and data 0.
+A window read returns the word as it stood at the read, and the order against
+an increment or a calibration write of the same word is free.
+
+AXI4-Lite
+---------
+
+The slave handles one access at a time. A write address and its data are
+accepted in the same cycle: ``s_axi_awready`` and ``s_axi_wready`` rise
+together, and only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high,
+so no write is ever half accepted. When a write and a read are both waiting,
+the slave takes the one that it did not take last. The response holds until
+the master takes it. ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (00) or
+SLVERR (10).
+
+Register accesses cross to ``clk_core`` and back by a request and acknowledge
+handshake, so an access takes about ten ``clk_axi`` cycles.
+
+Calibration
+-----------
+
+Every hit that reaches its group increments the bin ``{channel, code}`` of its
+group's histogram, unless the channel is not counting or the increment is
+skipped. Each channel counts the increments that are issued for it. It latches
+n from ``CAL_LOG2`` when its count starts, which is at the end of the clear
+sweep and at each swap, so a new n takes effect at the next start. When its
+count reaches 2^n the channel stops counting (``WAITING``) and queues for its
+group's calibration engine. While a channel waits or is calibrated its hits
+are still looked up and written, but do not count.
+
+The engine serves waiting channels round robin. For bins k = 0 to 127 it reads
+the count h_k, keeps the running sum S_k = h_0 + ... + h_k (S_-1 = 0), writes
+
+``center_k = min(65535, floor((2 S_k-1 + h_k) * 2**(15 - n)))``
+
+into the idle half of table word ``{channel, k}``, and clears bin k. One cycle
+after its last table write the channel's active half flips, ``CALIBRATED`` is
+set, ``CAL_COUNT`` increments, the count restarts at 0 with n latched again,
+and the channel counts. A lookup that had passed the arbiter before the flip
+keeps the half that it sampled there.
+
+Increments have priority on the histogram. The engine takes a cycle in which
+no hit of its group is at the arbiter, and after waiting seven cycles it takes
+the next cycle anyway. The increment of the hit in that cycle is skipped: it is
+not written, not counted and adds one to ``SKIP_COUNT``. The engine works on at
+most one bin every two cycles, so a calibration ends within 128 x 8 cycles plus
+the pipeline, and the bins of a channel always sum to its count.
+
+After a core reset each group clears its histogram in 512 cycles. No increment
+counts during the sweep, while hits are still encoded and written with the
+linear default.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - histogram bin
+     - increments of consecutive hits to one bin
+     - each counts, by forwarding from the two writes in flight
+   * - histogram bin
+     - window read and a write of the same word at one edge
+     - the read waits a cycle
+   * - histogram port
+     - increment and engine
+     - the increment, until the engine has waited seven cycles
+   * - table word
+     - lookup and engine write at one edge
+     - the write waits a cycle; if the next lookup reads the same word, the
+       write goes ahead and that lookup reuses the word read a cycle before
+   * - table word
+     - window read and engine write at one edge
+     - the read waits a cycle
+   * - FIFO slot
+     - write and drain read
+     - never the same slot: a slot is read only after its write
+   * - engine queue
+     - several channels waiting
+     - round robin within the group
+   * - group arbiter
+     - hits of several channels
+     - round robin within the group
+   * - merger
+     - words in several groups
+     - two groups a beat, round robin; order between channels is free
+
+Resets
+------
+
+Both resets assert asynchronously and release through a two-flop synchronizer
+in their own domain. Each must be held low for at least 100 ns (five
+``clk_axi`` periods) with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - Every register on ``clk_core`` returns to its reset value, the FIFOs
+       empty and ``ro_valid`` falls. The table is not cleared, but every
+       channel returns to the linear default. The histogram is cleared by the
+       sweep after release. The AXI slave sees the reset through a two-flop
+       synchronizer on ``clk_axi``: from the third ``clk_axi`` edge after
+       ``rst_core_n`` falls until two edges after it rises, its ready outputs
+       are low. An access accepted before then that the core had not completed
+       ends with SLVERR.
+   * - ``rst_axi_n`` alone
+     - The AXI slave returns to idle with its ready and valid outputs low. A
+       register access that had reached the core completes there, and its
+       response is dropped. The register file and the hit path run on.
+   * - both
+     - as each alone
+
+The ready outputs change only at ``clk_axi`` edges. Note that an address
+accepted in the two ``clk_axi`` cycles after ``rst_core_n`` falls is answered
+with SLVERR and changes no register.
