@@ -1,0 +1,29 @@
+module tdc_sram_512x32 (
+    input  wire        clk,
+    input  wire        write_en,
+    input  wire [8:0]  write_addr,
+    input  wire [31:0] write_data,
+    input  wire [3:0]  write_mask,
+    input  wire        read_en,
+    input  wire [8:0]  read_addr,
+    output wire [31:0] read_data
+);
+
+    // port 0 only writes, so its read data is left open
+    // verilator lint_off PINCONNECTEMPTY
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0   (clk),
+        .csb0   (~write_en),
+        .web0   (1'b0),
+        .wmask0 (write_mask),
+        .addr0  (write_addr),
+        .din0   (write_data),
+        .dout0  (),
+        .clk1   (clk),
+        .csb1   (~read_en),
+        .addr1  (read_addr),
+        .dout1  (read_data)
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+endmodule
