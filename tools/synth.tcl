@@ -1,0 +1,44 @@
+set platform $env(FLOW_HOME)/platforms/sky130hd
+set cell_lib $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set out_dir build/synth
+file mkdir $out_dir
+
+set_thread_count 8
+
+# libraries
+# Scan flops are put in by the layout flow, and enable flops would become
+# slow scan-enable flops there, so synthesis maps to plain flops only.
+read_liberty $cell_lib
+set_dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt*
+    sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfrtn_*
+    sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+}
+read_liberty build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# registers as written
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_verilog -top tdc_top [lsort [glob rtl/*.v]]
+link_design tdc_top
+
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# instantiated clock gates
+set_dont_touch [get_cells -hierarchical *u_cell]
+
+synthesize
+
+write_netlist $out_dir/tdc_top.v
+write_cell_counts -netlist $out_dir/tdc_top.v -top tdc_top -macro_lib build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib $out_dir/cell_counts.txt
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cell_usage.txt
+report_checks -path_count 20 > $out_dir/paths.txt
