@@ -1,0 +1,188 @@
+source flow/settings.tcl
+
+# design
+# The SRAM LEF is a run-time copy with antenna gate area on its inputs,
+# which the kit's view lacks.
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef build/kit/$sram.lef
+read_verilog build/synth/tdc_top.v
+link_design tdc_top
+set_dont_use $dont_use_cells
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# cell area at the start of placement
+# Flops count as the scan flops that replace them, and buffers are left out,
+# since placement removes and rebuilds them.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + [$master getArea] / double($dbu * $dbu)}]
+        continue
+    }
+    if {[is_buffer [$master getName]]} {
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "" && [$db findMaster $twin] ne "NULL"} {
+        set master [$db findMaster $twin]
+    }
+    set cell_area [expr {$cell_area + [$master getArea] / double($dbu * $dbu)}]
+}
+
+# core of about 2:1
+foreach lib [$db getLibs] {
+    if {[$lib findSite unithd] ne "NULL"} {
+        set site [$lib findSite unithd]
+    }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_area [expr {$macro_area + $cell_area / $target_utilization}]
+set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set margin_x [expr {22 * $site_width}]
+set margin_y [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# tracks
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+
+# macro columns
+# Group g stacks histogram, table and FIFO from south to north at R0. The
+# outer columns stand flush with the core's edges, and the width left over
+# goes to the three gaps between columns, where the clock trunk and the
+# group logic sit. Narrow outer strips had routed worst of all.
+set sram_master [$db findMaster $sram]
+set macro_width [expr {[$sram_master getWidth] / double($dbu)}]
+set macro_height [expr {[$sram_master getHeight] / double($dbu)}]
+set column_pitch [expr {floor(($core_width - $macro_width) / 3.0 / $site_width) * $site_width}]
+set column_side [expr {round(($core_width - 3 * $column_pitch - $macro_width) / 2.0 / $site_width) * $site_width}]
+set bottom_channel $south_channel
+if {$bottom_channel < $min_row_width + $macro_halo} {
+    set bottom_channel 0.0
+}
+
+# The SRAM top edges sit 0.8 um above a multiple of 6.9 um, where the
+# router reached their top pins without overflow.
+proc sram_row_y {wanted_y} {
+    global macro_height
+    set top [expr {$wanted_y + $macro_height}]
+    set top [expr {round(($top - 0.8) / 6.9) * 6.9 + 0.8}]
+    return [expr {$top - $macro_height}]
+}
+
+set row_y {}
+set wanted_y [expr {$margin_y + $bottom_channel}]
+foreach kind {hist table fifo} {
+    set y [sram_row_y $wanted_y]
+    dict set row_y $kind $y
+    set wanted_y [expr {$y + $macro_height + $row_channel}]
+}
+set band_bottom [expr {[dict get $row_y fifo] + $macro_height}]
+
+foreach inst $macros {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^groups\[([0-3])\]\.u_group\.u_(hist|table|fifo)_ram\.u_macro$} $name -> group kind]} {
+        error "floorplan: macro $name has no place in the columns"
+    }
+    set x [expr {$margin_x + $column_side + $group * $column_pitch}]
+    set y [dict get $row_y $kind]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu / 5) * 5}] [expr {round($y * $dbu / 5) * 5}]
+    $inst setPlacementStatus FIRM
+}
+puts [format "floorplan: column pitch %.2f um, side %.2f um, rows at y %.2f %.2f %.2f um, band %.2f um" \
+    $column_pitch $column_side {*}[dict values $row_y] [expr {$margin_y + $core_height - $band_bottom}]]
+
+# channel mouths
+# Soft blockages keep global placement out of the ends of the channels
+# between stacked macros, whose mouths overflowed when filled. The rest of
+# each channel holds the logic between the macros' data edges.
+set mouth 30.0
+for {set group 0} {$group < 4} {incr group} {
+    set x0 [expr {$margin_x + $column_side + $group * $column_pitch}]
+    set x1 [expr {$x0 + $macro_width}]
+    foreach {lower upper} {hist table table fifo} {
+        set y0 [expr {[dict get $row_y $lower] + $macro_height}]
+        set y1 [dict get $row_y $upper]
+        create_blockage -soft -region [list $x0 $y0 [expr {$x0 + $mouth}] $y1]
+        create_blockage -soft -region [list [expr {$x1 - $mouth}] $y0 $x1 $y1]
+    }
+}
+
+# encoder band
+create_blockage -max_density $band_max_density \
+    -region [list $margin_x [expr {$band_bottom + $macro_halo}] \
+        [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# north pins
+# Each pair slot interleaves the taps of its two mirrored channels, as the
+# front end's pins do, with the pair's strobes at its ends.
+set north_pins {}
+for {set pair 0} {$pair < 8} {incr pair} {
+    set even [expr {2 * $pair}]
+    set odd [expr {2 * $pair + 1}]
+    lappend north_pins "fe_strobe\[$even\]"
+    for {set tap 0} {$tap < 128} {incr tap} {
+        lappend north_pins "fe_snapshot_$even\[$tap\]" "fe_snapshot_$odd\[[expr {127 - $tap}]\]"
+    }
+    lappend north_pins "fe_strobe\[$odd\]"
+}
+lappend north_pins ro_ready ro_valid ro_keep\[1\] ro_keep\[0\]
+for {set bit 63} {$bit >= 0} {incr bit -1} {
+    lappend north_pins "ro_data\[$bit\]"
+}
+set north_span [expr {([llength $north_pins] - 1) * $north_pin_pitch}]
+if {$north_span > $core_width} {
+    error "floorplan: north pins need [format %.1f $north_span] um"
+}
+set north_x [expr {round(($die_width - $north_span) / 2.0 / 0.46) * 0.46 + 0.23}]
+foreach pin $north_pins {
+    place_pin -pin_name $pin -layer $pin_layer -location [list $north_x $die_height] -force_to_die_boundary
+    set north_x [expr {$north_x + $north_pin_pitch}]
+}
+
+# south pins
+# clk_core enters in the middle gap, under its trunk. The AXI slave and the
+# register file sit near the middle, so their pins and the other resets do too.
+set middle [expr {round($die_width / 2.0 / 0.46) * 0.46 + 0.23}]
+place_pin -pin_name clk_core -layer $pin_layer -location [list $middle 0] -force_to_die_boundary
+
+set axi_pins [concat [get_ports s_axi_*] [get_ports {clk_axi rst_core_n rst_axi_n scan_en test_mode}] \
+    [get_ports "scan_in\[$axi_chain\]"] [get_ports "scan_out\[$axi_chain\]"]]
+set_io_pin_constraint -pin_names $axi_pins \
+    -region bottom:[expr {$middle - 300}]-[expr {$middle + 300}]
+
+# Core chain c is stitched from the c-th stripe of flops from the west, so
+# its pins sit under that stripe.
+set stripe [expr {$core_width / $core_chains}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set x0 [expr {$margin_x + $chain * $stripe}]
+    set_io_pin_constraint -pin_names [get_ports "scan_in\[$chain\] scan_out\[$chain\]"] \
+        -region bottom:[expr {$x0 + 10}]-[expr {$x0 + $stripe - 10}]
+}
+place_pins -hor_layers met3 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks \
+    -exclude top:* -exclude left:* -exclude right:*
+
+save_stage 1_floorplan

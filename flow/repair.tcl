@@ -1,0 +1,14 @@
+source flow/settings.tcl
+open_stage 6_scan_stitch
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+estimate_parasitics -placement
+
+# electrical repair
+# scan_en is free here, so its thousands of loads get a buffer tree.
+repair_design
+
+# setup repair on ideal clocks
+repair_timing -setup
+
+save_stage 7_repair

@@ -1,0 +1,71 @@
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set layout_dir build/layout
+file mkdir $layout_dir
+
+# timing libraries
+# The SRAM view is a run-time copy without the 0.04 ns input slew limit,
+# which no cell meets.
+read_liberty $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty build/kit/$sram.lib
+
+# floorplan
+set target_utilization 0.52
+set south_channel 20.0
+set row_channel 45.0
+set macro_halo 5.0
+set band_max_density 48
+set min_row_width 14.0
+set north_pin_pitch 1.38
+set pin_layer met2
+set min_routing_layer met1
+set max_routing_layer met4
+
+# scan
+set core_chains 15
+set axi_chain 15
+set max_chain_length 1000
+set sync_first_stage_pattern {*.first_stage*}
+
+# cells that never enter a count or a repair
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+}
+
+proc scan_twin {master_name} {
+    if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $master_name -> base]} {
+        return ""
+    }
+    return sky130_fd_sc_hd__s$base
+}
+
+proc is_buffer {master_name} {
+    regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} $master_name
+}
+
+proc read_constraints {} {
+    global platform
+    set ::scan_pins_free 1
+    read_sdc constraints/func.sdc
+    source $platform/setRC.tcl
+    if {[file exists tools/layout_hooks.tcl]} {
+        source tools/layout_hooks.tcl
+    }
+}
+
+proc open_stage {name} {
+    global layout_dir dont_use_cells
+    read_db $layout_dir/$name.odb
+    set_dont_use $dont_use_cells
+    read_constraints
+}
+
+proc save_stage {name} {
+    global layout_dir
+    write_db $layout_dir/$name.odb
+    write_def $layout_dir/$name.def
+}

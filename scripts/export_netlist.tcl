@@ -1,0 +1,8 @@
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_def $::env(NETLIST_DEF)
+
+# logic cells only
+write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__diode_*} $::env(NETLIST_OUT)
