@@ -77,10 +77,10 @@ Coarse count
 ------------
 
 ``tdc_coarse_counter`` holds ``count`` (reset 0), which increments at every
-edge out of reset, so that ``count`` after edge n is K(n). Each lane keeps its
-own copy register of ``count`` (reset 0x3FFF), takes the copy with the snapshot
-at E1 and adds one at E4, which gives K(E0) for every hit, the first one after
-reset included.
+edge out of reset, so that ``count`` after edge n is K(n). Each lane keeps a
+copy register of ``count`` on the free clock. The lane latency is fixed, so
+the copy holds K(E0) + 2 in the cycle before E4, and E4 takes the copy less
+two. No count travels down the lane pipeline.
 
 Encoder lane
 ------------
@@ -112,8 +112,7 @@ Encoder lane
      - out
      - one-cycle pulse for a strobed snapshot without an edge
 
-E1 holds the taps and the count copy behind a clock gate opened by the
-strobe. The strobe's own flop runs on the free clock. E2 holds the
+E1 holds the taps behind a clock gate opened by the strobe. The strobe's own flop runs on the free clock. E2 holds the
 bubble-corrected taps, E3 the lowest edge position and the edge count (zero,
 one, more), and E4 the outputs. With two channels the lane takes one snapshot
 a cycle, alternating priority when both strobe together, and the other hit is

@@ -23,12 +23,10 @@ wire                capture_clk;
 wire                correct_clk;
 
 reg  [127:0]        captured_taps;
-reg  [13:0]         captured_count;
 reg                 captured;
 wire                captured_reversed;
 
 reg  [127:0]        corrected_taps;
-reg  [13:0]         corrected_count;
 reg                 corrected;
 wire [127:0]        ordered_taps;
 
@@ -38,7 +36,6 @@ wire                several;
 reg  [6:0]          edge_code;
 reg                 edge_found;
 reg                 edge_several;
-reg  [13:0]         edge_count;
 reg                 edge_valid;
 wire [CHANNELS-1:0] edge_channel;
 
@@ -46,13 +43,15 @@ reg  [6:0]          out_code;
 reg  [13:0]         out_coarse;
 reg                 out_two_edge;
 
-// the copy trails count by a cycle that E4 adds back, and it resets to one
-// less than K = 0 for a hit sampled at the first edge out of reset
+// count copy
+// The lane latency is fixed, so E4 takes the sampling edge's count from a
+// local copy of the counter instead of carrying it down the pipeline. The
+// copy holds K(E0) + 2 in the cycle before E4.
 reg  [13:0]         count_copy;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        count_copy <= 14'h3fff;
+        count_copy <= 14'd0;
     end else begin
         count_copy <= count;
     end
@@ -154,10 +153,8 @@ tdc_clock_gate u_capture_gate (
 always @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
         captured_taps <= 128'd0;
-        captured_count <= 14'd0;
     end else begin
         captured_taps <= taps;
-        captured_count <= count_copy;
     end
 end
 
@@ -186,10 +183,8 @@ tdc_clock_gate u_correct_gate (
 always @(posedge correct_clk or negedge rst_n) begin
     if (!rst_n) begin
         corrected_taps <= 128'd0;
-        corrected_count <= 14'd0;
     end else begin
         corrected_taps <= majority;
-        corrected_count <= captured_count;
     end
 end
 
@@ -214,13 +209,11 @@ always @(posedge clk or negedge rst_n) begin
         edge_code <= 7'd0;
         edge_found <= 1'b0;
         edge_several <= 1'b0;
-        edge_count <= 14'd0;
         edge_valid <= 1'b0;
     end else begin
         edge_code <= code;
         edge_found <= found;
         edge_several <= several;
-        edge_count <= corrected_count;
         edge_valid <= corrected;
     end
 end
@@ -235,7 +228,7 @@ always @(posedge clk or negedge rst_n) begin
         no_edge <= {CHANNELS{1'b0}};
     end else begin
         out_code <= edge_code;
-        out_coarse <= edge_count + 14'd1;
+        out_coarse <= count_copy - 14'd2;
         out_two_edge <= edge_several;
         hit_valid <= edge_channel & {CHANNELS{edge_valid & edge_found}};
         no_edge <= edge_channel & {CHANNELS{edge_valid & ~edge_found}};

@@ -197,13 +197,50 @@ module tdc_group #(
         op5_addr <= engine_take ? engine_addr : {grant_channel, grant_data[6:0]};
     end
 
+    // request register at the group
+    // The register file sits in the middle of the south edge, so the request
+    // is registered here before it is decoded.
+    reg        request_valid;
+    reg        request_write;
+    reg        request_window;
+    reg [10:0] request_offset;
+    wire [15:0] request_addr = {request_window, 2'b00, request_offset, 2'b00};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            request_valid <= 1'b0;
+        else
+            request_valid <= reg_req;
+    end
+
+    wire request_clk;
+
+    tdc_clock_gate u_request_gate (
+        .clk       (clk),
+        .enable    (reg_req),
+        .scan_en   (scan_en),
+        .gated_clk (request_clk)
+    );
+
+    always @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_write <= 1'b0;
+            request_window <= 1'b0;
+            request_offset <= 11'd0;
+        end else begin
+            request_write <= reg_write;
+            request_window <= reg_addr[15];
+            request_offset <= reg_addr[12:2];
+        end
+    end
+
     // register access decode
-    wire       window = reg_addr[15];
-    wire [1:0] memory = reg_addr[12:11];
-    wire [3:0] index = reg_addr[5:2];
-    wire [1:0] reg_channel = reg_addr[7:6];
-    wire       window_read = reg_req & window & ~reg_write & ~memory[1];
-    wire       counter_clear = reg_req & ~window & reg_write & (index >= 4'd3) & (index <= 4'd5);
+    wire       window = request_addr[15];
+    wire [1:0] memory = request_addr[12:11];
+    wire [3:0] index = request_addr[5:2];
+    wire [1:0] reg_channel = request_addr[7:6];
+    wire       window_read = request_valid & window & ~request_write & ~memory[1];
+    wire       counter_clear = request_valid & ~window & request_write & (index >= 4'd3) & (index <= 4'd5);
 
     assign clear_no_edge = (counter_clear & (index == 4'd3)) ? (4'd1 << reg_channel) : 4'd0;
     assign clear_lost = (counter_clear & (index == 4'd4)) ? (4'd1 << reg_channel) : 4'd0;
@@ -253,7 +290,7 @@ module tdc_group #(
 
     always @(posedge window_clk) begin
         window_table <= memory[0];
-        window_addr <= reg_addr[10:2];
+        window_addr <= request_addr[10:2];
     end
 
     // histogram
@@ -521,8 +558,8 @@ module tdc_group #(
 
     // answer
     wire window_timeout = window_pending & ~window_issue & (window_wait == 4'd15);
-    wire direct_answer = reg_req & ~window_read;
-    wire direct_error = window | ~channel_valid | (reg_write & (index < 4'd3));
+    wire direct_answer = request_valid & ~window_read;
+    wire direct_error = window | ~channel_valid | (request_write & (index < 4'd3));
     wire answer = direct_answer | window_data_stage | window_timeout;
     wire [31:0] window_word = window_table ? table_word : hist_count;
 
@@ -551,7 +588,7 @@ module tdc_group #(
             reg_rdata <= 32'd0;
         else if (window_data_stage)
             reg_rdata <= window_word;
-        else if (window_timeout | direct_error | reg_write)
+        else if (window_timeout | direct_error | request_write)
             reg_rdata <= 32'd0;
         else
             reg_rdata <= channel_value;
