@@ -537,30 +537,67 @@ module tdc_group #(
     );
 
     // channel registers
-    reg [31:0] channel_value;
-    reg        channel_valid;
+    // A read takes two steps: each channel picks its register beside its
+    // counters, then the answer picks the channel. The counters are spread
+    // over the column, so one step did not fit in a cycle.
+    reg  [127:0] channel_words;
+    reg  [1:0]   read_channel;
+    reg          read_error;
+    reg          read_stage;
+    wire         channel_valid = index <= 4'd5;
+    wire         direct_answer = request_valid & ~window_read;
+    wire         direct_error = window | ~channel_valid | (request_write & (index < 4'd3));
+    wire         read_clk;
 
-    always @(*) begin
-        channel_valid = 1'b1;
-        case (index)
-            4'd0: channel_value = {28'd0, calibrating[reg_channel], waiting[reg_channel], calibrated[reg_channel], active_half[reg_channel]};
-            4'd1: channel_value = {7'd0, hit_count[25*reg_channel +: 25]};
-            4'd2: channel_value = {16'd0, cal_count[16*reg_channel +: 16]};
-            4'd3: channel_value = {16'd0, no_edge_count[16*reg_channel +: 16]};
-            4'd4: channel_value = {16'd0, lost_count[16*reg_channel +: 16]};
-            4'd5: channel_value = {16'd0, skip_count[16*reg_channel +: 16]};
-            default: begin
-                channel_value = 32'd0;
-                channel_valid = 1'b0;
+    tdc_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (direct_answer),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    genvar word;
+    generate
+        for (word = 0; word < 4; word = word + 1) begin : words
+            always @(posedge read_clk or negedge rst_n) begin
+                if (!rst_n)
+                    channel_words[32*word +: 32] <= 32'd0;
+                else if (direct_error | request_write)
+                    channel_words[32*word +: 32] <= 32'd0;
+                else begin
+                    case (index)
+                        4'd0: channel_words[32*word +: 32] <= {28'd0, calibrating[word], waiting[word], calibrated[word], active_half[word]};
+                        4'd1: channel_words[32*word +: 32] <= {7'd0, hit_count[25*word +: 25]};
+                        4'd2: channel_words[32*word +: 32] <= {16'd0, cal_count[16*word +: 16]};
+                        4'd3: channel_words[32*word +: 32] <= {16'd0, no_edge_count[16*word +: 16]};
+                        4'd4: channel_words[32*word +: 32] <= {16'd0, lost_count[16*word +: 16]};
+                        default: channel_words[32*word +: 32] <= {16'd0, skip_count[16*word +: 16]};
+                    endcase
+                end
             end
-        endcase
+        end
+    endgenerate
+
+    always @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_channel <= 2'd0;
+            read_error <= 1'b0;
+        end else begin
+            read_channel <= reg_channel;
+            read_error <= direct_error;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            read_stage <= 1'b0;
+        else
+            read_stage <= direct_answer;
     end
 
     // answer
     wire window_timeout = window_pending & ~window_issue & (window_wait == 4'd15);
-    wire direct_answer = request_valid & ~window_read;
-    wire direct_error = window | ~channel_valid | (request_write & (index < 4'd3));
-    wire answer = direct_answer | window_data_stage | window_timeout;
+    wire answer = read_stage | window_data_stage | window_timeout;
     wire [31:0] window_word = window_table ? table_word : hist_count;
 
     always @(posedge clk or negedge rst_n) begin
@@ -570,7 +607,7 @@ module tdc_group #(
         end else begin
             reg_ack <= answer;
             if (answer)
-                reg_error <= ~window_data_stage & (window_timeout | direct_error);
+                reg_error <= ~window_data_stage & (window_timeout | (read_stage & read_error));
         end
     end
 
@@ -588,10 +625,10 @@ module tdc_group #(
             reg_rdata <= 32'd0;
         else if (window_data_stage)
             reg_rdata <= window_word;
-        else if (window_timeout | direct_error | request_write)
+        else if (window_timeout)
             reg_rdata <= 32'd0;
         else
-            reg_rdata <= channel_value;
+            reg_rdata <= channel_words[32*read_channel +: 32];
     end
 
 endmodule

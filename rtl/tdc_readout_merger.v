@@ -42,7 +42,26 @@ generate
         integer              slot;
 
         assign holding[g] = (write_index != read_index) | (write_wrap != read_wrap);
-        assign head[32*g +: 32] = entry[read_index];
+
+        // head register
+        // The word at the read index is kept in a register, so that the beat
+        // is packed from flops and not through the buffer's read multiplexer.
+        reg  [31:0]           head_word;
+        wire [INDEX_BITS-1:0] next_read = !take[g] ? read_index
+                                        : (read_index == LAST_SLOT[INDEX_BITS-1:0]) ? {INDEX_BITS{1'b0}}
+                                        : read_index + 1'b1;
+
+        always @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                head_word <= 32'd0;
+            end else if (word_valid[g] && write_index == next_read) begin
+                head_word <= word[32*g +: 32];
+            end else begin
+                head_word <= entry[next_read];
+            end
+        end
+
+        assign head[32*g +: 32] = head_word;
 
         always @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
