@@ -26,8 +26,8 @@ First review
      - serious
      - Every port 1 read is compared with the port 0 write of that edge. The
        engine's write waits a cycle and a window read retries.
-     - ``collide``; the SRAM model stops on any same-edge read and write of
-       one word
+     - ``swap``; the SRAM model stops on any same-edge read and write of one
+       word in every run
    * - R2
      - The active half flips at the edge after the last engine write, but a
        code 127 lookup that read at that last edge selects the new half at E8,
@@ -56,7 +56,7 @@ First review
      - minor
      - Increments have priority. The engine takes a free cycle, or the next
        one after waiting seven. Skipped increments are counted and reported.
-     - ``calibrate``, ``collide``
+     - ``calibrate``
    * - R6
      - One group alone drains at one word per cycle, because its FIFO has one
        read port, while the plan claimed two.
@@ -71,7 +71,7 @@ First review
      - serious
      - An access in flight when the core enters reset ends with SLVERR. See
        S1 for how the flag is now formed.
-     - ``resets``
+     - ``reset``, ``reset_transfer``
    * - R8
      - n changed from 20 to 16 while a channel has counted 300,000: an
        equality test never fires again.
@@ -119,8 +119,9 @@ Second review
      - The flag comes from a two-flop synchronizer on ``clk_axi``, so the
        ready outputs change only at ``clk_axi`` edges. An access accepted
        before the flag rises ends with SLVERR.
-     - ``resets`` (ready outputs checked between edges, core reset in each
-       ``clk_axi`` phase)
+     - ``reset_transfer`` (core reset in each ``clk_axi`` cycle around an
+       access, one 0.2 ns before an edge); a monitor in every run checks that
+       the handshake outputs change only at ``clk_axi`` edges
    * - S2
      - A channel hit every clock at one code while the engine writes that
        code's word: a one-cycle hold collides again, and a repeated hold never
@@ -129,7 +130,7 @@ Second review
      - The write waits one cycle at most. If the next lookup reads the same
        word, the write goes ahead and that lookup reuses the word read a cycle
        before.
-     - ``collide``
+     - ``swap``
    * - S3
      - A window read waits for a free read port, which never comes while its
        group takes a hit every cycle, so the register handshake stays busy.
@@ -156,4 +157,6 @@ Second review
        write before W is taken or pairs the pending W with the next address.
      - serious
      - The slave accepts AW and W only together.
-     - ``axi``, ``resets`` (awready never rises without wready)
+     - ``reset_transfer`` (a write address held alone with its data
+       following); a monitor in every run checks that awready never rises
+       without wready

@@ -106,7 +106,8 @@ after E0 and are captured by the block at the next rising edge (E1). A strobe
 is a single-cycle pulse, one per hit, and the snapshot is only read in the
 cycle of its strobe. Strobes of a channel that is disabled in
 ``CHANNEL_ENABLE`` are ignored, and so is every strobe while the core is in
-reset.
+reset. The first strobe that can be taken belongs to a sample at edge 1 (see
+Coarse count), and a strobe presented after edge 0 is ignored.
 
 Tap i is 1 when the hit has passed tap i by E0. A clean snapshot of code k
 has taps 0 to k at 1 and taps k+1 to 127 at 0.
@@ -174,8 +175,9 @@ Hit word
 
 A hit is lost when its channel's input buffer is full (four hits waiting for
 the group) or its channel's FIFO holds 128 words. A lost hit adds one to the
-channel's ``LOST_COUNT`` and sets the lost flag of the channel's next word that
-is written to the FIFO. A hit lost at the input buffer does not count in the
+channel's ``LOST_COUNT`` and sets the lost flag of the next word of that
+channel that is written to the FIFO after the loss, which can be a word that
+was already in the pipeline. A hit lost at the input buffer does not count in the
 histogram, while one lost at a full FIFO does.
 
 Latency
@@ -200,7 +202,7 @@ A beat is transferred at a rising edge of ``clk_core`` at which ``ro_valid``
 and ``ro_ready`` are both high. While ``ro_valid`` is high and ``ro_ready`` is
 low, ``ro_data`` and ``ro_keep`` hold. A beat carries one word in bits 31:0
 (``ro_keep`` = 01) or two words (``ro_keep`` = 11), never one word in the upper
-half. Words of one channel leave in their FIFO order. The order between
+half. With ``ro_keep`` = 01 the upper half is 0. Words of one channel leave in their FIFO order. The order between
 channels is free.
 
 Each group's FIFO has one read port, so a group alone delivers at most one word
@@ -210,11 +212,13 @@ the link carries two words per cycle.
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses that are multiples of four. Bits
-not listed read 0. Writes honour ``s_axi_wstrb`` byte by byte on RW fields. A
-write to a counter clears it, whatever the data and strobes. An access to an
-address that is not listed, a write to a read-only register and a write into
-the memory window end with SLVERR.
+Registers are 32 bits wide at byte addresses that are multiples of four, and
+the two low address bits are ignored. Bits not listed read 0. Writes honour
+``s_axi_wstrb`` byte by byte on RW fields. A write to a counter clears it,
+whatever the data and strobes. An event that the counter takes at the edge of
+the clear is kept, so the counter then reads 1. An access to an address that
+is not listed, a write to a read-only register and a write into the memory
+window end with SLVERR, and read data is 0 with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +252,10 @@ the memory window end with SLVERR.
      - ``CH_STATUS``
      - RO
      - 0
-     - [0] ``ACTIVE_HALF``, [1] ``CALIBRATED``, [2] ``WAITING``, [3] ``CALIBRATING``
+     - [0] ``ACTIVE_HALF``, [1] ``CALIBRATED``, [2] ``WAITING``, [3]
+       ``CALIBRATING``; ``WAITING`` is set from the count reaching 2^n until
+       the engine takes the channel, and ``CALIBRATING`` from then until the
+       swap
    * - 0x1004 + 0x40 c
      - ``HIT_COUNT``
      - RO
@@ -342,9 +349,12 @@ and the channel counts. A lookup that had passed the arbiter before the flip
 keeps the half that it sampled there.
 
 Increments have priority on the histogram. The engine takes a cycle in which
-no hit of its group is at the arbiter, and after waiting seven cycles it takes
-the next cycle anyway. The increment of the hit in that cycle is skipped: it is
-not written, not counted and adds one to ``SKIP_COUNT``. The engine works on at
+no increment of its group is at the arbiter, and after waiting seven cycles it
+takes the next cycle anyway. The increment of the hit in that cycle is
+skipped: it is not written, not counted and adds one to ``SKIP_COUNT``. A hit
+of a channel that is not counting has no increment, so it neither holds the
+engine off nor counts as skipped. Hits that pass the arbiter within three
+cycles of a swap may count toward either calibration. The engine works on at
 most one bin every two cycles, so a calibration ends within 128 x 8 cycles plus
 the pipeline, and the bins of a channel always sum to its count.
 
@@ -407,17 +417,19 @@ in their own domain. Each must be held low for at least 100 ns (five
        empty and ``ro_valid`` falls. The table is not cleared, but every
        channel returns to the linear default. The histogram is cleared by the
        sweep after release. The AXI slave sees the reset through a two-flop
-       synchronizer on ``clk_axi``: from the third ``clk_axi`` edge after
+       synchronizer on ``clk_axi``: from the fourth ``clk_axi`` edge after
        ``rst_core_n`` falls until two edges after it rises, its ready outputs
        are low. An access accepted before then that the core had not completed
-       ends with SLVERR.
+       ends with SLVERR. One that the core completed at the edge at which the
+       slave sees the reset ends with the core's answer.
    * - ``rst_axi_n`` alone
-     - The AXI slave returns to idle with its ready and valid outputs low. A
-       register access that had reached the core completes there, and its
+     - The AXI slave returns to idle with its ready and valid outputs low, and
+       its ready outputs stay low for two ``clk_axi`` edges after the release.
+       A register access that had reached the core completes there, and its
        response is dropped. The register file and the hit path run on.
    * - both
      - as each alone
 
 The ready outputs change only at ``clk_axi`` edges. Note that an address
-accepted in the two ``clk_axi`` cycles after ``rst_core_n`` falls is answered
+accepted in the three ``clk_axi`` cycles after ``rst_core_n`` falls is answered
 with SLVERR and changes no register.

@@ -1,0 +1,90 @@
+{
+  "top": "tdc_top",
+  "files": [
+    "rtl/tdc_sync.v",
+    "rtl/tdc_reset_sync.v",
+    "rtl/tdc_clock_gate.v",
+    "rtl/tdc_sram_512x32.v",
+    "rtl/tdc_coarse_counter.v",
+    "rtl/tdc_edge_encoder.v",
+    "rtl/tdc_encoder_lane.v",
+    "rtl/tdc_hit_buffer.v",
+    "rtl/tdc_hist_increment.v",
+    "rtl/tdc_channel_state.v",
+    "rtl/tdc_cal_engine.v",
+    "rtl/tdc_group.v",
+    "rtl/tdc_fifo_drain.v",
+    "rtl/tdc_readout_merger.v",
+    "rtl/tdc_regfile.v",
+    "rtl/tdc_axi_slave.v",
+    "rtl/tdc_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 20,
+      "target_ns": 20
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tdc_tb",
+    "files": [
+      "model/tdc_model.sv",
+      "tb/tdc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=directed",
+      "+test=axi",
+      "+test=calibrate",
+      "+test=swap",
+      "+test=overflow",
+      "+test=saturate",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=reset",
+      "+test=reset_transfer"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tdc_model.sv",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_readout_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

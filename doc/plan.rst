@@ -1,0 +1,246 @@
+Loquat-TDC back end: design plan
+================================
+
+``tdc_top`` is the digital back end of the 16-channel time-to-digital
+converter of the detector readout chip. It takes a 128-tap thermometer
+snapshot and a hit strobe from each channel of the front-end macro, turns
+every hit into a calibrated 32-bit hit word, buffers the words in four group
+FIFOs and drains them onto a 64-bit valid/ready link. AXI4-Lite carries
+configuration and status. The block is one flat level in sky130hd at 100 MHz
+with twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+
+What is seen at the ports and registers is specified in *Interface of
+tdc_top*. The units and their internal interfaces are in *Units and internal
+interfaces*. This plan gives the pipeline, memories, clocking, floorplan and
+budgets, with the main sizes derived.
+
+Hit pipeline
+------------
+
+E0 is the ``clk_core`` edge at which the front end samples its delay lines.
+Snapshot and strobe reach the pins 3.5 ns after E0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Content
+   * - E1
+     - lane input
+     - 128 taps behind a clock gate opened by the strobe; the strobe flop on
+       the free clock
+   * - E2
+     - bubble corrected
+     - majority of three neighbouring taps
+   * - E3
+     - edge
+     - lowest edge position (7 bits) and the edge count (none, one, more)
+   * - E4
+     - lane output
+     - code, K(E0) from the lane's count copy, flags
+   * - E5
+     - group arbiter
+     - one of four channels, round robin; the table and histogram read
+       addresses; the channel's active half and calibrated bits; whether the
+       hit increments
+   * - E6
+     - (macros)
+     - table and histogram read addresses latched
+   * - E7
+     - read registers at the macros
+     - table word and bin count; the count is forwarded from the two writes in
+       flight
+   * - E8
+     - hit word, histogram write
+     - half select, hit time, flags; count plus one latched by the macro
+   * - E9
+     - (FIFO macro)
+     - hit word written
+
+The pipeline takes nine cycles against the bound of twelve. Three cycles are
+left for wire stages and for the second encoder of the final drop. The lane
+input buffer of a channel is bypassed when empty, so an uncontended hit moves
+from E4 to E5 in one cycle.
+
+Memories
+--------
+
+Each group owns three macros. Port 0 is used for writes and port 1 for reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Word address
+     - Port 1 (read)
+     - Port 0 (write)
+   * - histogram
+     - ``{channel[1:0], bin[6:0]}``
+     - increment read, engine read, window read
+     - increment write-back, engine clear, clear sweep
+   * - table
+     - ``{channel[1:0], code[6:0]}``
+     - lookup, window read
+     - engine writes the idle half (byte mask over 16 bits)
+   * - FIFO
+     - ``{channel[1:0], slot[6:0]}``
+     - drain
+     - hit word
+
+The macro gives undefined read data when port 1 reads the word that port 0
+writes at the same edge. Every port 1 read is compared with the port 0 write
+of that edge, with the outcomes listed in *Interface of tdc_top*, section
+Shared resources. The FIFO needs no compare, because a slot is read only after
+the edge that wrote it has advanced the write pointer.
+
+The table is double-buffered, with both halves of a code in one word. A
+channel uses the linear default until its first calibration, so the table
+needs no initialization. The histogram is cleared by a sweep of 512 writes
+after the core reset.
+
+Readout
+-------
+
+Each drain reads its group's FIFO one word per cycle, round robin over
+non-empty channels, and sends the words east through a register stage at least
+every millimetre to the merger at the north-east corner. The drain spends a
+credit for each word, and the merger returns it when it takes the word from
+its buffer. The buffer of each group covers the round trip, so a group alone
+sends one word every cycle. The merger packs words from two groups into each
+beat, so the link carries two words per cycle while at least two groups have
+words waiting.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Domain
+   * - ``clk_core``
+     - 10 ns
+     - 40 ns
+     - every unit but the AXI slave
+   * - ``clk_axi``
+     - 20 ns
+     - 40 ns
+     - AXI slave, asynchronous to ``clk_core`` in func
+
+Setup uncertainty is 0.3 ns on ``clk_core`` and 0.6 ns on ``clk_axi``, and
+hold uncertainty is 0.05 ns. Timing is signed off at ss_100C_1v60 and
+ff_n40C_1v95 with 5% on-chip variation on cells and nets, and 10% on the
+macros, whose Liberty is typical only. Figures that rest on the macros' timing
+are estimates.
+
+The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
+(both high, both clocks at 25 MHz from the tester). In test mode both resets
+come straight from their pins.
+
+Only three signals cross between the clocks. The register request and its
+held fields go from ``clk_axi`` to ``clk_core``, the acknowledge and its held
+answer go back, and each reset reaches the other domain through a two-flop
+synchronizer (``rst_core_n`` as the slave's ``core_down``, ``rst_axi_n`` as
+the register file's ``axi_down``). The held fields are sampled only while the
+synchronized request or acknowledge is high, and they do not change then.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the south edge. A trunk runs north in the gap between
+groups 1 and 2 to the middle of the encoder band, and a balanced tree spreads
+from there. The macros' clock pins join the tree of the registers beside them.
+The lane input registers are clocked at or slightly before the mean arrival,
+so that the minimum input delay of 0 ns needs no hold buffers on 2,000 inputs
+in the north strip.
+
+The port budgets count from the mean arrival of ``clk_core`` at the registers.
+The chip must therefore clock the front end in step with that arrival, and the
+plan fixes an insertion-delay window for ``clk_core`` that both revisions
+meet. The window is the tree's target and the port clocks' latency, and it is
+checked on each layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion delay of clk_core at the registers
+   * - ss_100C_1v60
+     - 1.6 to 2.4 ns
+   * - ff_n40C_1v95
+     - 0.6 to 1.0 ns
+
+Size
+----
+
+The first synthesis was run at full size with both lane counts, at
+ss_100C_1v60 with registers kept as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENCODER_LANES``
+     - Cells
+     - Registers
+     - Standard-cell area
+   * - 16
+     - 39,493
+     - 12,365
+     - 0.470 mm2
+   * - 8
+     - 34,189
+     - 9,669
+     - 0.390 mm2
+
+Sixteen lanes land nearer the estimate of 80,000 cells, so ``ENCODER_LANES``
+is 16 and every channel has its own lane. The design is half the size that
+was estimated. Flops are 70% of the cell area: 348 for each lane (two banks of
+128 taps), 1,230 for each group, 1,196 for the merger's buffers.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at ss_100C_1v60
+   * - fe pin to lane input register
+     - 10 - 3.5 - 0.3 = 6.2 ns before on-chip variation
+   * - fe_strobe to the E1 clock-gate enable
+     - about 5 ns, since the gate latches its enable while the clock is low
+   * - SRAM read data to the register at the macro
+     - data at 5.0 + 0.53 x 1.1 = 5.6 ns, which leaves about 4.1 ns for
+       wire, skew and set-up
+   * - histogram increment and write-back
+     - count plus one, forwarding mux and about 800 um of wire in one cycle
+   * - drain to merger
+     - a register at least every millimetre, two stages from group 0
+   * - ``ro_ready`` to the merger's load enables
+     - 10 - 5.0 - 0.3 = 4.7 ns
+   * - AXI4-Lite inputs and outputs
+     - 20 - 9.0 - 0.6 = 10.4 ns
+
+The macros' Liberty is typical only, so their arcs carry a 10% derate and
+every figure that rests on them is an estimate.
+
+Scan
+----
+
+Every flop is replaced by its scan twin after the floorplan, and the chains
+are stitched by location after global placement. There are 16 chains: 15 on
+``clk_core`` of about 820 flops each and one on ``clk_axi`` of 84. No chain
+mixes the clocks, and none ends on the first stage of a synchronizer. The
+clock gates take ``scan_en`` on their test enable, so every register shifts
+in shift mode.
+
+Final drop
+----------
+
+The double-hit revision replaces the two-edge flag by a second word from a
+second encoder. It is a patch in eco/ applied to a copy of the frozen RTL and
+testbench, built with the base's floorplan, pin and macro placement scripts,
+and it must fit the base outline at about 56% with the same latency bound.
