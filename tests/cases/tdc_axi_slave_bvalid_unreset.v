@@ -1,0 +1,148 @@
+module tdc_axi_slave (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        rst_core_n,
+
+    input  wire [15:0] s_axi_awaddr,
+    input  wire        s_axi_awvalid,
+    output reg         s_axi_awready,
+    input  wire [31:0] s_axi_wdata,
+    input  wire [3:0]  s_axi_wstrb,
+    input  wire        s_axi_wvalid,
+    output reg         s_axi_wready,
+    output reg  [1:0]  s_axi_bresp,
+    output reg         s_axi_bvalid,
+    input  wire        s_axi_bready,
+    input  wire [15:0] s_axi_araddr,
+    input  wire        s_axi_arvalid,
+    output reg         s_axi_arready,
+    output reg  [31:0] s_axi_rdata,
+    output reg  [1:0]  s_axi_rresp,
+    output reg         s_axi_rvalid,
+    input  wire        s_axi_rready,
+
+    output reg         request,
+    output reg         request_write,
+    output reg  [15:0] request_addr,
+    output reg  [31:0] request_wdata,
+    output reg  [3:0]  request_wstrb,
+    input  wire        ack,
+    input  wire [31:0] ack_rdata,
+    input  wire        ack_error
+);
+
+    localparam [1:0] STATE_IDLE = 2'd0;
+    localparam [1:0] STATE_BUSY = 2'd1;
+    localparam [1:0] STATE_RESPOND = 2'd2;
+
+    localparam [1:0] RESP_OKAY = 2'b00;
+    localparam [1:0] RESP_SLVERR = 2'b10;
+
+    reg [1:0] state;
+    reg       last_write;
+
+    wire core_up;
+    wire ack_synced;
+
+    // crossings from the core
+    tdc_sync #(
+        .RESET_VALUE (1'b0)
+    ) u_core_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (rst_core_n),
+        .q     (core_up)
+    );
+
+    tdc_sync #(
+        .RESET_VALUE (1'b0)
+    ) u_ack_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (ack),
+        .q     (ack_synced)
+    );
+
+    // arbitration
+    wire write_waiting = s_axi_awvalid && s_axi_wvalid;
+    wire read_waiting = s_axi_arvalid;
+    wire can_accept = (state == STATE_IDLE) && core_up && !ack_synced;
+    wire take_write = can_accept && write_waiting && (!read_waiting || !last_write);
+    wire take_read = can_accept && read_waiting && (!write_waiting || last_write);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= STATE_IDLE;
+            last_write <= 1'b0;
+            s_axi_awready <= 1'b0;
+            s_axi_wready <= 1'b0;
+            s_axi_arready <= 1'b0;
+            s_axi_bresp <= RESP_OKAY;
+            s_axi_rvalid <= 1'b0;
+            s_axi_rresp <= RESP_OKAY;
+            s_axi_rdata <= 32'd0;
+            request <= 1'b0;
+            request_write <= 1'b0;
+            request_addr <= 16'd0;
+            request_wdata <= 32'd0;
+            request_wstrb <= 4'd0;
+        end else begin
+            s_axi_awready <= 1'b0;
+            s_axi_wready <= 1'b0;
+            s_axi_arready <= 1'b0;
+
+            case (state)
+                STATE_IDLE: begin
+                    // the payload is stable while valid waits for ready
+                    if (take_write) begin
+                        s_axi_awready <= 1'b1;
+                        s_axi_wready <= 1'b1;
+                        last_write <= 1'b1;
+                        request <= 1'b1;
+                        request_write <= 1'b1;
+                        request_addr <= s_axi_awaddr;
+                        request_wdata <= s_axi_wdata;
+                        request_wstrb <= s_axi_wstrb;
+                        state <= STATE_BUSY;
+                    end else if (take_read) begin
+                        s_axi_arready <= 1'b1;
+                        last_write <= 1'b0;
+                        request <= 1'b1;
+                        request_write <= 1'b0;
+                        request_addr <= s_axi_araddr;
+                        state <= STATE_BUSY;
+                    end
+                end
+
+                STATE_BUSY: begin
+                    // a completed access wins over a core reset seen at the same edge
+                    if (ack_synced || !core_up) begin
+                        request <= 1'b0;
+                        state <= STATE_RESPOND;
+                        if (request_write) begin
+                            s_axi_bvalid <= 1'b1;
+                            s_axi_bresp <= (ack_synced && !ack_error) ? RESP_OKAY : RESP_SLVERR;
+                        end else begin
+                            s_axi_rvalid <= 1'b1;
+                            s_axi_rresp <= (ack_synced && !ack_error) ? RESP_OKAY : RESP_SLVERR;
+                            s_axi_rdata <= ack_synced ? ack_rdata : 32'd0;
+                        end
+                    end
+                end
+
+                STATE_RESPOND: begin
+                    if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
+                        s_axi_bvalid <= 1'b0;
+                        s_axi_rvalid <= 1'b0;
+                        state <= STATE_IDLE;
+                    end
+                end
+
+                default: begin
+                    state <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule

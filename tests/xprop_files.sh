@@ -1,0 +1,36 @@
+#!/bin/bash
+set -u
+
+work=$1
+input=${2:-}
+shift $(( $# < 2 ? $# : 2 ))
+cases="$*"
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+rm -f "$work"/*.f "$work"/*.log
+mkdir -p "$work"
+
+fail() {
+    echo "xprop-check: FAIL, $*"
+    exit 1
+}
+
+# A case file replaces the RTL file of the module that it declares.
+rtl=$(grep '^rtl/' tb/files.f)
+for case_file in $cases; do
+    [ -f "$case_file" ] || fail "no case file $case_file"
+    module=$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' "$case_file" | head -1)
+    echo "$rtl" | grep -qx "rtl/$module.v" || fail "$case_file replaces no RTL file"
+    rtl=$(echo "$rtl" | sed "s#^rtl/$module.v\$#$case_file#")
+    echo "xprop-check: rtl/$module.v replaced by $case_file"
+done
+
+models="tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+-v $cells/primitives.v
+-v $cells/sky130_fd_sc_hd.v"
+
+printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "$rtl" "$models" tests/xprop_tb.sv > "$work/rtl.f"
+
+if [ -n "$input" ]; then
+    netlist=$(tests/netlist.sh "$input" "$work") || fail "no netlist"
+    printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "$netlist" "$models" tests/xprop_tb.sv > "$work/netlist.f"
+fi
