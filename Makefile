@@ -69,12 +69,13 @@ FORCE:
 
 # checks run on every landing
 include tools/equivalence.mk
+include tests/checks.mk
 
 .PHONY: ci bench early eq gate
 SIGNOFF_CONFIG := signoff/tdc_top.toml
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 early: $(LAYOUT)/8_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/8_detail_place.def
@@ -84,4 +85,4 @@ eq: $(EQ_DIR)/pass
 gate: $(LAYOUT)/9_global_route.def
 	python3 scripts/flow_gate.py
 
-ci: bench grt check early eq gate
+ci: bench grt check early eq gate scan-check xprop-check latency-check

@@ -55,16 +55,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=directed",
-      "+test=axi",
-      "+test=calibrate",
-      "+test=swap",
-      "+test=overflow",
-      "+test=saturate",
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=reset",
-      "+test=reset_transfer"
+      "+test=directed +seed=1",
+      "+test=axi +seed=2",
+      "+test=calibrate +seed=3",
+      "+test=swap +seed=4",
+      "+test=overflow +seed=5",
+      "+test=saturate +seed=6",
+      "+test=workload +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=11",
+      "+test=reset +seed=9",
+      "+test=reset_transfer +seed=10",
+      "+test=reset_transfer +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

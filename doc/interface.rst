@@ -202,7 +202,8 @@ A beat is transferred at a rising edge of ``clk_core`` at which ``ro_valid``
 and ``ro_ready`` are both high. While ``ro_valid`` is high and ``ro_ready`` is
 low, ``ro_data`` and ``ro_keep`` hold. A beat carries one word in bits 31:0
 (``ro_keep`` = 01) or two words (``ro_keep`` = 11), never one word in the upper
-half. With ``ro_keep`` = 01 the upper half is 0. Words of one channel leave in their FIFO order. The order between
+half. With ``ro_keep`` = 01 the upper half is 0, and while ``ro_valid`` is low
+``ro_keep`` is 00. Words of one channel leave in their FIFO order. The order between
 channels is free.
 
 Each group's FIFO has one read port, so a group alone delivers at most one word

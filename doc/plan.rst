@@ -200,6 +200,67 @@ is 16 and every channel has its own lane. The design is half the size that
 was estimated. Flops are 70% of the cell area: 348 for each lane (two banks of
 128 taps), 1,230 for each group, 1,196 for the merger's buffers.
 
+Floorplan
+---------
+
+Utilization is the standard-cell area at the start of placement (scan flops
+in, taps and buffers out) over the core area outside the macros. At 52% the
+core is the macro area plus the cell area divided by 0.52, in a 2:1
+rectangle with the long side north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - macro
+     - 683.10 x 416.54 um, 0.2845 mm2
+   * - twelve macros
+     - 3.414 mm2
+   * - standard cells at the start of placement
+     - 0.545 mm2 (commit 22252bb: 0.567 mm2 after repair)
+   * - core at 52%
+     - 4.46 mm2, 2,973.4 x 1,487.8 um
+   * - north pins at 1.38 um
+     - 2,132 pins over 2,942 um
+   * - column pitch
+     - 766.36 um, outer columns flush with the core
+   * - gaps between columns
+     - 83.3 um
+   * - south channel, row channels
+     - 20 um, 45 um
+   * - encoder band
+     - 133 um
+
+Group g takes a column under pair slots 2g and 2g+1, with its three macros
+stacked at R0 from south to north: histogram, table, FIFO. The macros' pins
+set the channels. Port 1 data is on the top edge and port 0 data on the bottom
+edge, so the FIFO's read data faces the band, the table's read data faces the
+FIFO's write data across the upper channel, where the hit word is formed, and
+the histogram's read data faces the table's write data across the lower
+channel, where the increment and the engine sit. The histogram write-back goes
+round the macro to its bottom edge. Each macro's top edge sits 0.8 um above a
+multiple of 6.9 um, where the router reached the top pins, and a 5 um halo
+keeps cells off its pins.
+
+The band along the north edge holds the lanes' first two stages under their
+pins. It is capped at 48% in global placement, so that the final drop's second
+encoders leave it near 59%. The 45 um row channels are narrower than the
+60 um that the plan first allowed, because the band then gains 28 um and holds
+93% of the lanes' tap registers. The trial global route of this outline still
+overflows (*Trial global route at 52%* in runs/), which is the open problem of
+the floorplan.
+
+The power grid has met1 rails, met4 straps every 55.2 um and met5 straps every
+54.4 um, with met5 crossing the macros to their met4 rings. The grid is fed at
+its met5 strap ends on the west and east edges and its met4 strap ends on the
+south edge. Pins are on met2 at three tracks on the north edge, in the front
+end's order: slot p runs ``fe_strobe[2p]``, ``fe_snapshot_2p[0]``,
+``fe_snapshot_(2p+1)[127]``, ``fe_snapshot_2p[1]`` and so on to
+``fe_snapshot_(2p+1)[0]`` and ``fe_strobe[2p+1]``, slots 0 to 7 west to east,
+and the link pins follow at the east end. AXI, clocks, resets and scan are on
+the south edge.
+
 Timing budgets
 --------------
 
