@@ -85,3 +85,35 @@ Records
   causes and the floorplan changes.
 - *Timing at the trial route* (trial_route_timing.rst): the register read and
   readout paths and their fixes.
+
+Checks seen to fail
+-------------------
+
+Every check that the project writes was run once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - floorplan check (``make check``)
+     - placed DEF with ``fe_strobe[0]`` moved 2,000 um east
+     - fails on the north pin order and the pin pitch
+   * - trial-route gate (``make gate``)
+     - signoff/pending without its two trial-route rows
+     - fails on -0.223 ns setup and the congested gcells
+   * - equivalence (``make eq``)
+     - placed netlist with one ``and2`` turned into an ``or2``
+     - not equivalent, registers without partner
+   * - scan shift, four-state, latency
+     - see tests/README.rst
+     - each fails as recorded there
+
+CI
+--
+
+``.ci/run`` on a clean clone at commit 268bb0c, with an empty HOME, passed in
+7 minutes 11 seconds: the bench with coverage and mutants (4 minutes), the
+flow to the trial global route, the floorplan check, the early sign-off,
+equivalence, the gate and the three own checks.

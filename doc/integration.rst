@@ -1,0 +1,92 @@
+Integration notes
+=================
+
+``tdc_top`` abuts the front-end macro on its north edge and the serializer at
+its north-east corner. The chip's power grid meets it on the west, east and
+south edges. This note gives what the chip must provide and what it can rely
+on. The ports and registers are specified in *Interface of tdc_top*.
+
+Outline and pins
+----------------
+
+The core is 2,973.4 x 1,487.8 um in the current floorplan, with the long side
+north. Every front-end pin and the readout link are on the north edge on met2
+at a pitch of 1.38 um. Pair slot p (p = 0 to 7, west to east) runs
+``fe_strobe[2p]``, ``fe_snapshot_2p[0]``, ``fe_snapshot_(2p+1)[127]``,
+``fe_snapshot_2p[1]``, ``fe_snapshot_(2p+1)[126]`` and so on to
+``fe_snapshot_2p[127]``, ``fe_snapshot_(2p+1)[0]``, then ``fe_strobe[2p+1]``.
+This is the front end's own order, which interleaves the taps of mirrored
+channel pairs. The ``ro_*`` pins follow at the east end. AXI4-Lite, clocks,
+resets, ``scan_en``, ``test_mode`` and the scan ports are on the south edge.
+Both revisions keep the same pins, pin order and outline.
+
+Clocks
+------
+
+``clk_core`` (100 MHz) and ``clk_axi`` (50 MHz) are asynchronous. In scan
+shift the tester drives both at 25 MHz with ``scan_en`` and ``test_mode``
+high.
+
+The port budgets count from the mean arrival of ``clk_core`` at the block's
+registers, not from the clock pin. The chip must therefore clock the front end
+and the serializer in step with that arrival. Both revisions hold the mean
+insertion delay of ``clk_core`` inside this window, which is the latency to
+give the block's clock in chip-level timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion delay of clk_core
+   * - ss_100C_1v60
+     - 1.6 to 2.4 ns
+   * - ff_n40C_1v95
+     - 0.6 to 1.0 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay
+     - Output delay
+     - Minimum
+   * - ``fe_*``
+     - 3.5 ns
+     -
+     - 0 ns
+   * - ``ro_*``
+     - 5.0 ns
+     - 5.0 ns
+     - 0 ns
+   * - ``s_axi_*``
+     - 9.0 ns (of ``clk_axi``)
+     - 9.0 ns
+     - 0 ns
+
+Inputs are timed as driven by ``sky130_fd_sc_hd__buf_4`` and outputs as
+loaded by 10 fF.
+
+Resets
+------
+
+Both resets assert asynchronously and must be held low for at least 100 ns
+with both clocks running. A reset of one domain alone is allowed. After
+``rst_core_n`` rises the histogram clear takes 512 ``clk_core`` cycles
+(``STATUS.CLEAR_DONE``), during which hits are written but not counted. In
+test mode both resets act directly from their pins.
+
+Readout link
+------------
+
+The link follows valid/ready rules: ``ro_data`` and ``ro_keep`` hold while
+``ro_valid`` is high and ``ro_ready`` is low. The serializer can hold
+``ro_ready`` low for any time, and the FIFOs then fill and drop hits, which
+are counted and flagged. With ``ro_ready`` high the link carries two words per
+cycle while at least two groups have words waiting.
+
+Hand-off
+--------
+
+The hand-off views are GDS, the netlist, extracted parasitics, a timing model
+and an abstract, for both revisions. None is produced yet, because the block
+has not been routed.
