@@ -177,7 +177,8 @@ Size
 ----
 
 The first synthesis was run at full size with both lane counts, at
-ss_100C_1v60 with registers kept as written.
+ss_100C_1v60 with registers kept as written (*First synthesis and sizing* in
+runs/).
 
 .. list-table::
    :header-rows: 1
@@ -187,18 +188,22 @@ ss_100C_1v60 with registers kept as written.
      - Registers
      - Standard-cell area
    * - 16
-     - 39,493
-     - 12,365
-     - 0.470 mm2
+     - 39,383
+     - 12,309
+     - 0.467 mm2
    * - 8
      - 34,189
      - 9,669
      - 0.390 mm2
 
+At commit 22252bb synthesis gives 40,157 cells and 12,349 registers, with
+0.472 mm2 of standard cells.
+
 Sixteen lanes land nearer the estimate of 80,000 cells, so ``ENCODER_LANES``
 is 16 and every channel has its own lane. The design is half the size that
-was estimated. Flops are 70% of the cell area: 348 for each lane (two banks of
-128 taps), 1,230 for each group, 1,196 for the merger's buffers.
+was estimated. Flops are 70% of the cell area: about 310 for each lane (two
+banks of 128 taps), 1,230 for each group, 1,324 for the merger's buffers and
+head registers.
 
 Floorplan
 ---------
