@@ -13,3 +13,6 @@ $(LAYOUT)/$(1).def: $(STAMP)/$(1).md5
 	$(LAYOUT_TOOL) -log $(LAYOUT)/$(1).log flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl > /dev/null 2>&1 || { grep -i 'error' $(LAYOUT)/$(1).log | tail -5; exit 1; }
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+$(LAYOUT)/final.def: $(STAMP)/final.md5
+	$(LAYOUT_TOOL) -log $(LAYOUT)/final.log flow/final.tcl > /dev/null 2>&1 || { grep -i 'error' $(LAYOUT)/final.log | tail -5; exit 1; }
