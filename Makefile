@@ -3,14 +3,20 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT := build/layout
 STAMP := build/stamp
-STAGES := 1_floorplan 2_scan_swap 3_tapcell 4_pdn 5_global_place 6_scan_stitch 7_repair 8_detail_place 9_global_route
+STAGES := 1_floorplan 2_scan_swap 3_tapcell 4_pdn 5_global_place 6_scan_stitch 7_repair 8_detail_place 9_global_route \
+	10_clock_tree 11_tree_repair 12_route_guides 13_detail_route 14_antennas 15_fill
 
-.PHONY: synth floorplan place grt check picture clean FORCE
+.PHONY: synth floorplan place grt cts route final gds clock_report check picture clean FORCE
 
 synth: build/synth/tdc_top.v
 floorplan: $(LAYOUT)/4_pdn.def
 place: $(LAYOUT)/8_detail_place.def
 grt: $(LAYOUT)/9_global_route.def
+cts: $(LAYOUT)/11_tree_repair.def
+route: $(LAYOUT)/14_antennas.def
+final: $(LAYOUT)/final.def
+gds: $(LAYOUT)/final.gds
+clock_report: $(LAYOUT)/clock_report.log
 check: $(LAYOUT)/check_floorplan.log
 picture: $(LAYOUT)/8_detail_place.png
 
@@ -40,6 +46,13 @@ INPUTS_6_scan_stitch := flow/scan_stitch.tcl $(LAYOUT)/5_global_place.def $(FLOW
 INPUTS_7_repair := flow/repair.tcl $(LAYOUT)/6_scan_stitch.def $(FLOW)
 INPUTS_8_detail_place := flow/detail_place.tcl $(LAYOUT)/7_repair.def $(FLOW)
 INPUTS_9_global_route := flow/global_route.tcl $(LAYOUT)/8_detail_place.def $(FLOW)
+INPUTS_10_clock_tree := flow/clock_tree.tcl $(LAYOUT)/8_detail_place.def $(FLOW)
+INPUTS_11_tree_repair := flow/tree_repair.tcl $(LAYOUT)/10_clock_tree.def $(FLOW)
+INPUTS_12_route_guides := flow/route_guides.tcl $(LAYOUT)/11_tree_repair.def $(FLOW)
+INPUTS_13_detail_route := flow/detail_route.tcl $(LAYOUT)/12_route_guides.def $(FLOW)
+INPUTS_14_antennas := flow/antennas.tcl $(LAYOUT)/13_detail_route.def $(FLOW)
+INPUTS_15_fill := flow/fill.tcl $(LAYOUT)/14_antennas.def $(FLOW)
+INPUTS_final := flow/final.tcl $(LAYOUT)/15_fill.def $(FLOW)
 
 # content stamps
 # Each stamp holds the sums of its stage's inputs and is rewritten only when
@@ -50,7 +63,7 @@ $(STAMP)/$(1).md5: $(INPUTS_$(1)) FORCE
 	@md5sum $(INPUTS_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(foreach stage,synth $(STAGES),$(eval $(call content_stamp,$(stage))))
+$(foreach stage,synth $(STAGES) final,$(eval $(call content_stamp,$(stage))))
 
 # floorplan and scan checks
 $(LAYOUT)/check_floorplan.log: scripts/check_floorplan.tcl $(LAYOUT)/5_global_place.def $(LAYOUT)/8_detail_place.def flow/settings.tcl
@@ -59,11 +72,46 @@ $(LAYOUT)/check_floorplan.log: scripts/check_floorplan.tcl $(LAYOUT)/5_global_pl
 	@mv $@.tmp $@
 	@grep -v '^\[INFO' $@ | grep '^FAIL\|^density\|^check_floorplan'
 
+# GDS
+# KLayout merges the layouts of the cells and the SRAM into the routed DEF.
+# The technology file names its LEFs relative to the DEF, so a copy made
+# for build/layout goes to a run-time folder with the layer properties.
+# The block's pins come out on the pin datatype (16) alone, where the top's
+# wires can stop short of the drawn metal, so they are copied to the drawing
+# datatype (20) of met2 to met5.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+GDS_TECH := build/klayout/sky130hd.lyt
+GDS_CELLS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds
+
+$(GDS_TECH): $(PLATFORM_DIR)/sky130hd.lyt $(PLATFORM_DIR)/sky130hd.lyp
+	@mkdir -p $(@D)
+	cp $(PLATFORM_DIR)/sky130hd.lyp $(@D)/
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	    build/kit/$(SRAM).lef --reference-dir $(LAYOUT)
+
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def $(GDS_TECH) $(KIT)
+	klayout -zz -rd design_name=tdc_top -rd in_def=$< -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	    -rd out_file=$(LAYOUT)/final.tmp.gds -rd tech_file=$(GDS_TECH) -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT)/final_gds.log 2>&1 || { tail -5 $(LAYOUT)/final_gds.log; exit 1; }
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	    [top.shapes(layout.layer(layer, 20)).insert(top.shapes(layout.layer(layer, 16))) for layer in (69, 70, 71, 72)]; \
+	    layout.write(sys.argv[1])' $(LAYOUT)/final.tmp.gds
+	@mv $(LAYOUT)/final.tmp.gds $@
+
+# clock insertion and skew at each corner and mode
+$(LAYOUT)/clock_report.log: scripts/clock_report.tcl $(LAYOUT)/final.def constraints/func.sdc constraints/shift.sdc $(KIT)
+	@rm -f $@.tmp
+	@for corner in slow fast; do for mode in func shift; do \
+	    CLOCK_CORNER=$$corner CLOCK_MODE=$$mode openroad -exit scripts/clock_report.tcl >> $@.tmp 2>&1 || status=1; \
+	done; done; grep '^clock report\|^FAIL' $@.tmp; exit $${status:-0}
+	@mv $@.tmp $@
+
 $(LAYOUT)/%.png: $(LAYOUT)/%.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ openroad -exit scripts/layout_image.tcl > $@.log 2>&1
 
 clean:
-	rm -rf build/synth build/layout build/stamp build/kit
+	rm -rf build/synth build/layout build/stamp build/kit build/klayout
 
 FORCE:
 
@@ -74,7 +122,7 @@ include tests/checks.mk
 .PHONY: ci bench early eq gate
 SIGNOFF_CONFIG := signoff/tdc_top.toml
 
-bench:
+bench: $(KIT)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 early: $(LAYOUT)/8_detail_place.def

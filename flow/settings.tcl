@@ -4,11 +4,16 @@ set sram sky130_sram_2kbyte_1rw1r_32x512_8
 set layout_dir build/layout
 file mkdir $layout_dir
 
-# timing libraries
-# The SRAM view is a run-time copy without the 0.04 ns input slew limit,
-# which no cell meets.
-read_liberty $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty build/kit/$sram.lib
+# timing corners
+# Setup is repaired at the slow corner and hold at the fast one. The SRAM
+# has a typical view only, which serves both, in a run-time copy without the
+# 0.04 ns input slew limit that no cell meets.
+define_corners slow fast
+read_liberty -corner slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach corner {slow fast} {
+    read_liberty -corner $corner build/kit/$sram.lib
+}
 
 # floorplan
 set target_utilization 0.52
@@ -21,6 +26,28 @@ set north_pin_pitch 1.38
 set pin_layer met2
 set min_routing_layer met1
 set max_routing_layer met4
+
+# clock tree
+set clock_max_skew 0.15
+set clock_max_slew 0.25
+set min_clock_layer met3
+
+# repair after the tree
+set hold_margin 0.15
+
+# routing
+# Detailed routing is bounded by its iterations, since the router does not
+# converge in the crowded channels.
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set route_iterations 12
+
+# extraction
+# The tool layer may add options of its own extractor.
+set extraction_options {}
+
+# fill
+set fill_cells {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
 
 # scan
 set core_chains 15
@@ -62,6 +89,14 @@ proc open_stage {name} {
     read_db $layout_dir/$name.odb
     set_dont_use $dont_use_cells
     read_constraints
+}
+
+proc report_corners {} {
+    foreach corner {slow fast} {
+        puts [format "%s corner: setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns" $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
 }
 
 proc save_stage {name} {
