@@ -1,11 +1,11 @@
-# equivalence of the placed netlist with the RTL
+# equivalence of the routed netlist with the RTL
 # The checker refuses paths through a link and inputs in its working folder,
 # so it runs in the real folder with its inputs one level below.
 EQ_DIR := build/eq
 EQ_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 EQ_SRAM_LIB := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 EQ_LIBS := $(EQ_CELL_LIB) $(EQ_SRAM_LIB)
-EQ_DEF ?= $(LAYOUT)/8_detail_place.def
+EQ_DEF ?= $(LAYOUT)/final.def
 
 $(EQ_DIR)/in/ref.v: $(RTL) $(KIT)
 	@mkdir -p $(@D)
