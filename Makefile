@@ -130,7 +130,14 @@ early: $(LAYOUT)/8_detail_place.def
 
 eq: $(EQ_DIR)/pass
 
-gate: $(LAYOUT)/9_global_route.def
+gate: $(LAYOUT)/9_global_route.def $(LAYOUT)/final.def
 	python3 scripts/flow_gate.py
 
-ci: bench grt check early eq gate scan-check xprop-check latency-check
+ci: bench grt check early final eq gate scan-check xprop-check latency-check
+
+# full sign-off and the own checks, outside CI
+.PHONY: signoff
+signoff: $(LAYOUT)/final.gds
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) -k clock_report check scan-check xprop-check latency-check || status=1; \
+	exit $$status

@@ -1,5 +1,5 @@
-# own checks on the netlist or DEF in CHECK_NETLIST, the placed one by default
-CHECK_NETLIST ?= build/layout/8_detail_place.def
+# own checks on the netlist or DEF in CHECK_NETLIST, the routed one by default
+CHECK_NETLIST ?= build/layout/final.def
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 LATENCY_NETLIST ?= $(CHECK_NETLIST)
 LATENCY_BOUND ?= 12
