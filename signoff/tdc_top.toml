@@ -16,7 +16,12 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["groups[*].u_group.u_*_ram.u_macro/addr0[*]", "groups[*].u_group.u_*_ram.u_macro/addr1[*]", "groups[*].u_group.u_*_ram.u_macro/wmask0[*]"]
+reason = "the SRAM view limits slew on its address and mask pins to 0.04 ns, which no cell of the library can drive over the macro's pin capacitance; these pins are held to the SDC's limit"
 
 [[timing.port]]
 name = ["*"]
