@@ -27,8 +27,10 @@ corners, parasitics, sdc, constrained and exceptions. The goals hold
      - -0.036 ns (3 scan paths, ff_n40C_1v95)
    * - power on the workload
      - 188 mW
-   * - static IR drop
-     - within the 3% limit (check passed)
+   * - static IR drop, fed over every met5 pin shape
+     - 0.066% VDD, 0.064% VSS
+   * - static IR drop, fed at the strap ends of the plan
+     - 0.53% VDD, 0.45% VSS (limit 3%)
    * - wire length
      - 3.81 m
    * - cell area in the final layout
@@ -57,3 +59,11 @@ clock slew follows from a tree aimed at 0.25 ns at the slow corner, and the
 107 unbuffered ports from a flow without port buffers. Each failure is listed
 in signoff/pending with its figure. The figures of this run are recorded in
 runs/signoff.csv, which the sign-off command writes with ``--record``.
+
+The full run fed the grid over every met5 pin shape. The plan feeds it at
+the met5 strap ends on the west and east edges and the met4 strap ends on the
+south edge, where the chip's grid abuts, so those points (112 on VDD and 114
+on VSS, from ``scripts/feed_points.py`` on the final DEF) now stand in the
+configuration as ``power.sources``. A run of power and ir alone on the same
+layout gives a worst static drop of 9.46 mV (0.53%) on VDD at a clock buffer
+in the middle of the block, and 8.17 mV (0.45%) on VSS.
