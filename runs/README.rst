@@ -5,8 +5,10 @@ Each row is one run of the flow from synthesis, at full size. Slack is func
 mode at ss_100C_1v60 with 5% on-chip variation, scan flops and clock gates in,
 ideal clocks, and wires estimated from the trial global route. Hold is at the
 same corner. Overflow is the share of the die whose routing demand exceeds
-what detailed routing can fill. No run has reached detailed routing, so there
-is no DRC count yet. Area is standard-cell area at the start of placement.
+what detailed routing can fill. Area is standard-cell area at the start of
+placement. The routed rows give the flow's extracted timing (setup at
+ss_100C_1v60, hold at ff_n40C_1v95) and the router's own violation count,
+and the sign-off row gives the sign-off command's figures.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +19,7 @@ is no DRC count yet. Area is standard-cell area at the start of placement.
      - WNS (ns)
      - TNS (ns)
      - Hold (ns)
-     - Overflow
+     - Overflow, DRC
      - Area (mm2)
    * - first floorplan, 60 um channels
      - 312e7f6
@@ -75,6 +77,30 @@ is no DRC count yet. Area is standard-cell area at the start of placement.
      - 0.50
      - 17%
      - 0.567
+   * - fast corner in the flow, no crosstalk buffering
+     - cdb575e
+     - trial global route
+     - -1.03
+     -
+     -
+     - 19%
+     - 0.549
+   * - first back end
+     - cdb575e
+     - detailed route, fill, GDS
+     - -0.379
+     - -0.531
+     - 0.032
+     - 19%, 13,776 DRC
+     - 0.549
+   * - first full sign-off
+     - cdb575e
+     - sign-off
+     - -0.445
+     -
+     - -0.036
+     - 18,199 DRC
+     - 0.549
 
 Records
 -------
@@ -85,6 +111,10 @@ Records
   causes and the floorplan changes.
 - *Timing at the trial route* (trial_route_timing.rst): the register read and
   readout paths and their fixes.
+- *Back end, first pass* (back_end_first_pass.rst): clock tree, repair,
+  routing, antennas and GDS in the overflowing outline.
+- *Sign-off, first pass* (signoff_first_pass.rst): the first full sign-off
+  run and its failures.
 
 Checks seen to fail
 -------------------

@@ -7,53 +7,69 @@ into four group FIFOs and drains them onto a 64-bit valid/ready link, with
 AXI4-Lite for configuration and status. It is one flat level in sky130hd at
 100 MHz, with twelve 512x32 SRAM macros.
 
-![Placed tdc_top](doc/placed.png)
+![Routed tdc_top](doc/layout.png)
 
-The picture shows the placed block at commit 22252bb: the twelve macros in
+The picture shows the routed block of commit cdb575e: the twelve macros in
 four group columns, the encoder band along the north edge under the
-front-end pins, and the logic in the channels and gaps.
+front-end pins, and the logic and wires in the channels and gaps.
 
 ## Targets and results
 
-Figures are from the flow at commit 22252bb unless the row names another run
-(see runs/). Slack is func mode at ss_100C_1v60 with 5% on-chip variation,
-ideal clocks and wires from the trial global route.
+The figures come from the full sign-off run on the routed layout of commit
+cdb575e (runs/signoff_first_pass.rst), unless the source names another run.
+The block is not signed off: the verdict is SIGNOFF FAIL, with 22 checks
+passed and 7 failed.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| core clock, setup | 100 MHz at ss_100C_1v60 | WNS -0.22 ns, TNS -0.25 ns | trial global route |
-| AXI clock, setup | 50 MHz | WNS +6.54 ns | trial global route |
-| hold at the fast corner | 0.05 ns uncertainty | not run: no clock tree yet | |
-| outline | about 2:1, long side north | core 2,973.4 x 1,487.8 um (1.998) | floorplan check |
-| starting utilization | 52% | 52% set, 53.7% after repair | floorplan check |
-| encoder band at placement | at most 48% | 44.7% | floorplan check |
-| routing | met1 to met4, no overflow | 17% of the die over capacity | trial global route |
-| static IR drop | 3% per rail | not run | |
-| latency, snapshot pin to FIFO write | 12 cycles | 9 cycles by design (E0 to E9) | doc/plan.rst |
+| core clock, setup | 100 MHz at ss_100C_1v60 | internal paths met (+0.068 ns); output `ro_data[15]` -0.445 ns | sign-off |
+| AXI clock, setup | 50 MHz | met | sign-off |
+| hold | 0 ns at every corner | -0.036 ns on 3 scan paths at ff_n40C_1v95 | sign-off |
+| clock-pin slew at typical | 150 ps | 756 ps, 4,645 of 12,349 pins over | sign-off |
+| clk_core insertion window | 1.6 to 2.4 ns ss, 0.6 to 1.0 ns ff | 4.00 ns ss, 1.46 ns ff | clock report |
+| outline | about 2:1, long side north | core 2,988.6 x 1,496.0 um (2.0) | floorplan |
+| starting utilization | 52% | 52% (0.549 mm2 over 1.056 mm2) | floorplan |
+| encoder band at placement | at most 48% | 44.7% | floorplan check, 22252bb |
+| routing | met1 to met4, no violation | 18,199 violations, 8,717 shorts; route overflows by 19% | sign-off, back-end record |
+| DRC, LVS, antennas | clean | 4,193 DRC markers, 302 LVS shorts, 137 antenna nets | sign-off |
+| static IR drop | 3% per rail | 0.53% VDD, 0.45% VSS | power and ir at the plan's feed points |
+| latency, snapshot pin to FIFO write | 12 cycles | 9 cycles on RTL and routed netlist | latency check |
 | readout words per cycle | at least 1.98 | 2.000 | testbench workload |
 | group words per cycle | at least 0.99 | 1.000 | testbench workload |
-| size | about 80,000 cells | 40,157 cells, 12,349 registers | synthesis |
+| size | about 80,000 cells | 40,145 cells | synthesis |
+| power on the workload | | 188 mW at tt_025C_1v80 | sign-off |
 
 ## State
 
-Closed: the specification (doc/interface.rst), the reference model and
-testbench, the full RTL with 16 encoder lanes, constraints for func and shift,
-synthesis and the flow through detailed placement and a trial global route,
-equivalence of the placed netlist with the RTL, and the CI checks below.
+The RTL is frozen at commit 22252bb. At that commit the standard-cell area at
+the start of placement is 0.549 mm2 (scan flops in, taps and buffers out), the
+macro area is 3.414 mm2, and the 52% rule gives a core of 2,988.6 x 1,496.0 um.
+Later RTL changes cite a report, a review finding or a failing test.
 
-Open: the trial global route overflows on 17% of the die in the 52% outline
-(runs/trial_global_route.rst), so the block has not been routed. The clock
-tree, routing, GDS and a full sign-off run are not done, and the design is not
-signed off. Every miss is listed in signoff/pending.
+Closed: the specification (doc/interface.rst), the reference model and
+testbench (all runs pass, coverage and mutants pass), the full RTL with 16
+encoder lanes, constraints for func and shift, synthesis and the flow to a
+routed layout and GDS, equivalence of the routed netlist with the RTL, the
+crossings, scan chains, four-state and latency checks, and IR drop.
+
+Open: the outline of the 52% rule overflows by 19% at global route
+(runs/trial_global_route.rst), so detailed routing ends with violations, and
+the routing, DRC, LVS and antenna checks fail. The clock tree misses the
+typical-corner slew limit and the plan's insertion window, one link output
+misses setup and three scan paths miss hold. Every miss is listed in
+signoff/pending with its figure.
 
 ## Use
 
-    make ci        # what CI runs: bench, flow to the trial route, checks
+    make ci        # what CI runs: bench, flow to the routed layout, checks
     make synth     # synthesis
     make place     # floorplan, scan, placement
     make grt       # trial global route and timing reports
+    make final     # clock tree, routing, fill and the final views
+    make gds       # GDS
     make check     # floorplan and scan check
-    make eq        # equivalence of the placed netlist with the RTL
+    make eq        # equivalence of the routed netlist with the RTL
+    make signoff   # full sign-off and the own checks
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
 tools named in tools/README.rst (synthesis, layout, simulation and
