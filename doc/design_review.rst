@@ -151,7 +151,8 @@ Second review
      - The plan fixes a ``clk_core`` insertion-delay window per corner for
        both revisions, used as the tree's target and given in the
        integration notes.
-     - not built yet: checked on the layout once the tree is built
+     - ``make clock_report`` on each layout, at each corner and mode; the
+       first tree misses the window (listed in signoff/pending)
    * - S6
      - A core reset between a write address and its data either answers the
        write before W is taken or pairs the pending W with the next address.

@@ -88,5 +88,7 @@ Hand-off
 --------
 
 The hand-off views are GDS, the netlist, extracted parasitics, a timing model
-and an abstract, for both revisions. None is produced yet, because the block
-has not been routed.
+and an abstract, for both revisions. ``make final`` writes the netlist
+(build/layout/final.v) and the parasitics at the max and min RC corners, and
+``make gds`` the GDS, from a layout that does not yet pass sign-off. The
+abstract and the timing model are not written yet.
