@@ -119,7 +119,7 @@ FORCE:
 include tools/equivalence.mk
 include tests/checks.mk
 
-.PHONY: ci bench early eq gate
+.PHONY: ci bench early layout eq gate
 SIGNOFF_CONFIG := signoff/tdc_top.toml
 
 bench: $(KIT)
@@ -128,12 +128,15 @@ bench: $(KIT)
 early: $(LAYOUT)/8_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/8_detail_place.def
 
+layout: $(LAYOUT)/final.def
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing
+
 eq: $(EQ_DIR)/pass
 
 gate: $(LAYOUT)/9_global_route.def $(LAYOUT)/final.def
 	python3 scripts/flow_gate.py
 
-ci: bench grt check early final eq gate scan-check xprop-check latency-check
+ci: bench grt check early final layout eq gate scan-check xprop-check latency-check
 
 # full sign-off and the own checks, outside CI
 .PHONY: signoff

@@ -303,6 +303,13 @@ mixes the clocks, and none ends on the first stage of a synchronizer. The
 clock gates take ``scan_en`` on their test enable, so every register shifts
 in shift mode.
 
+Sign-off levels
+---------------
+
+The block is one flat level, signed off as ``tdc_top``. No part is hardened
+apart, so no timing across a hierarchy is needed and the project has no
+flat-timing script.
+
 Final drop
 ----------
 
