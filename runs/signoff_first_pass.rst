@@ -38,6 +38,47 @@ corners, parasitics, sdc, constrained and exceptions. The goals hold
    * - core area
      - 4.471 mm2
 
+Slack by mode and corner, worst over internal paths and ports (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Output setup
+     - Hold
+     - Recovery
+   * - func, ss_100C_1v60
+     - 0.068
+     - -0.445 (1 endpoint)
+     - 0.152
+     - 1.959
+   * - func, tt_025C_1v80
+     - 2.024
+     - 1.969
+     - -0.034 (2 endpoints, -0.058 in all)
+     - 5.395
+   * - func, ff_n40C_1v95
+     - 2.855
+     - 3.051
+     - -0.036 (3 endpoints, -0.065 in all)
+     - 6.876
+   * - shift, ss_100C_1v60
+     - 4.658
+     - 27.29
+     - 0.152
+     - 3.337
+   * - shift, tt_025C_1v80
+     - 6.958
+     - 28.40
+     - -0.034
+     - 6.231
+   * - shift, ff_n40C_1v95
+     - 7.998
+     - 28.89
+     - -0.036
+     - 7.506
+
 The failures, with the sign-off lines::
 
    slack:output_setup/func/ss_100C_1v60 -0.44519 ns, u_merger.ro_data[15] to ro_data[15]; 1 of 124 endpoints miss
