@@ -85,7 +85,8 @@ sign-off. Results go under build/.
 | rtl/ | RTL, one module per file |
 | model/, tb/ | reference model and testbench |
 | constraints/ | SDC for func and shift |
-| flow/, scripts/ | layout stages and own checks |
+| flow/, scripts/ | layout stages and own layout checks |
+| tests/ | own checks: scan shift, four-state run, latency, with their bad inputs in tests/cases/ |
 | tools/ | make include and scripts that name the tools |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | table of runs and run records |
