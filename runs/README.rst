@@ -143,7 +143,13 @@ Every check that the project writes was run once on a bad input:
 CI
 --
 
-``.ci/run`` on a clean clone at commit 268bb0c, with an empty HOME, passed in
-7 minutes 11 seconds: the bench with coverage and mutants (4 minutes), the
-flow to the trial global route, the floorplan check, the early sign-off,
-equivalence, the gate and the three own checks.
+``.ci/run`` was run on clean clones with an empty HOME and a copy of the
+locked limits beside them. At commit 268bb0c, with the flow ending at the
+trial global route, it passed in 7 minutes 11 seconds. At commit 9a80300,
+through the routed layout, it passed in 29 minutes 34 seconds with another
+run sharing the machine: the bench with coverage and mutants, the flow to the
+final views, the floorplan check, the early sign-off, the placement, macro,
+grid and routing checks (routing open on its pending rows), equivalence of
+the routed netlist, the gate, and the three own checks. The routed figures
+of the gate (13,776 router violations, -0.379 ns setup, +0.032 ns hold)
+repeated exactly in both clones and in the work tree.
