@@ -1,10 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements. Each row gives a case
-that failed the plan as it then stood, its severity, the fix, and the test or
-run that covers it. Tests are runs of the top-level testbench (``+test=NAME``)
-described in *Testbench* (tb/README.rst).
+Two rounds of review worked concrete cases through the plan against the
+requirements. Each row gives a case that failed the plan as it then stood,
+its severity, the fix, and the test or run that covers it. The cases of the
+second round were found by reading alone, and each was then run as a test on
+the design. Tests are runs of the top-level testbench (``+test=NAME``) described in
+*Testbench of tdc_top* (tb/README.rst).
 
 First review
 ------------
