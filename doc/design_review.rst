@@ -6,7 +6,7 @@ requirements. Each row gives a case that failed the plan as it then stood,
 its severity, the fix, and the test or run that covers it. The cases of the
 second round were found by reading alone, and each was then run as a test on
 the design. Tests are runs of the top-level testbench (``+test=NAME``) described in
-*Testbench of tdc_top* (tb/README.rst).
+*Testbench of tdc_top* in tb/.
 
 First review
 ------------

@@ -105,15 +105,15 @@ and the sign-off row gives the sign-off command's figures.
 Records
 -------
 
-- *First synthesis and sizing* (first_synthesis.rst): cell counts for 16 and
+- *First synthesis and sizing*: cell counts for 16 and
   8 lanes and the choice of 16.
-- *Trial global route at 52%* (trial_global_route.rst): the congestion, its
+- *Trial global route at 52%*: the congestion, its
   causes and the floorplan changes.
-- *Timing at the trial route* (trial_route_timing.rst): the register read and
+- *Timing at the trial route*: the register read and
   readout paths and their fixes.
-- *Back end, first pass* (back_end_first_pass.rst): clock tree, repair,
+- *Back end, first pass*: clock tree, repair,
   routing, antennas and GDS in the overflowing outline.
-- *Sign-off, first pass* (signoff_first_pass.rst): the first full sign-off
+- *Sign-off, first pass*: the first full sign-off
   run and its failures.
 
 Checks seen to fail
@@ -137,7 +137,7 @@ Every check that the project writes was run once on a bad input:
      - placed netlist with one ``and2`` turned into an ``or2``
      - not equivalent, registers without partner
    * - scan shift, four-state, latency
-     - see tests/README.rst
+     - see *Own checks of tdc_top* in tests/
      - each fails as recorded there
 
 CI

@@ -16,7 +16,7 @@ front-end pins, and the logic and wires in the channels and gaps.
 ## Targets and results
 
 The figures come from the full sign-off run on the routed layout of commit
-cdb575e (runs/signoff_first_pass.rst), unless the source names another run.
+cdb575e (*Sign-off, first pass* in runs/), unless the source names another run.
 The block is not signed off: the verdict is SIGNOFF FAIL, with 22 checks
 passed and 7 failed.
 
@@ -46,14 +46,14 @@ the start of placement is 0.549 mm2 (scan flops in, taps and buffers out), the
 macro area is 3.414 mm2, and the 52% rule gives a core of 2,988.6 x 1,496.0 um.
 Later RTL changes cite a report, a review finding or a failing test.
 
-Closed: the specification (doc/interface.rst), the reference model and
+Closed: the specification (*Interface of tdc_top* in doc/), the reference model and
 testbench (all runs pass, coverage and mutants pass), the full RTL with 16
 encoder lanes, constraints for func and shift, synthesis and the flow to a
 routed layout and GDS, equivalence of the routed netlist with the RTL, the
 crossings, scan chains, four-state and latency checks, and IR drop.
 
 Open: the outline of the 52% rule overflows by 19% at global route
-(runs/trial_global_route.rst), so detailed routing ends with violations, and
+(*Trial global route at 52%* in runs/), so detailed routing ends with violations, and
 the routing, DRC, LVS and antenna checks fail. The clock tree misses the
 typical-corner slew limit and the plan's insertion window, one link output
 misses setup and three scan paths miss hold. Every miss is listed in
@@ -72,7 +72,7 @@ signoff/pending with its figure.
     make signoff   # full sign-off and the own checks
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
-tools named in tools/README.rst (synthesis, layout, simulation and
+tools named in *Tools* in tools/ (synthesis, layout, simulation and
 equivalence tools, with their versions and the step each runs), OpenROAD for
 pictures and checks, and the `signoff` command, which is the project's
 sign-off. Results go under build/.
