@@ -69,8 +69,11 @@ loaded by 10 fF.
 Resets
 ------
 
-Both resets assert asynchronously and must be held low for at least 100 ns
-with both clocks running. A reset of one domain alone is allowed. After
+Both resets assert asynchronously. ``rst_core_n`` must be held low for at
+least 120 ns and ``rst_axi_n`` for at least 100 ns, with both clocks running.
+The core enters reset up to five ``clk_axi`` periods after ``rst_core_n``
+falls, once the AXI slave has stopped taking accesses, and the hit path runs
+until then. A reset of one domain alone is allowed. After
 ``rst_core_n`` rises the histogram clear takes 512 ``clk_core`` cycles
 (``STATUS.CLEAR_DONE``), during which hits are written but not counted. In
 test mode both resets act directly from their pins.

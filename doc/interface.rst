@@ -404,9 +404,42 @@ Shared resources
 Resets
 ------
 
-Both resets assert asynchronously and release through a two-flop synchronizer
-in their own domain. Each must be held low for at least 100 ns (five
-``clk_axi`` periods) with both clocks running.
+Both resets assert asynchronously. ``rst_axi_n`` clears the AXI slave at
+once and releases through a two-flop synchronizer on ``clk_axi``.
+``rst_core_n`` reaches the core through the AXI slave, which first stops
+taking accesses and then holds the core in reset, so that no access is taken
+while the core is in reset. ``rst_core_n`` must be held low for at least
+120 ns (six ``clk_axi`` periods) and ``rst_axi_n`` for at least 100 ns, with
+both clocks running.
+
+The slave sees ``rst_core_n`` through a two-flop synchronizer on ``clk_axi``,
+at the second or third ``clk_axi`` edge after it falls (edge S). The core's
+own reset path is independent of ``rst_axi_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or event
+     - What happens
+   * - S
+     - The slave takes no new access from this edge on. An access whose
+       ready pulse was already high before S completes its handshake at S.
+   * - S + 2
+     - The core enters reset. Every register on ``clk_core`` returns to its
+       reset value, the FIFOs empty and ``ro_valid`` falls. The table is not
+       cleared, but every channel returns to the linear default. Strobes are
+       taken up to this point.
+   * - after S + 2
+     - An access that the slave took and the core had not completed ends with
+       SLVERR, and one that the core completed ends with the core's answer.
+   * - ``rst_core_n`` rises
+     - The slave sees the release at the second or third ``clk_axi`` edge
+       (edge R) and lets the core go at R + 2. The core leaves reset at the
+       second ``clk_core`` edge after that and clears the histogram in the
+       sweep that follows.
+   * - core running again
+     - The slave sees the core leave reset through a two-flop synchronizer on
+       ``clk_axi`` and takes accesses again from the next edge.
 
 .. list-table::
    :header-rows: 1
@@ -414,23 +447,15 @@ in their own domain. Each must be held low for at least 100 ns (five
    * - Reset
      - Effect
    * - ``rst_core_n`` alone
-     - Every register on ``clk_core`` returns to its reset value, the FIFOs
-       empty and ``ro_valid`` falls. The table is not cleared, but every
-       channel returns to the linear default. The histogram is cleared by the
-       sweep after release. The AXI slave sees the reset through a two-flop
-       synchronizer on ``clk_axi``: from the fourth ``clk_axi`` edge after
-       ``rst_core_n`` falls until two edges after it rises, its ready outputs
-       are low. An access accepted before then that the core had not completed
-       ends with SLVERR. One that the core completed at the edge at which the
-       slave sees the reset ends with the core's answer.
+     - as above, with the AXI slave running
    * - ``rst_axi_n`` alone
      - The AXI slave returns to idle with its ready and valid outputs low, and
        its ready outputs stay low for two ``clk_axi`` edges after the release.
        A register access that had reached the core completes there, and its
-       response is dropped. The register file and the hit path run on.
+       response is dropped. The core is not reset, and the register file and
+       the hit path run on.
    * - both
-     - as each alone
+     - as each alone. The core still enters reset two ``clk_axi`` edges after
+       the slave sees ``rst_core_n``, while the slave itself is held in reset.
 
-The ready outputs change only at ``clk_axi`` edges. Note that an address
-accepted in the three ``clk_axi`` cycles after ``rst_core_n`` falls is answered
-with SLVERR and changes no register.
+The ready outputs change only at ``clk_axi`` edges.
