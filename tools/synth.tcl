@@ -1,9 +1,12 @@
 set platform $env(FLOW_HOME)/platforms/sky130hd
 set cell_lib $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-set out_dir build/synth
+
+# The final drop synthesizes a patched copy of the RTL into its own folder.
+set rtl_dir [expr {[info exists ::env(SYNTH_RTL_DIR)] ? $::env(SYNTH_RTL_DIR) : "rtl"}]
+set out_dir [expr {[info exists ::env(SYNTH_OUT_DIR)] ? $::env(SYNTH_OUT_DIR) : "build/synth"}]
 file mkdir $out_dir
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 
 # libraries
 # Scan flops are put in by the layout flow, and enable flops would become
@@ -27,7 +30,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_verilog -top tdc_top [lsort [glob rtl/*.v]]
+read_verilog -top tdc_top [lsort [glob $rtl_dir/*.v]]
 link_design tdc_top
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc

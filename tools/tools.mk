@@ -1,10 +1,15 @@
 SYNTHESIS := gatesyn
 LAYOUT_TOOL := laypnr -threads 8 -exit
 
+# synthesis of the RTL folder $(1) into $(2)/tdc_top.v
+define synthesize
+	@mkdir -p $(2)
+	SYNTH_RTL_DIR=$(1) SYNTH_OUT_DIR=$(2) $(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@grep 'FLOW-040' $(2)/synth.log
+endef
+
 build/synth/tdc_top.v: $(STAMP)/synth.md5
-	@mkdir -p $(@D)
-	$(SYNTHESIS) tools/synth.tcl > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
-	@grep 'FLOW-040' build/synth/synth.log
+	$(call synthesize,rtl,build/synth)
 
 # stage n_name runs flow/name.tcl
 define layout_stage
