@@ -144,3 +144,5 @@ signoff: $(LAYOUT)/final.gds
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) -k clock_report check scan-check xprop-check latency-check || status=1; \
 	exit $$status
+
+include eco/drop.mk
