@@ -1,8 +1,9 @@
 # final drop: double-hit decoding, patched onto a copy of the frozen RTL
 DROP := build/drop
 DROP_PATCHES := eco/double_hit.patch
+DROP_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-.PHONY: drop-rtl drop-synth
+.PHONY: drop-rtl drop-synth drop-check
 
 drop-rtl: $(DROP)/rtl/patched
 drop-synth: $(DROP)/synth/tdc_top.v
@@ -16,3 +17,12 @@ $(DROP)/rtl/patched: $(RTL) $(DROP_PATCHES)
 
 $(DROP)/synth/tdc_top.v: $(DROP)/rtl/patched tools/synth.tcl constraints/func.sdc $(KIT)
 	$(call synthesize,$(DROP)/rtl,$(DROP)/synth)
+
+# directed run of the double-hit cases
+drop-check: $(DROP)/rtl/patched eco/double_hit_tb.sv
+	verilator --binary --timing -Wno-fatal -j 2 --top-module double_hit_tb -Mdir $(DROP)/sim \
+	    -DFUNCTIONAL -DUNIT_DELAY= eco/double_hit_tb.sv $(sort $(wildcard $(DROP)/rtl/*.v)) \
+	    tb/models/$(SRAM).v -v $(DROP_CELLS)/primitives.v -v $(DROP_CELLS)/sky130_fd_sc_hd.v \
+	    > $(DROP)/sim.log 2>&1 || { tail -20 $(DROP)/sim.log; exit 1; }
+	$(DROP)/sim/Vdouble_hit_tb | tee $(DROP)/check.log | grep '^double-hit-check'
+	@grep -q '^double-hit-check: PASS' $(DROP)/check.log
