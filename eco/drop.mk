@@ -3,7 +3,7 @@ DROP := build/drop
 DROP_PATCHES := eco/double_hit.patch
 DROP_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-.PHONY: drop-rtl drop-synth drop-check
+.PHONY: drop-rtl drop-synth drop-check drop-area
 
 drop-rtl: $(DROP)/rtl/patched
 drop-synth: $(DROP)/synth/tdc_top.v
@@ -26,3 +26,9 @@ drop-check: $(DROP)/rtl/patched eco/double_hit_tb.sv
 	    > $(DROP)/sim.log 2>&1 || { tail -20 $(DROP)/sim.log; exit 1; }
 	$(DROP)/sim/Vdouble_hit_tb | tee $(DROP)/check.log | grep '^double-hit-check'
 	@grep -q '^double-hit-check: PASS' $(DROP)/check.log
+
+# cell area at the start of placement, base and drop
+drop-area: build/synth/tdc_top.v $(DROP)/synth/tdc_top.v scripts/cell_area.tcl $(KIT)
+	@for design in build/synth $(DROP)/synth; do \
+	    CELL_AREA_NETLIST=$$design/tdc_top.v openroad -exit scripts/cell_area.tcl 2>&1 | grep '^cell area' || exit 1; \
+	done
