@@ -459,3 +459,114 @@ own reset path is independent of ``rst_axi_n``.
        the slave sees ``rst_core_n``, while the slave itself is held in reset.
 
 The ready outputs change only at ``clk_axi`` edges.
+
+Double-hit revision
+-------------------
+
+In the double-hit revision a snapshot with two edges gives two hit words, one
+for each hit, instead of one word with the two-edge flag. The revision has
+the same ports, registers and pipeline, and everything in the sections above
+holds for it except what this section changes. Software tells the revisions
+apart by ``ID``, which reads 0x5444_4302 in the double-hit revision.
+
+Words of a snapshot
+~~~~~~~~~~~~~~~~~~~
+
+Edges are found as in Encoding. The highest edge position belongs to the
+earlier hit, so the word of the highest edge is written first and a
+channel's words stay in the order of their hit times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges after correction
+     - Words, in order
+     - flags[1]
+   * - none
+     - no word, one added to ``NO_EDGE_COUNT``
+     -
+   * - one
+     - one word from that edge
+     - 0
+   * - two
+     - the highest edge, then the lowest edge
+     - 0 in both
+   * - three or more
+     - the highest edge, then the lowest edge
+     - 1 in both
+
+The edges between the highest and the lowest of a snapshot with three or
+more edges give no word and are not counted anywhere.
+
+Both words carry the channel number and take their time from K(E0) of the
+one snapshot, each with the center of its own code, as in Fine time and hit
+time. Each word's coarse field is its own ``t[29:16]``, so the two coarse
+fields differ by one when exactly one of the two centers is 0. The two words
+use the same table (see below), whose centers never fall with rising code, so
+the first word's time is never later than the second's.
+
+Bit 1 of the hit word is redefined:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1
+     - excess
+     - the snapshot had three or more edges, and only its highest and lowest
+       gave words
+
+Group and FIFO
+~~~~~~~~~~~~~~
+
+A group still writes at most one word per cycle, so a snapshot with two
+edges takes two of its write cycles. Without contention in its group, the
+first word is written at E9 and the second at E10, both within the bound of
+twelve cycles at the pins. The second word is a request of its own at the
+group's round robin, served after the channels that wait behind the first
+word, as the channel's next hit would be. No other word of the same channel
+comes between the two words of a snapshot, while words of other channels can.
+
+A channel's input buffer holds four snapshots, of one or two words each, and
+a snapshot leaves it when its last word is taken. A snapshot that finds the
+buffer full is lost with both its words, which add two to ``LOST_COUNT`` and
+nothing to the histogram.
+
+Each word is written to the FIFO, or lost at a full FIFO, on its own, with
+the rule for the lost flag unchanged. If the first word is lost and the drain
+frees a slot before the second word arrives, the second word is written with
+the lost flag set. If the second word finds the FIFO full, it is lost, and the
+lost flag goes to the channel's next word that is written.
+
+Histogram and calibration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each word is an increment of its own, issued when that word passes the
+arbiter, so a snapshot with two edges increments two bins and can add two to
+``HIT_COUNT``. Each increment follows the rules of Calibration alone. Either
+one can be skipped for the engine, and when the first word's increment brings
+the count to 2^n, the channel stops counting and the second word's increment
+is not issued.
+
+The second word looks up the table half and the calibrated state that the
+first word sampled at the arbiter. A swap between the two words therefore
+leaves both on the old table, or both on the linear default at the channel's
+first calibration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome in the double-hit revision
+   * - first and second word of a snapshot, with other channels waiting
+     - round robin by word, the second word served after the other channels
+   * - a snapshot at a full input buffer
+     - both words lost, ``LOST_COUNT`` plus two, no increment
+   * - full FIFO at one of the two words
+     - that word lost, the lost flag on the channel's next written word
+   * - swap between the two words
+     - both words on the table that the first word sampled
+   * - count reaching 2^n at the first word
+     - the second word not counted

@@ -63,6 +63,13 @@ left for wire stages and for the second encoder of the final drop. The lane
 input buffer of a channel is bypassed when empty, so an uncontended hit moves
 from E4 to E5 in one cycle.
 
+In the double-hit revision E3 also holds the highest edge position, from a
+second encoder that works beside the first in the same cycle, and the flag for
+three or more edges replaces the two-edge flag. The lane keeps its four
+stages. A snapshot with two edges passes the arbiter twice, so without
+contention its first word is written at E9 and its second at E10, two cycles
+inside the bound.
+
 Memories
 --------
 
@@ -204,6 +211,13 @@ is 16 and every channel has its own lane. The design is half the size that
 was estimated. Flops are 70% of the cell area: about 310 for each lane (two
 banks of 128 taps), 1,230 for each group, 1,324 for the merger's buffers and
 head registers.
+
+In the double-hit revision synthesis gives 45,119 cells and 13,069 registers,
+with 0.513 mm2 of standard cells. The 720 added registers are the highest code
+at E3 and E4 (14 in each lane) and in each input buffer entry (28 in each
+buffer), with a few for the second grant. Counted as at the start of
+placement, the cell area grows from 0.549 mm2 to 0.594 mm2 (8.2%), which gives
+56.2% in the base outline.
 
 Floorplan
 ---------

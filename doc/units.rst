@@ -217,3 +217,33 @@ The register file decodes 0x0000 to 0x000C itself. It forwards channel
 registers (0x1000 to 0x13FC, group ``addr[9:8]``) and the window (0x8000 and
 up, group ``addr[14:13]``) to the group, and answers every other address with
 an error.
+
+Double-hit revision
+-------------------
+
+In the double-hit revision each lane has a second encoder,
+``tdc_upper_edge_encoder`` (``u_upper_encoder``), which finds the highest
+edge position of the same corrected taps beside the lowest. The edge check
+of ``tdc_edge_encoder`` gives ``found`` and ``excess`` (three or more edges)
+in place of the two-edge flag. E3 and E4 carry both codes, and the lane and
+group ports change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``hit_upper_code[7*CHANNELS-1:0]``
+     - out of the lane, into the group
+     - highest edge position, equal to ``hit_code`` for a single edge
+   * - ``hit_excess[CHANNELS-1:0]``
+     - out of the lane, into the group
+     - three or more edges, in place of ``hit_two_edge``
+
+An input buffer entry holds both codes. An entry whose codes differ is
+granted twice, highest code first, and leaves the buffer at its second
+grant. The group keeps the active half and calibrated bit that a channel's
+first grant sampled and gives them to the second. ``tdc_channel_state`` has
+the input ``buffer_lost_double``, so that a double hit lost at the buffer adds
+two to the lost count.
