@@ -30,6 +30,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# unit names on every cell
+# Logic is optimized across module borders and then grouped back into its
+# modules, so the flat netlist names each cell after its unit and the
+# floorplan can steer units by name.
+set_keep_hierarchy -all -across
+
 read_verilog -top tdc_top [lsort [glob $rtl_dir/*.v]]
 link_design tdc_top
 
@@ -40,7 +46,7 @@ set_dont_touch [get_cells -hierarchical *u_cell]
 
 synthesize
 
-write_netlist $out_dir/tdc_top.v
+write_netlist -flat -paths $out_dir/tdc_top.v
 write_cell_counts -netlist $out_dir/tdc_top.v -top tdc_top -macro_lib build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib $out_dir/cell_counts.txt
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
