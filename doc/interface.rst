@@ -409,8 +409,10 @@ once and releases through a two-flop synchronizer on ``clk_axi``.
 ``rst_core_n`` reaches the core through the AXI slave, which first stops
 taking accesses and then holds the core in reset, so that no access is taken
 while the core is in reset. ``rst_core_n`` must be held low for at least
-120 ns (six ``clk_axi`` periods) and ``rst_axi_n`` for at least 100 ns, with
-both clocks running.
+120 ns (six ``clk_axi`` periods), which covers the up to five ``clk_axi``
+periods that the slave takes to close, and ``rst_axi_n`` for at least 100 ns,
+with both clocks running. A shorter pulse on ``rst_core_n`` may leave the core
+running.
 
 The slave sees ``rst_core_n`` through a two-flop synchronizer on ``clk_axi``,
 at the second or third ``clk_axi`` edge after it falls (edge S). The core's
@@ -433,10 +435,11 @@ own reset path is independent of ``rst_axi_n``.
      - An access that the slave took and the core had not completed ends with
        SLVERR, and one that the core completed ends with the core's answer.
    * - ``rst_core_n`` rises
-     - The slave sees the release at the second or third ``clk_axi`` edge
-       (edge R) and lets the core go at R + 2. The core leaves reset at the
-       second ``clk_core`` edge after that and clears the histogram in the
-       sweep that follows.
+     - The slave's hold on the core is cleared at once, and the core leaves
+       reset through its own two-flop synchronizer on ``clk_core``, so edge 0
+       of the coarse count follows ``rst_core_n`` as in a plain synchronizer
+       (see Coarse count). The histogram is cleared in the sweep that
+       follows.
    * - core running again
      - The slave sees the core leave reset through a two-flop synchronizer on
        ``clk_axi`` and takes accesses again from the next edge.
