@@ -223,9 +223,24 @@ Floorplan
 ---------
 
 Utilization is the standard-cell area at the start of placement (scan flops
-in, taps and buffers out) over the core area outside the macros. At 52% the
-core is the macro area plus the cell area divided by 0.52, in a 2:1
-rectangle with the long side north.
+in, taps and buffers out) over the core area outside the macros. The
+requirements start at 52%, which gives a core of 4.47 mm2 in a 2:1 rectangle.
+The macros take 76% of that core and block met1 to met4 over their whole
+area, so every wire between units runs in the space between them, and no
+arrangement at 52% routed (*Floorplan redesign* in runs/). The outline is
+therefore built from a budget of that space, and utilization follows.
+
+Group g takes a column under pair slots 2g and 2g+1, with its three macros
+stacked at R0 from south to north in the order of the data flow: histogram,
+table, FIFO. Port 1 (read) data is on a macro's top edge and port 0 (write)
+data on its bottom edge. The histogram's read data therefore faces the
+table's write data across the lower row channel, where the read register,
+the increment and the engine sit, and the table's read data faces the FIFO's
+write data across the upper row channel, where the hit word is formed. The
+FIFO's read data faces the band. The histogram write-back goes round the
+macro to its bottom edge through the gap beside it. Each macro's top edge
+sits 0.8 um above a multiple of 6.9 um, where the router reached the top
+pins, and a 5 um halo keeps cells off its pins.
 
 .. list-table::
    :header-rows: 1
@@ -237,38 +252,66 @@ rectangle with the long side north.
    * - twelve macros
      - 3.414 mm2
    * - standard cells at the start of placement
-     - 0.545 mm2 (commit 22252bb: 0.567 mm2 after repair)
-   * - core at 52%
-     - 4.46 mm2, 2,973.4 x 1,487.8 um
+     - 0.547 mm2
    * - north pins at 1.38 um
      - 2,132 pins over 2,942 um
-   * - column pitch
-     - 766.36 um, outer columns flush with the core
-   * - gaps between columns
-     - 83.3 um
-   * - south channel, row channels
-     - 20 um, 45 um
+   * - core
+     - 3,177.7 x 1,610.2 um (5.12 mm2), die 5.22 mm2
+   * - utilization
+     - 32.1% at the start of placement
+
+Channel budget
+~~~~~~~~~~~~~~
+
+Each macro uses all four edges: the bottom edge carries 36 write pins
+(``din0``, ``wmask0``, two address bits) and two read address bits, the top
+edge the 32 read data bits, ``clk1`` and two read address bits, the west edge
+nine write address and control pins and the east edge six read address and
+control pins. Per micrometre of width a channel has 2.9 met1 and 1.5 met3
+horizontal tracks, and a gap 2.2 met2 and 1.1 met4 vertical tracks, less one
+met4 track in 60 for the straps and less what the cells' pins and rails take
+on met1. The router keeps 45% of met1, 65% of met2 and 85% of met3 and met4
+for detailed routing.
+
+Each size below is the size in the channel-caps floorplan at 52% times the
+90th percentile, along the channel, of the router's demand over capacity
+across it, taken again once from the first derived outline. The cells are
+those placed in each region in the kept outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+     - Cells (mm2)
+     - Size (um)
    * - encoder band
-     - 133 um
+     - the lanes under their pins, the FIFOs' read data and the drains'
+       first stage, capped at 55% density
+     - 0.150
+     - 135 (plus the core margin)
+   * - gaps 0, 1, 2
+     - group logic away from the macro edges, channel counters, merger
+       (gap 2), register file and AXI slave (gap 1), the histograms'
+       write-back, the lanes that do not fit under the band's cap
+     - 0.346
+     - 160, 140, 125
+   * - row channels
+     - logic at the macro edges, capped at 40% density
+     - 0.067
+     - 80 each
+   * - south channel
+     - the histograms' write pins, capped at 40%
+     - 0.010
+     - 60
+   * - east strip
+     - wires round column 3, which has no gap to its east
+     - 0.005
+     - 20
 
-Group g takes a column under pair slots 2g and 2g+1, with its three macros
-stacked at R0 from south to north: histogram, table, FIFO. The macros' pins
-set the channels. Port 1 data is on the top edge and port 0 data on the bottom
-edge, so the FIFO's read data faces the band, the table's read data faces the
-FIFO's write data across the upper channel, where the hit word is formed, and
-the histogram's read data faces the table's write data across the lower
-channel, where the increment and the engine sit. The histogram write-back goes
-round the macro to its bottom edge. Each macro's top edge sits 0.8 um above a
-multiple of 6.9 um, where the router reached the top pins, and a 5 um halo
-keeps cells off its pins.
-
-The band along the north edge holds the lanes' first two stages under their
-pins. It is capped at 48% in global placement, so that the final drop's second
-encoders leave it near 59%. The 45 um row channels are narrower than the
-60 um that the plan first allowed, because the band then gains 28 um and holds
-93% of the lanes' tap registers. The trial global route of this outline still
-overflows (*Trial global route at 52%* in runs/), which is the open problem of
-the floorplan.
+Gap 0 serves groups 0 and 1 and is the widest, because group 0 has no gap to
+its west. The band keeps room for the final drop: its lanes grow by 8%, which
+adds about four points to the band's 55% cap.
 
 The power grid has met1 rails, met4 straps every 55.2 um and met5 straps every
 54.4 um, with met5 crossing the macros to their met4 rings. The grid is fed at

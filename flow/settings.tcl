@@ -16,11 +16,17 @@ foreach corner {slow fast} {
 }
 
 # floorplan
+# The outline follows from the gaps, channels and band of the plan's channel
+# budget. The 52% target is reported against it.
 set target_utilization 0.52
-set south_channel 20.0
-set row_channel 45.0
+set gap_widths {160.0 140.0 125.0}
+set east_strip 20.0
+set south_channel 60.0
+set row_channel 80.0
+set band_height 135.0
 set macro_halo 5.0
-set band_max_density 48
+set band_max_density 55
+set row_channel_max_density 40
 set min_row_width 14.0
 set north_pin_pitch 1.38
 set pin_layer met2
