@@ -1,8 +1,12 @@
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 RTL := $(sort $(wildcard rtl/*.v))
-LAYOUT := build/layout
-STAMP := build/stamp
+# The final drop runs the same stages in its own folders on its own netlist.
+LAYOUT ?= build/layout
+STAMP ?= build/stamp
+NETLIST ?= build/synth/tdc_top.v
+export LAYOUT_DIR := $(LAYOUT)
+export NETLIST
 STAGES := 1_floorplan 2_scan_swap 3_tapcell 4_pdn 5_global_place 6_scan_stitch 7_repair 8_detail_place 9_global_route \
 	10_clock_tree 11_tree_repair 12_route_guides 13_detail_route 14_antennas 15_fill
 
@@ -23,21 +27,25 @@ picture: $(LAYOUT)/8_detail_place.png
 include tools/tools.mk
 
 # run-time copies of the SRAM views
-# The LEF gets antenna gate area on every input, which the kit's view lacks,
-# and the Liberty loses the 0.04 ns input slew limit that no cell meets.
+# The LEF gets antenna gate area on every input, which the kit's view lacks.
+# The Liberty limits slew on the address and mask pins to 0.04 ns, where its
+# tables end and which no cell meets. The copy raises that to 0.15 ns, which
+# a buf_4 within about 100 um of the pin meets at ss_100C_1v60, so the
+# macro's timing at these pins is extrapolated. The SDC cannot hold single
+# pins to a slew limit, so the flow's final report and gate check it.
 build/kit/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
 build/kit/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed 's/max_transition *: *0.04 *;/max_transition : 0.15 ;/' $< > $@
 
 # stage inputs
 KIT := build/kit/$(SRAM).lef build/kit/$(SRAM).lib
 FLOW := flow/settings.tcl constraints/func.sdc $(wildcard tools/layout_hooks.tcl)
 INPUTS_synth := tools/synth.tcl constraints/func.sdc $(RTL) $(KIT)
-INPUTS_1_floorplan := flow/floorplan.tcl build/synth/tdc_top.v $(FLOW) $(KIT)
+INPUTS_1_floorplan := flow/floorplan.tcl $(NETLIST) $(FLOW) $(KIT)
 INPUTS_2_scan_swap := flow/scan_swap.tcl $(LAYOUT)/1_floorplan.def $(FLOW)
 INPUTS_3_tapcell := flow/tapcell.tcl $(LAYOUT)/2_scan_swap.def $(FLOW)
 INPUTS_4_pdn := flow/pdn.tcl $(LAYOUT)/3_tapcell.def $(FLOW)

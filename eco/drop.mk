@@ -32,3 +32,13 @@ drop-area: build/synth/tdc_top.v $(DROP)/synth/tdc_top.v scripts/cell_area.tcl $
 	@for design in build/synth $(DROP)/synth; do \
 	    CELL_AREA_NETLIST=$$design/tdc_top.v openroad -exit scripts/cell_area.tcl 2>&1 | grep '^cell area' || exit 1; \
 	done
+
+# layout of the drop by the base's stages, in the base's outline
+.PHONY: drop-grt drop-layout
+DROP_LAYOUT := LAYOUT=$(DROP)/layout STAMP=$(DROP)/stamp NETLIST=$(DROP)/synth/tdc_top.v
+
+drop-grt: $(DROP)/synth/tdc_top.v
+	$(MAKE) $(DROP_LAYOUT) grt check
+
+drop-layout: $(DROP)/synth/tdc_top.v
+	$(MAKE) $(DROP_LAYOUT) gds check

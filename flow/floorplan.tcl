@@ -6,7 +6,7 @@ source flow/settings.tcl
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef build/kit/$sram.lef
-read_verilog build/synth/tdc_top.v
+read_verilog [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/tdc_top.v"}]
 link_design tdc_top
 set_dont_use $dont_use_cells
 read_constraints

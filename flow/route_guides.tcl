@@ -30,6 +30,14 @@ global_route -end_incremental
 # long nets are repaired here too. The margin covers what detailed routing
 # adds to the global routes.
 repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+
+# The antenna repair puts repeaters and loads on the longest nets, whose
+# far ends then break the slew limit.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 write_guides $layout_dir/12_route_guides.guide
 

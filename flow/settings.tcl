@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
-set layout_dir build/layout
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 file mkdir $layout_dir
 
 # timing corners

@@ -47,6 +47,9 @@ hold = float(re.search(r"hold (\S+) ns", corners["fast"]).group(1))
 judge("route_setup", setup < 0, f"{setup:.3f} ns setup slack at the slow corner")
 judge("route_hold", hold < 0, f"{hold:.3f} ns hold slack at the fast corner")
 
+electrical = read(layout / "final_electrical.rpt").count("(VIOLATED)")
+judge("route_electrical", electrical > 0, f"{electrical} slew, capacitance and fanout violations at the slow corner")
+
 violations = read(layout / "final_drc.rpt").count("violation type:")
 judge("route_drc", violations > 0, f"{violations} router DRC violations")
 
