@@ -33,11 +33,11 @@ include tools/tools.mk
 # a buf_4 within about 100 um of the pin meets at ss_100C_1v60, so the
 # macro's timing at these pins is extrapolated. The SDC cannot hold single
 # pins to a slew limit, so the flow's final report and gate check it.
-build/kit/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+build/kit/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef Makefile
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
-build/kit/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+build/kit/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
 	sed 's/max_transition *: *0.04 *;/max_transition : 0.15 ;/' $< > $@
 
