@@ -163,3 +163,125 @@ Second review
      - ``reset_transfer`` (a write address held alone with its data
        following); a monitor in every run checks that awready never rises
        without wready
+
+Floorplan review
+----------------
+
+The floorplan built from the channel budget was reviewed against the
+requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Outside the macros the core has 1.703 mm2, so the base is at 32.1%
+       and the double-hit revision at 34.9%, against 52% and 56%. The plan
+       gave 56.2% for the drop, a figure of the outline that was dropped.
+     - serious
+     - No fix in this outline, which is the smallest that the budget shows to
+       route. Both misses are listed in signoff/pending, and the plan gives
+       the measured figures.
+     - floorplan check (``make check``, ``make drop-grt``)
+   * - F2
+     - The drop adds 0.045 mm2, mostly in the lanes, whose growth is 17 to
+       23% rather than 8%. Under the band's 55% cap it cannot all sit in the
+       band, and the channel budget was taken from the base.
+     - serious
+     - The lanes' later stages already spill into the top of the gaps in the
+       base. The drop was placed and globally routed in the base outline: the
+       band cap held, and the route had fewer congested edges than the base.
+     - ``make drop-grt`` (1,680 congested gcell edges against 2,325)
+   * - F3
+     - Column 0 stands flush with the west edge, where each macro has ten
+       write-side pins (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``). They
+       can be reached only through the 10.7 um die margin, which the budget
+       does not count.
+     - moderate
+     - Kept. The margin carries their wires, since only 30 pins use it.
+     - detailed route without violation; sign-off routing and LVS
+   * - F4
+     - The histogram write-back runs from the read register on the top edge
+       round the macro to ``din0``, up to 1.55 mm for column 0, not 800 um.
+     - minor
+     - The budget is 1.6 mm. At about 0.7 ns of wire the path still closes.
+     - setup at ss_100C_1v60 after routing (+0.76 ns worst)
+   * - F5
+     - The macros' typical view carries a 10% derate, but ss is about 1.6
+       times tt for the library's buffers, so the read data comes 0.26 ns
+       later than the budget assumes.
+     - minor
+     - The sign-off's rule of 10% is kept, and the figures that rest on the
+       macros are marked as estimates. Every path has more than 0.26 ns of
+       slack after routing.
+     - setup at ss_100C_1v60 after routing
+   * - F6
+     - With feeds only at the strap ends on the west, east and south edges,
+       the macros alone take 45% of the 48 mV budget at columns 1 and 2, and
+       the band is 1.5 mm from every feed.
+     - moderate
+     - The static IR drop is measured at the plan's feed points with the
+       workload's activity and 5 mW per macro.
+     - sign-off ``ir``
+
+Review of the double-hit revision
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - One channel alone with two edges in four snapshots in a row gets its
+       words granted at 5 + 2n and 6 + 2n, so the second word of the fourth
+       snapshot is written 13 cycles after its sample.
+     - serious
+     - The bound of 12 cycles holds without contention. A channel's own
+       earlier words count as contention, and the sustained rate is one word
+       a cycle for each group.
+     - drop bench, latency runs
+   * - D2
+     - A pulse still high at tap 127 from an earlier hit, with a new hit
+       below it, reads as a second edge at 127 and gives a second word.
+     - moderate
+     - Not changed. The front end's pulse is shorter than the line, and the
+       specification gives the outcome of a run of ones reaching tap 127.
+     - drop bench, edges at both tap ends
+   * - D3
+     - A pair can lose its second word at a full FIFO, and a full input
+       buffer loses both. Whether the lost count counts words or snapshots
+       must be stated.
+     - moderate
+     - The specification counts words, and a pair lost at the input buffer
+       adds two.
+     - drop bench, FIFO filling between the two words
+   * - D4
+     - The lane corrects the coarse count near the period boundary from one
+       code. The second word may then carry a count one period off.
+     - moderate
+     - Each word takes K(E0) of its snapshot and the center of its own code,
+       which corrects each word on its own.
+     - drop bench, edges at both tap ends
+   * - D5
+     - A half swap between the two grants gives the pair two tables.
+     - minor
+     - The second word uses the half and calibrated bit that the first word
+       sampled.
+     - drop directed run with a forced swap
+   * - D6
+     - The order of the two words, and how a second grant meets the round
+       robin, must be stated.
+     - minor
+     - The specification writes the highest edge (the earlier hit) first and
+       grants the second word as a request of its own.
+     - drop bench, contention runs

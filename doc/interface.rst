@@ -531,6 +531,10 @@ twelve cycles at the pins. The second word is a request of its own at the
 group's round robin, served after the channels that wait behind the first
 word, as the channel's next hit would be. No other word of the same channel
 comes between the two words of a snapshot, while words of other channels can.
+A channel's own earlier words count as contention, so the bound holds for a
+snapshot that finds no word of its group waiting. A channel that sends a
+two-edge snapshot every cycle is served at one word per cycle, its input
+buffer fills, and later snapshots are lost whole.
 
 A channel's input buffer holds four snapshots, of one or two words each, and
 a snapshot leaves it when its last word is taken. A snapshot that finds the
