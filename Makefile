@@ -115,6 +115,11 @@ $(LAYOUT)/clock_report.log: scripts/clock_report.tcl $(LAYOUT)/final.def constra
 	done; done; grep '^clock report\|^FAIL' $@.tmp; exit $${status:-0}
 	@mv $@.tmp $@
 
+# IR feed points of the sign-off configuration, from the routed grid
+.PHONY: feed-points
+feed-points: $(LAYOUT)/final.def
+	python3 scripts/feed_points.py $< $(SIGNOFF_CONFIG)
+
 $(LAYOUT)/%.png: $(LAYOUT)/%.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ openroad -exit scripts/layout_image.tcl > $@.log 2>&1
 

@@ -32,8 +32,18 @@ for block in re.split(r"\n\s*- ", special)[1:]:
 if set(points) != {"VDD", "VSS"} or not all(points.values()):
     sys.exit(f"feed_points: no strap ends of VDD and VSS in {source}")
 
-print(f"# feed points: strap ends at the die edges of {source.split('/')[-1]}, written by scripts/feed_points.py")
-print("[power]")
+block = [f"# feed points: strap ends at the die edges of {source.split('/')[-1]}, written by scripts/feed_points.py", "[power]"]
 for net in ("VDD", "VSS"):
     items = ", ".join(f'["{layer}", {x / scale:.3f}, {y / scale:.3f}]' for layer, x, y in points[net])
-    print(f"sources.{net} = [{items}]")
+    block.append(f"sources.{net} = [{items}]")
+
+# with a configuration file, its feed-point block is replaced in place
+if len(sys.argv) > 2:
+    config = open(sys.argv[2]).read().split("\n")
+    start = next((i for i, line in enumerate(config) if line.startswith("# feed points:")), None)
+    if start is None or not config[start + 3].startswith("sources.VSS"):
+        sys.exit(f"feed_points: no feed-point block in {sys.argv[2]}")
+    config[start:start + 4] = block
+    open(sys.argv[2], "w").write("\n".join(config))
+else:
+    print("\n".join(block))
