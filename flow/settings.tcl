@@ -38,6 +38,9 @@ set clock_max_skew 0.15
 set clock_max_slew 0.25
 set min_clock_layer met3
 
+# port buffers
+set port_buffer_cell sky130_fd_sc_hd__buf_2
+
 # repair after the tree
 set hold_margin 0.15
 

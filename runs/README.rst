@@ -101,6 +101,86 @@ and the sign-off row gives the sign-off command's figures.
      - -0.036
      - 18,199 DRC
      - 0.549
+   * - first floorplan again, unit names on every cell
+     - 1e0d3fc with the old floorplan
+     - trial global route
+     - -0.40
+     - -1.9
+     -
+     - 17%
+     - 0.547
+   * - columns mirrored in pairs, at 52%
+     - 1e0d3fc, floorplan variant
+     - trial global route
+     - -2.67
+     - -36.5
+     -
+     - 19%
+     - 0.547
+   * - row channels capped at 40%, band cap 65%, at 52%
+     - 1e0d3fc, floorplan variant
+     - trial global route
+     - -0.66
+     - -5.1
+     -
+     - 11%, 14,405 edges
+     - 0.547
+   * - channel caps, 35 um south channel, at 52%
+     - 1e0d3fc, floorplan variant
+     - trial global route
+     - -1.06
+     - -2.6
+     -
+     - 11%, 16,104 edges
+     - 0.547
+   * - first derived outline, 34.8%
+     - 1e0d3fc, floorplan variant
+     - trial global route
+     - -1.26
+     - -22.6
+     -
+     - 6,132 edges
+     - 0.547
+   * - second derived outline, 32.1%
+     - 1e0d3fc
+     - trial global route
+     - +0.50
+     - 0
+     -
+     - 2,325 edges
+     - 0.547
+   * - second derived outline, lanes fenced in the band
+     - 1e0d3fc, floorplan variant
+     - trial global route
+     - -1.21
+     - -22.3
+     -
+     - 8%, 16,229 edges
+     - 0.547
+   * - derived outline, routed
+     - 1e0d3fc
+     - detailed route, fill, GDS
+     - +0.863
+     - 0
+     - +0.126
+     - 0 DRC, 18 slew
+     - 0.547
+   * - slew repair after the antenna repeaters, SRAM pins at 0.15 ns
+     - 8a2b4dd
+     - detailed route, fill, GDS
+     - +0.759
+     - 0
+     - +0.082
+     - 0 DRC, 0 slew
+     - 0.547
+   * - final drop in the base outline, 34.9%
+     - 8a2b4dd, ``make drop-grt``
+     - trial global route
+     - -0.60
+     - -12.4
+     -
+     - 1,680 edges
+     - 0.594
 
 Records
 -------
@@ -115,6 +195,8 @@ Records
   routing, antennas and GDS in the overflowing outline.
 - *Sign-off, first pass*: the first full sign-off
   run and its failures.
+- *Floorplan redesign*: three floorplans at 52%, the
+  channel budget and the derived outline that routes.
 
 Checks seen to fail
 -------------------
