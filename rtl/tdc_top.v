@@ -70,12 +70,17 @@ module tdc_top #(
     assign scan_out = 16'd0;
 
     // resets
+    // the core's reset also reaches the AXI slave through a synchronizer
+    // verilator lint_off SYNCASYNCNET
     wire rst_n;
+    // verilator lint_on SYNCASYNCNET
     wire axi_rst_n;
+    wire core_release;
 
     tdc_reset_sync u_core_reset (
         .clk       (clk_core),
-        .rst_in_n  (rst_core_n),
+        .rst_in_n  (core_release),
+        .rst_pin_n (rst_core_n),
         .test_mode (test_mode),
         .rst_out_n (rst_n)
     );
@@ -83,6 +88,7 @@ module tdc_top #(
     tdc_reset_sync u_axi_reset (
         .clk       (clk_axi),
         .rst_in_n  (rst_axi_n),
+        .rst_pin_n (rst_axi_n),
         .test_mode (test_mode),
         .rst_out_n (axi_rst_n)
     );
@@ -268,6 +274,8 @@ module tdc_top #(
         .clk           (clk_axi),
         .rst_n         (axi_rst_n),
         .rst_core_n    (rst_core_n),
+        .core_release  (core_release),
+        .core_rst_n    (rst_n),
         .s_axi_awaddr  (s_axi_awaddr),
         .s_axi_awvalid (s_axi_awvalid),
         .s_axi_awready (s_axi_awready),

@@ -1,5 +1,6 @@
 rtl/tdc_sync.v
 rtl/tdc_reset_sync.v
+rtl/tdc_sync_no_reset.v
 rtl/tdc_clock_gate.v
 rtl/tdc_sram_512x32.v
 rtl/tdc_coarse_counter.v
