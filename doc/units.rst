@@ -60,9 +60,13 @@ Wrappers hold every library cell that the RTL names.
    * - ``tdc_sync``
      - ``clk``, ``rst_n``, ``d``, ``q``
      - two flops, reset to parameter ``RESET_VALUE``
+   * - ``tdc_sync_no_reset``
+     - ``clk``, ``d``, ``q``
+     - two flops without reset
    * - ``tdc_reset_sync``
-     - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
-     - two flops cleared by ``rst_in_n``, bypassed when ``test_mode`` is high
+     - ``clk``, ``rst_in_n``, ``rst_pin_n``, ``test_mode``, ``rst_out_n``
+     - two flops cleared by ``rst_in_n``, or by ``rst_pin_n`` when
+       ``test_mode`` is high, which also bypasses them to ``rst_pin_n``
 
 SRAM timing
 ~~~~~~~~~~~
@@ -205,15 +209,58 @@ performs the access, and raises ``ack`` (level) with ``ack_rdata[31:0]`` and
 the answer and drops ``request``, and the register file then drops ``ack``.
 The slave raises a new request only while its synchronized ``ack`` is low.
 
-The register file also synchronizes ``rst_axi_n`` as ``axi_down``. It raises
-``ack`` only while ``axi_down`` is low. An access that completes while
-``axi_down`` is high is dropped, so a stale acknowledge never reaches a slave
-that has been reset. The slave synchronizes ``rst_core_n`` as ``core_down``
-(``tdc_sync``, so that it changes only at ``clk_axi`` edges). While
-``core_down`` is high its ready outputs are low, and a pending access ends with
-SLVERR.
+The register file also synchronizes ``rst_axi_n`` as ``axi_up``. It raises
+``ack`` only while ``axi_up`` is high. An access that completes while
+``axi_up`` is low is dropped, so a stale acknowledge never reaches a slave
+that has been reset.
 
 The register file decodes 0x0000 to 0x000C itself. It forwards channel
 registers (0x1000 to 0x13FC, group ``addr[9:8]``) and the window (0x8000 and
 up, group ``addr[14:13]``) to the group, and answers every other address with
 an error.
+
+Core reset
+~~~~~~~~~~
+
+The core reset passes through the slave. In functional mode the core's reset
+synchronizer ``u_core_reset`` is cleared by the slave's ``core_release``, not
+by the pin, so the slave can stop taking accesses before the core goes down.
+The flops of this path have no reset, because an AXI reset alone must leave
+the core running and a core reset must still go through while the slave is
+held in its own reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Source
+     - Reset
+     - Function
+   * - ``core_allowed``
+     - ``rst_core_n`` through ``tdc_sync_no_reset`` (``u_core_pin_sync``)
+     - none
+     - falls at edge S, and the slave raises no ready while it is low
+   * - ``release_delay``
+     - ``core_allowed``, one flop
+     - none
+     - low from S + 1 to R + 1
+   * - ``core_release``
+     - ``release_delay``, one flop
+     - none
+     - clears ``u_core_reset`` from S + 2 to R + 2
+   * - ``core_running``
+     - the core's ``rst_n`` through ``tdc_sync`` (``u_core_state_sync``)
+     - ``rst_axi_n``, to 0
+     - the slave raises no ready while it is low
+
+The slave decides a ready from the value of ``core_allowed`` before the edge,
+so a ready raised at S completes its handshake at S + 1. Its request is raised
+at S, and the core can still answer it before it enters reset at S + 2. A
+pending access ends once ``core_running`` is low, with the core's answer if
+the synchronized ``ack`` is high by then and with SLVERR otherwise. ``ack`` is
+cleared by ``rst_n`` and both cross through equal synchronizers, so an answer
+that stood for a ``clk_axi`` period before the core's reset is never lost.
+
+In test mode ``u_core_reset`` is cleared and bypassed by the ``rst_core_n``
+pin, because ``core_release`` is then a scan flop that changes while the chains
+shift.
