@@ -67,12 +67,20 @@ set_output_delay {*}$axi_edge -max 5.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_edge -min 0.0 [get_ports {scan_out[15]}]
 
 # resets
-# rst_core_n and rst_axi_n are asynchronous. They reach the reset
-# synchronizers and the tdc_sync that reports the other side's reset (and in
-# test mode every register), so they are bounded by one core period.
+# rst_core_n and rst_axi_n are asynchronous. They reach their synchronizers
+# (and in test mode every register), so they are bounded by one core period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
 # asynchronous reset inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
+# The slave's core_release clears the core's reset synchronizer, and the
+# core's reset returns to the slave's tdc_sync. Both cross asynchronously and
+# are bounded like the pins.
+set core_release [get_cells {u_axi.core_release*}]
+set core_reset [get_cells {u_core_reset.second_stage*}]
+set_max_delay 10.0 -ignore_clock_latency -from $core_release -to [get_clocks clk_core]
+set_false_path -hold -from $core_release -to [get_clocks clk_core]
+set_max_delay 10.0 -ignore_clock_latency -from $core_reset -to [get_clocks clk_axi]
+set_false_path -hold -from $core_reset -to [get_clocks clk_axi]
 
 # clock domain crossings
 # The register handshake holds the request and answer registers stable while
