@@ -49,9 +49,16 @@ reason = "request and acknowledge levels of the register handshake, each through
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n"]
-to = ["u_axi.u_core_sync.first_stage"]
+to = ["u_axi.u_core_pin_sync.first_stage"]
 modes = ["func"]
-reason = "the core's reset state reaches the AXI slave as a level through a tdc_sync, so its ready outputs change only at clk_axi edges"
+reason = "the AXI slave sees rst_core_n as a level through a tdc_sync_no_reset, which rst_axi_n does not reset, and stops taking accesses before it puts the core in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.second_stage"]
+to = ["u_axi.u_core_state_sync.first_stage"]
+modes = ["func"]
+reason = "the core's own reset reaches the AXI slave as a level through a tdc_sync, so the slave takes accesses again only after the core has left reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,10 +69,10 @@ reason = "the AXI reset state reaches the register file as a level through a tdc
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n"]
+from = ["u_axi.core_release"]
 to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the core's reset synchronizer"
+reason = "the slave's core_release flop on clk_axi asserts the core reset asynchronously, and the core's reset synchronizer releases it on clk_core"
 
 [[crossing]]
 scheme = "reset"
