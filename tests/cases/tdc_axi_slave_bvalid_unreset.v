@@ -2,6 +2,8 @@ module tdc_axi_slave (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        rst_core_n,
+    output reg         core_release,
+    input  wire        core_rst_n,
 
     input  wire [15:0] s_axi_awaddr,
     input  wire        s_axi_awvalid,
@@ -40,18 +42,34 @@ module tdc_axi_slave (
 
     reg [1:0] state;
     reg       last_write;
+    reg       release_delay;
 
-    wire core_up;
+    wire core_allowed;
+    wire core_running;
     wire ack_synced;
+
+    // The core reset path has no reset of its own, so that an AXI reset alone
+    // never resets the core and a core reset still goes through while the
+    // slave is held in reset.
+    tdc_sync_no_reset u_core_pin_sync (
+        .clk (clk),
+        .d   (rst_core_n),
+        .q   (core_allowed)
+    );
+
+    always @(posedge clk) begin
+        release_delay <= core_allowed;
+        core_release <= release_delay;
+    end
 
     // crossings from the core
     tdc_sync #(
         .RESET_VALUE (1'b0)
-    ) u_core_sync (
+    ) u_core_state_sync (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     (rst_core_n),
-        .q     (core_up)
+        .d     (core_rst_n),
+        .q     (core_running)
     );
 
     tdc_sync #(
@@ -66,7 +84,7 @@ module tdc_axi_slave (
     // arbitration
     wire write_waiting = s_axi_awvalid && s_axi_wvalid;
     wire read_waiting = s_axi_arvalid;
-    wire can_accept = (state == STATE_IDLE) && core_up && !ack_synced;
+    wire can_accept = (state == STATE_IDLE) && core_allowed && core_running && !ack_synced;
     wire take_write = can_accept && write_waiting && (!read_waiting || !last_write);
     wire take_read = can_accept && read_waiting && (!write_waiting || last_write);
 
@@ -115,8 +133,8 @@ module tdc_axi_slave (
                 end
 
                 STATE_BUSY: begin
-                    // a completed access wins over a core reset seen at the same edge
-                    if (ack_synced || !core_up) begin
+                    // an answer that crossed before the core went down wins over the reset
+                    if (ack_synced || !core_running) begin
                         request <= 1'b0;
                         state <= STATE_RESPOND;
                         if (request_write) begin
