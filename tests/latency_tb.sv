@@ -161,13 +161,14 @@ module latency_tb;
             latency[channel] = -1;
         end
 
-        // both resets for the minimum of 100 ns, then the clear sweep
+        // both resets for their minimum lengths, then the clear sweep
         #1;
         rst_core_n = 1'b0;
         rst_axi_n = 1'b0;
         #100;
-        rst_core_n = 1'b1;
         rst_axi_n = 1'b1;
+        #20;
+        rst_core_n = 1'b1;
         repeat (600) @(posedge clk_core);
 
         // One clean hit per channel, presented the input delay after its
