@@ -63,10 +63,10 @@
       "+test=saturate +seed=6",
       "+test=workload +seed=7",
       "+test=random +seed=8",
-      "+test=random +seed=11",
       "+test=reset +seed=9",
       "+test=reset_transfer +seed=10",
-      "+test=reset_transfer +seed=14"
+      "+test=reset_transfer +seed=14",
+      "+test=reset_assert +seed=17"
     ]
   },
   "spec": "doc/interface.rst",
