@@ -424,8 +424,8 @@ own reset path is independent of ``rst_axi_n``.
    * - Edge or event
      - What happens
    * - S
-     - The slave takes no new access from this edge on. An access whose
-       ready pulse was already high before S completes its handshake at S.
+     - The slave raises no ready pulse after this edge. A ready pulse raised
+       at S completes its handshake at S + 1, before the core enters reset.
    * - S + 2
      - The core enters reset. Every register on ``clk_core`` returns to its
        reset value, the FIFOs empty and ``ro_valid`` falls. The table is not

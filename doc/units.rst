@@ -225,9 +225,12 @@ Core reset
 The core reset passes through the slave. In functional mode the core's reset
 synchronizer ``u_core_reset`` is cleared by the slave's ``core_release``, not
 by the pin, so the slave can stop taking accesses before the core goes down.
-The flops of this path have no reset, because an AXI reset alone must leave
-the core running and a core reset must still go through while the slave is
-held in its own reset.
+The flops of this path have no reset from ``rst_axi_n``, because an AXI reset
+alone must leave the core running and a core reset must still go through
+while the slave is held in its own reset. ``rst_core_n`` high sets
+``release_delay`` and ``core_release`` at once, so the core leaves reset
+through ``u_core_reset`` as it would from the pin, and edge 0 of the coarse
+count does not depend on ``clk_axi``.
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +245,12 @@ held in its own reset.
      - falls at edge S, and the slave raises no ready while it is low
    * - ``release_delay``
      - ``core_allowed``, one flop
-     - none
-     - low from S + 1 to R + 1
+     - set while ``rst_core_n`` is high, outside test mode
+     - low from S + 1 until ``rst_core_n`` rises
    * - ``core_release``
      - ``release_delay``, one flop
-     - none
-     - clears ``u_core_reset`` from S + 2 to R + 2
+     - set while ``rst_core_n`` is high, outside test mode
+     - clears ``u_core_reset`` from S + 2 until ``rst_core_n`` rises
    * - ``core_running``
      - the core's ``rst_n`` through ``tdc_sync`` (``u_core_state_sync``)
      - ``rst_axi_n``, to 0

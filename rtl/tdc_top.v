@@ -274,6 +274,7 @@ module tdc_top #(
         .clk           (clk_axi),
         .rst_n         (axi_rst_n),
         .rst_core_n    (rst_core_n),
+        .test_mode     (test_mode),
         .core_release  (core_release),
         .core_rst_n    (rst_n),
         .s_axi_awaddr  (s_axi_awaddr),
