@@ -56,18 +56,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=directed +seed=1",
-      "+test=axi +seed=2",
-      "+test=calibrate +seed=3",
-      "+test=swap +seed=4",
-      "+test=overflow +seed=5",
-      "+test=saturate +seed=6",
-      "+test=workload +seed=7",
-      "+test=random +seed=8",
-      "+test=reset +seed=9",
-      "+test=reset_transfer +seed=10",
-      "+test=reset_transfer +seed=14",
-      "+test=reset_assert +seed=17"
+      "+test=directed +seed=1 +reset_bounds",
+      "+test=axi +seed=2 +reset_bounds",
+      "+test=calibrate +seed=3 +reset_bounds",
+      "+test=swap +seed=4 +reset_bounds",
+      "+test=overflow +seed=5 +reset_bounds",
+      "+test=saturate +seed=6 +reset_bounds",
+      "+test=workload +seed=7 +reset_bounds",
+      "+test=random +seed=8 +reset_bounds",
+      "+test=reset +seed=9 +reset_bounds",
+      "+test=reset_transfer +seed=10 +reset_bounds",
+      "+test=reset_transfer +seed=14 +reset_bounds",
+      "+test=reset_assert +seed=17 +reset_bounds"
     ]
   },
   "spec": "doc/interface.rst",
