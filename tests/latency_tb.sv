@@ -117,6 +117,20 @@ module latency_tb;
     endgenerate
 `endif
 
+    // The core reset reaches the core through the AXI slave at edge S + 2, at the
+    // latest the fifth clk_axi edge after rst_core_n falls, and the FIFO write
+    // enables are known from then on.
+    reg core_known = 1'b0;
+    integer axi_edges_in_reset = 0;
+
+    always @(posedge clk_axi) begin
+        if (!rst_core_n && !core_known) begin
+            axi_edges_in_reset = axi_edges_in_reset + 1;
+            if (axi_edges_in_reset == 5)
+                core_known <= 1'b1;
+        end
+    end
+
     integer pending_channel = -1;
     integer sample_edge = 0;
     integer latency [16];
@@ -139,7 +153,7 @@ module latency_tb;
                     latency[pending_channel] = edge_count - sample_edge;
                     pending_channel = -1;
                 end
-            end else if (fifo_write[index] !== 1'b0 && rst_core_n) begin
+            end else if (fifo_write[index] !== 1'b0 && core_known) begin
                 $display("latency-check: FIFO write enable of group %0d is %b at edge %0d", index, fifo_write[index],
                          edge_count);
                 errors = errors + 1;

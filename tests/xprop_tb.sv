@@ -4,7 +4,8 @@ module xprop_tb;
 
     localparam CORE_PERIOD = 10.0;
     localparam AXI_PERIOD = 20.0;
-    localparam RESET_LENGTH = 100.0;
+    localparam CORE_RESET_LENGTH = 120.0;
+    localparam AXI_RESET_LENGTH = 100.0;
     localparam CYCLES = 400;
 
     reg clk_core = 1'b0;
@@ -82,7 +83,8 @@ module xprop_tb;
         .scan_out       (scan_out)
     );
 
-    reg checking = 1'b0;
+    reg core_checking = 1'b0;
+    reg axi_checking = 1'b0;
     integer core_edges = 0;
     integer axi_edges = 0;
     integer unknowns = 0;
@@ -90,7 +92,7 @@ module xprop_tb;
     task report(input string name, input string value, input string clock, input integer clock_edges);
         begin
             if (unknowns < 5)
-                $display("xprop-check: %s is %s at %0.1f ns, %s edge %0d after the resets fell", name, value,
+                $display("xprop-check: %s is %s at %0.1f ns, %s edge %0d after its reset", name, value,
                          $realtime, clock, clock_edges);
             unknowns = unknowns + 1;
         end
@@ -98,7 +100,7 @@ module xprop_tb;
 
     // core outputs
     always @(posedge clk_core) begin
-        if (checking) begin
+        if (core_checking) begin
             core_edges = core_edges + 1;
             if ($isunknown(ro_valid))
                 report("ro_valid", $sformatf("%b", ro_valid), "clk_core", core_edges);
@@ -109,7 +111,7 @@ module xprop_tb;
 
     // AXI outputs, and the responses while they are valid
     always @(posedge clk_axi) begin
-        if (checking) begin
+        if (axi_checking) begin
             axi_edges = axi_edges + 1;
             if ($isunknown(s_axi_awready))
                 report("s_axi_awready", $sformatf("%b", s_axi_awready), "clk_axi", axi_edges);
@@ -129,15 +131,27 @@ module xprop_tb;
     end
 
     // Both resets fall before the first clock edge, so every register holds
-    // its unknown start until a reset reaches it.
+    // its unknown start until a reset reaches it. The bus reset clears the
+    // slave at once. The core reset reaches the core at edge S + 2 through
+    // the slave, which is the fifth clk_axi edge after the fall at the latest,
+    // and the core outputs are checked from the next clk_core edge.
     initial begin
         #1;
         rst_core_n = 1'b0;
         rst_axi_n = 1'b0;
-        checking = 1'b1;
-        #(RESET_LENGTH);
-        rst_core_n = 1'b1;
-        rst_axi_n = 1'b1;
+        axi_checking = 1'b1;
+        fork
+            begin
+                #(AXI_RESET_LENGTH);
+                rst_axi_n = 1'b1;
+                #(CORE_RESET_LENGTH - AXI_RESET_LENGTH);
+                rst_core_n = 1'b1;
+            end
+            begin
+                repeat (5) @(posedge clk_axi);
+                core_checking = 1'b1;
+            end
+        join
 
         repeat (CYCLES) @(posedge clk_core);
         #1;

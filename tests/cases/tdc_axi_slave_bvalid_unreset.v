@@ -2,6 +2,7 @@ module tdc_axi_slave (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        rst_core_n,
+    input  wire        test_mode,
     output reg         core_release,
     input  wire        core_rst_n,
 
@@ -57,9 +58,19 @@ module tdc_axi_slave (
         .q   (core_allowed)
     );
 
-    always @(posedge clk) begin
-        release_delay <= core_allowed;
-        core_release <= release_delay;
+    // rst_core_n rising releases the core at once, so that edge 0 of the
+    // coarse count follows the pin. In test mode the pin resets the core
+    // directly and these are plain scan flops.
+    wire release_now = rst_core_n & ~test_mode;
+
+    always @(posedge clk or posedge release_now) begin
+        if (release_now) begin
+            release_delay <= 1'b1;
+            core_release <= 1'b1;
+        end else begin
+            release_delay <= core_allowed;
+            core_release <= release_delay;
+        end
     end
 
     // crossings from the core
