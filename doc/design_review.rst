@@ -71,9 +71,17 @@ First review
        outputs high for two more edges, so it accepts a write that the reset
        core cannot acknowledge.
      - serious
-     - An access in flight when the core enters reset ends with SLVERR. See
-       S1 for how the flag is now formed.
-     - ``reset``, ``reset_transfer``
+     - The core reset passes through the AXI slave. The slave sees
+       ``rst_core_n`` fall at edge S through a two-flop synchronizer, raises
+       no ready after S and holds the core in reset from S + 2, so no access
+       is taken while the core is in reset. An access that the core had not
+       completed ends with SLVERR. When ``rst_core_n`` rises the core leaves
+       reset through its own synchronizer on ``clk_core``, and the slave
+       takes accesses again only after it sees the core running through a
+       second synchronizer on ``clk_axi``.
+     - ``reset``, ``reset_transfer`` (seeds 10 and 14), ``reset_assert``
+       (accesses in each ``clk_axi`` cycle around the fall, S + 2 seen at
+       ``ro_valid``), and the reset bounds of the monitor in every run
    * - R8
      - n changed from 20 to 16 while a channel has counted 300,000: an
        equality test never fires again.
@@ -120,7 +128,7 @@ Second review
      - serious
      - The flag comes from a two-flop synchronizer on ``clk_axi``, so the
        ready outputs change only at ``clk_axi`` edges. An access accepted
-       before the flag rises ends with SLVERR.
+       before the flag rises ends with the core's answer or with SLVERR.
      - ``reset_transfer`` (core reset in each ``clk_axi`` cycle around an
        access, one 0.2 ns before an edge); a monitor in every run checks that
        the handshake outputs change only at ``clk_axi`` edges
