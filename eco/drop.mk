@@ -32,3 +32,41 @@ drop-area: build/synth/tdc_top.v $(DROP)/synth/tdc_top.v scripts/cell_area.tcl $
 	@for design in build/synth $(DROP)/synth; do \
 	    CELL_AREA_NETLIST=$$design/tdc_top.v openroad -exit scripts/cell_area.tcl 2>&1 | grep '^cell area' || exit 1; \
 	done
+
+# drop testbench: model and bench patched onto copies, each run of eco/design.json
+# DROP_BENCH_RTL and DROP_BENCH_DIR let the same runs judge another RTL.
+DROP_BENCH_PATCHES := eco/double_hit_model.patch eco/double_hit_bench.patch
+DROP_BENCH_DIR ?= $(DROP)/bench
+DROP_BENCH_RTL ?= $$(python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: drop-bench
+
+$(DROP)/tb/patched: model/tdc_model.sv tb/tdc_tb.sv $(DROP_BENCH_PATCHES)
+	rm -rf $(DROP)/model $(DROP)/tb
+	@mkdir -p $(DROP)
+	cp -r model $(DROP)/model
+	cp -r tb $(DROP)/tb
+	for patch in $(DROP_BENCH_PATCHES); do patch -s -d $(DROP) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+$(DROP_BENCH_DIR)/Vtdc_tb: $(DROP)/rtl/patched $(DROP)/tb/patched eco/design.json
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j 2 --top-module tdc_tb -Mdir $(@D) -DFUNCTIONAL -DUNIT_DELAY= \
+	    $(DROP)/model/tdc_model.sv $(DROP)/tb/tdc_tb.sv $(DROP_BENCH_RTL) \
+	    tb/models/$(SRAM).v -v $(DROP_CELLS)/primitives.v -v $(DROP_CELLS)/sky130_fd_sc_hd.v \
+	    > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+drop-bench: $(DROP_BENCH_DIR)/Vtdc_tb
+	@python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))' > $(DROP_BENCH_DIR)/runs
+	@status=0; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	    timeout 60 $(DROP_BENCH_DIR)/Vtdc_tb $$args +period_ns=10 > $(DROP_BENCH_DIR)/$$name.log 2>&1; code=$$?; \
+	    if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(DROP_BENCH_DIR)/$$name.log && ! grep -q '^BENCH FAIL' $(DROP_BENCH_DIR)/$$name.log; then \
+	        echo "$$name: PASS"; \
+	    else \
+	        echo "$$name: FAIL (exit $$code)"; grep '^BENCH FAIL' $(DROP_BENCH_DIR)/$$name.log | head -8 | sed 's/^/  /'; status=1; \
+	    fi; \
+	    grep '^FIGURE' $(DROP_BENCH_DIR)/$$name.log | sed 's/^/  /'; \
+	done < $(DROP_BENCH_DIR)/runs; \
+	if [ $$status -eq 0 ]; then echo "drop-bench: PASS"; else echo "drop-bench: FAIL"; exit 1; fi

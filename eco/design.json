@@ -1,0 +1,93 @@
+{
+  "top": "tdc_top",
+  "files": [
+    "build/drop/rtl/tdc_sync.v",
+    "build/drop/rtl/tdc_reset_sync.v",
+    "build/drop/rtl/tdc_clock_gate.v",
+    "build/drop/rtl/tdc_sram_512x32.v",
+    "build/drop/rtl/tdc_coarse_counter.v",
+    "build/drop/rtl/tdc_edge_encoder.v",
+    "build/drop/rtl/tdc_upper_edge_encoder.v",
+    "build/drop/rtl/tdc_encoder_lane.v",
+    "build/drop/rtl/tdc_hit_buffer.v",
+    "build/drop/rtl/tdc_hist_increment.v",
+    "build/drop/rtl/tdc_channel_state.v",
+    "build/drop/rtl/tdc_cal_engine.v",
+    "build/drop/rtl/tdc_group.v",
+    "build/drop/rtl/tdc_fifo_drain.v",
+    "build/drop/rtl/tdc_readout_merger.v",
+    "build/drop/rtl/tdc_regfile.v",
+    "build/drop/rtl/tdc_axi_slave.v",
+    "build/drop/rtl/tdc_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 20,
+      "target_ns": 20
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tdc_tb",
+    "files": [
+      "build/drop/model/tdc_model.sv",
+      "build/drop/tb/tdc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=directed +seed=1",
+      "+test=double +seed=12",
+      "+test=double_calibrate +seed=13",
+      "+test=axi +seed=2",
+      "+test=calibrate +seed=3",
+      "+test=swap +seed=4",
+      "+test=overflow +seed=5",
+      "+test=saturate +seed=6",
+      "+test=workload +seed=7",
+      "+test=random +seed=8",
+      "+test=reset +seed=9",
+      "+test=reset_transfer +seed=14"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/drop/model/tdc_model.sv",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_readout_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
