@@ -70,3 +70,28 @@ drop-bench: $(DROP_BENCH_DIR)/Vtdc_tb
 	    grep '^FIGURE' $(DROP_BENCH_DIR)/$$name.log | sed 's/^/  /'; \
 	done < $(DROP_BENCH_DIR)/runs; \
 	if [ $$status -eq 0 ]; then echo "drop-bench: PASS"; else echo "drop-bench: FAIL"; exit 1; fi
+
+# FIFO write of single hits and of both words of two-edge snapshots, from E0
+DROP_LATENCY_PATCH := eco/double_hit_latency.patch
+
+.PHONY: drop-latency
+
+$(DROP)/tests/patched: tests/latency_tb.sv $(DROP_LATENCY_PATCH)
+	rm -rf $(DROP)/tests
+	@mkdir -p $(DROP)/tests
+	cp tests/latency_tb.sv $(DROP)/tests/
+	patch -s -d $(DROP) -p1 --no-backup-if-mismatch < $(DROP_LATENCY_PATCH)
+	@touch $@
+
+drop-latency: $(DROP)/rtl/patched $(DROP)/tests/patched
+	@status=0; \
+	for bench in tests/latency_tb.sv $(DROP)/tests/latency_tb.sv; do \
+	    iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s latency_tb -o $(DROP)/tests/latency.vvp $$bench $(DROP)/rtl/*.v \
+	        tb/models/$(SRAM).v $(DROP_CELLS)/primitives.v $(DROP_CELLS)/sky130_fd_sc_hd.v \
+	        > $(DROP)/tests/compile.log 2>&1 || { tail -5 $(DROP)/tests/compile.log; exit 1; }; \
+	    timeout 300 vvp -n $(DROP)/tests/latency.vvp +bound=$(LATENCY_BOUND) > $(DROP)/tests/latency.log 2>&1 || status=1; \
+	    echo "$$bench:"; \
+	    grep '^cycles\|^latency-check' $(DROP)/tests/latency.log | sed 's/^/  /'; \
+	    grep -q '^latency-check: PASS' $(DROP)/tests/latency.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "drop-latency: PASS"; else echo "drop-latency: FAIL"; exit 1; fi
