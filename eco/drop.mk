@@ -42,3 +42,66 @@ drop-grt: $(DROP)/synth/tdc_top.v
 
 drop-layout: $(DROP)/synth/tdc_top.v
 	$(MAKE) $(DROP_LAYOUT) gds check
+
+# drop testbench: model and bench patched onto copies, each run of eco/design.json
+# DROP_BENCH_RTL and DROP_BENCH_DIR let the same runs judge another RTL.
+DROP_BENCH_PATCHES := eco/double_hit_model.patch eco/double_hit_bench.patch
+DROP_BENCH_DIR ?= $(DROP)/bench
+DROP_BENCH_RTL ?= $$(python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: drop-bench
+
+$(DROP)/tb/patched: model/tdc_model.sv tb/tdc_tb.sv $(DROP_BENCH_PATCHES)
+	rm -rf $(DROP)/model $(DROP)/tb
+	@mkdir -p $(DROP)
+	cp -r model $(DROP)/model
+	cp -r tb $(DROP)/tb
+	for patch in $(DROP_BENCH_PATCHES); do patch -s -d $(DROP) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+$(DROP_BENCH_DIR)/Vtdc_tb: $(DROP)/rtl/patched $(DROP)/tb/patched eco/design.json
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j 2 --top-module tdc_tb -Mdir $(@D) -DFUNCTIONAL -DUNIT_DELAY= \
+	    $(DROP)/model/tdc_model.sv $(DROP)/tb/tdc_tb.sv $(DROP_BENCH_RTL) \
+	    tb/models/$(SRAM).v -v $(DROP_CELLS)/primitives.v -v $(DROP_CELLS)/sky130_fd_sc_hd.v \
+	    > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+drop-bench: $(DROP_BENCH_DIR)/Vtdc_tb
+	@python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))' > $(DROP_BENCH_DIR)/runs
+	@status=0; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	    timeout 60 $(DROP_BENCH_DIR)/Vtdc_tb $$args +period_ns=10 > $(DROP_BENCH_DIR)/$$name.log 2>&1; code=$$?; \
+	    if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(DROP_BENCH_DIR)/$$name.log && ! grep -q '^BENCH FAIL' $(DROP_BENCH_DIR)/$$name.log; then \
+	        echo "$$name: PASS"; \
+	    else \
+	        echo "$$name: FAIL (exit $$code)"; grep '^BENCH FAIL' $(DROP_BENCH_DIR)/$$name.log | head -8 | sed 's/^/  /'; status=1; \
+	    fi; \
+	    grep '^FIGURE' $(DROP_BENCH_DIR)/$$name.log | sed 's/^/  /'; \
+	done < $(DROP_BENCH_DIR)/runs; \
+	if [ $$status -eq 0 ]; then echo "drop-bench: PASS"; else echo "drop-bench: FAIL"; exit 1; fi
+
+# FIFO write of single hits and of both words of two-edge snapshots, from E0
+DROP_LATENCY_PATCH := eco/double_hit_latency.patch
+
+.PHONY: drop-latency
+
+$(DROP)/tests/patched: tests/latency_tb.sv $(DROP_LATENCY_PATCH)
+	rm -rf $(DROP)/tests
+	@mkdir -p $(DROP)/tests
+	cp tests/latency_tb.sv $(DROP)/tests/
+	patch -s -d $(DROP) -p1 --no-backup-if-mismatch < $(DROP_LATENCY_PATCH)
+	@touch $@
+
+drop-latency: $(DROP)/rtl/patched $(DROP)/tests/patched
+	@status=0; \
+	for bench in tests/latency_tb.sv $(DROP)/tests/latency_tb.sv; do \
+	    iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s latency_tb -o $(DROP)/tests/latency.vvp $$bench $(DROP)/rtl/*.v \
+	        tb/models/$(SRAM).v $(DROP_CELLS)/primitives.v $(DROP_CELLS)/sky130_fd_sc_hd.v \
+	        > $(DROP)/tests/compile.log 2>&1 || { tail -5 $(DROP)/tests/compile.log; exit 1; }; \
+	    timeout 300 vvp -n $(DROP)/tests/latency.vvp +bound=$(LATENCY_BOUND) > $(DROP)/tests/latency.log 2>&1 || status=1; \
+	    echo "$$bench:"; \
+	    grep '^cycles\|^latency-check' $(DROP)/tests/latency.log | sed 's/^/  /'; \
+	    grep -q '^latency-check: PASS' $(DROP)/tests/latency.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "drop-latency: PASS"; else echo "drop-latency: FAIL"; exit 1; fi
