@@ -2,6 +2,7 @@
   "top": "tdc_top",
   "files": [
     "build/drop/rtl/tdc_sync.v",
+    "build/drop/rtl/tdc_sync_no_reset.v",
     "build/drop/rtl/tdc_reset_sync.v",
     "build/drop/rtl/tdc_clock_gate.v",
     "build/drop/rtl/tdc_sram_512x32.v",
@@ -56,18 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=directed +seed=1",
-      "+test=double +seed=12",
-      "+test=double_calibrate +seed=13",
-      "+test=axi +seed=2",
-      "+test=calibrate +seed=3",
-      "+test=swap +seed=4",
-      "+test=overflow +seed=5",
-      "+test=saturate +seed=6",
-      "+test=workload +seed=7",
-      "+test=random +seed=8",
-      "+test=reset +seed=9",
-      "+test=reset_transfer +seed=14"
+      "+test=directed +seed=1 +reset_bounds",
+      "+test=double +seed=12 +reset_bounds",
+      "+test=double_calibrate +seed=13 +reset_bounds",
+      "+test=axi +seed=2 +reset_bounds",
+      "+test=calibrate +seed=3 +reset_bounds",
+      "+test=swap +seed=4 +reset_bounds",
+      "+test=overflow +seed=5 +reset_bounds",
+      "+test=saturate +seed=6 +reset_bounds",
+      "+test=workload +seed=7 +reset_bounds",
+      "+test=random +seed=8 +reset_bounds",
+      "+test=reset +seed=9 +reset_bounds",
+      "+test=reset_transfer +seed=14 +reset_bounds"
     ]
   },
   "spec": "doc/interface.rst",
