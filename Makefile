@@ -7,6 +7,8 @@ STAMP ?= build/stamp
 NETLIST ?= build/synth/tdc_top.v
 export LAYOUT_DIR := $(LAYOUT)
 export NETLIST
+export BASE_DEF
+export TARGET_UTILIZATION
 STAGES := 1_floorplan 2_scan_swap 3_tapcell 4_pdn 5_global_place 6_scan_stitch 7_repair 8_detail_place 9_global_route \
 	10_clock_tree 11_tree_repair 12_route_guides 13_detail_route 14_antennas 15_fill
 
@@ -153,9 +155,11 @@ ci: bench grt check early final layout eq gate scan-check xprop-check latency-ch
 
 # full sign-off and the own checks, outside CI
 .PHONY: signoff
+# both revisions, each with the sign-off command and the own checks
 signoff: $(LAYOUT)/final.gds
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) -k clock_report check scan-check xprop-check latency-check || status=1; \
+	$(MAKE) signoff-drop || status=1; \
 	exit $$status
 
 include eco/drop.mk

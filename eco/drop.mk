@@ -35,13 +35,14 @@ drop-area: build/synth/tdc_top.v $(DROP)/synth/tdc_top.v scripts/cell_area.tcl $
 
 # layout of the drop by the base's stages, in the base's outline
 .PHONY: drop-grt drop-layout
-DROP_LAYOUT := LAYOUT=$(DROP)/layout STAMP=$(DROP)/stamp NETLIST=$(DROP)/synth/tdc_top.v
+DROP_LAYOUT := LAYOUT=$(DROP)/layout STAMP=$(DROP)/stamp NETLIST=$(DROP)/synth/tdc_top.v \
+    BASE_DEF=build/layout/final.def TARGET_UTILIZATION=0.56
 
-drop-grt: $(DROP)/synth/tdc_top.v
+drop-grt: $(DROP)/synth/tdc_top.v build/layout/final.def
 	$(MAKE) $(DROP_LAYOUT) grt check
 
-drop-layout: $(DROP)/synth/tdc_top.v
-	$(MAKE) $(DROP_LAYOUT) gds check
+drop-layout: $(DROP)/synth/tdc_top.v build/layout/final.def
+	$(MAKE) $(DROP_LAYOUT) gds check clock_report
 
 # drop testbench: model and bench patched onto copies, each run of eco/design.json
 # DROP_BENCH_RTL and DROP_BENCH_DIR let the same runs judge another RTL.
@@ -105,3 +106,10 @@ drop-latency: $(DROP)/rtl/patched $(DROP)/tests/patched
 	    grep -q '^latency-check: PASS' $(DROP)/tests/latency.log || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "drop-latency: PASS"; else echo "drop-latency: FAIL"; exit 1; fi
+
+# sign-off of the drop, with its own configuration and checks
+.PHONY: signoff-drop
+signoff-drop: drop-layout
+	signoff run signoff/tdc_top_dh.toml --out build/signoff/tdc_top_dh; status=$$?; \
+	$(MAKE) -k drop-bench drop-latency || status=1; \
+	exit $$status

@@ -218,6 +218,12 @@ Every check that the project writes was run once on a bad input:
    * - equivalence (``make eq``)
      - placed netlist with one ``and2`` turned into an ``or2``
      - not equivalent, registers without partner
+   * - floorplan check, listed misses
+     - signoff/pending without its utilization row
+     - fails on the utilization of 33.2% against 52%
+   * - floorplan check, macros against the base (``make drop-grt``)
+     - base DEF with the FIFO macro of group 0 moved 0.46 um east
+     - fails on that macro's place
    * - scan shift, four-state, latency
      - see *Own checks of tdc_top* in tests/
      - each fails as recorded there

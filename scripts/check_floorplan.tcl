@@ -113,6 +113,10 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+# the double-hit revision aims at 56% in the base outline
+if {[info exists ::env(TARGET_UTILIZATION)] && $::env(TARGET_UTILIZATION) ne ""} {
+    set setting(target_utilization) $::env(TARGET_UTILIZATION)
+}
 judge [expr {abs($utilization - 100.0 * $setting(target_utilization)) <= 3.0}] \
     [format "utilization %.1f%% (target %.0f%%, cells %.0f um2 over %.0f um2 outside the macros)" \
         $utilization [expr {100.0 * $setting(target_utilization)}] $cell_area [expr {$core_area - $macro_area}]] \
@@ -162,6 +166,30 @@ set west [expr {[dict get $column_x 0 hist] - [lindex $core 0]}]
 set east [expr {[lindex $core 2] - [dict get $column_x 3 hist] - $macro_width}]
 judge [expr {$west < 1.0}] [format "column 0 flush with the west edge (%.2f um)" $west]
 judge [expr {abs($east - $setting(east_strip)) < 1.0}] [format "east strip %.2f um (planned %s)" $east $setting(east_strip)]
+
+# macro placement of the base
+# The double-hit revision must keep every macro where the base has it.
+if {[info exists ::env(BASE_DEF)] && $::env(BASE_DEF) ne ""} {
+    set base_text [read [open $::env(BASE_DEF)]]
+    set base_macros [regexp -all -inline {\- (\S+) sky130_sram_2kbyte_1rw1r_32x512_8 [^;(]*\( (-?\d+) (-?\d+) \) (\S+)} $base_text]
+    judge [expr {[llength $base_macros] == 5 * [llength $macros]}] \
+        "[expr {[llength $base_macros] / 5}] macros in the base layout $::env(BASE_DEF)"
+    foreach {all base_name base_x base_y base_orient} $base_macros {
+        set inst [$block findInst [string map {\\ ""} $base_name]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst $base_name]
+        }
+        if {$inst eq "NULL"} {
+            judge 0 "macro $base_name of the base is missing"
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set orient [$inst getOrient]
+        set base_orient [dict get {N R0 S R180 FN MY FS MX E R270 W R90 FE MXR90 FW MYR90} $base_orient]
+        judge [expr {$x == $base_x && $y == $base_y && $orient eq $base_orient}] \
+            "[plain_name $inst] at ($x, $y) $orient as in the base"
+    }
+}
 
 # keep-outs
 set halo $setting(macro_halo)
