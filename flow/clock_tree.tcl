@@ -3,37 +3,121 @@ open_stage 8_detail_place
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# A point inside a macro or its halo moves out across the nearest edge, so
+# that legalization does not carry a cell round the macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+}
+proc legal_point {x y} {
+    global macro_boxes macro_halo
+    set clear [expr {$macro_halo + 5.0}]
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x <= $left - $clear || $x >= $right + $clear || $y <= $bottom - $clear || $y >= $top + $clear} {
+            continue
+        }
+        set moves [list [list [expr {$x - $left + $clear}] [expr {$left - $clear}] $y] \
+            [list [expr {$right + $clear - $x}] [expr {$right + $clear}] $y] \
+            [list [expr {$y - $bottom + $clear}] $x [expr {$bottom - $clear}]] \
+            [list [expr {$top + $clear - $y}] $x [expr {$top + $clear}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    list $x $y
+}
+
+# clock gates
+# Each gate is placed at the middle of its registers and takes the strongest
+# size, so that its branch is as shallow as a free one.
+foreach cell [get_cells -hierarchical *u_cell] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        continue
+    }
+    set gated_net [get_nets -of_objects [get_pins -of_objects $cell -filter "name == GCLK"]]
+    set x 0.0
+    set y 0.0
+    set sinks [get_pins -of_objects $gated_net -filter "direction == input"]
+    foreach pin $sinks {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    lassign [legal_point [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]] x y
+    replace_cell $cell $clock_gate_cell
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
 estimate_parasitics -placement
 
-# clock trees
-# The trees take no non-default rule, since the channels have no tracks to
-# spare, and the skew bound keeps the builder from spending skew on paths.
+# root buffer at each clock pin
+proc root_buffer {clock} {
+    global block dbu clock_root_cell
+    set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set x [expr {min(max($x, [$core xMin] / double($dbu)), [$core xMax] / double($dbu))}]
+    set y [expr {min(max($y, [$core yMin] / double($dbu)), [$core yMax] / double($dbu))}]
+    set root [insert_buffer -buffer_cell $clock_root_cell -net [get_nets $clock] -location [list $x $y] \
+        -buffer_name ${clock}_root -net_name ${clock}_root]
+    set_dont_touch $root
+}
+root_buffer clk_core
+root_buffer clk_axi
+
+# trees
+# The skew bound keeps the builder from spending skew on paths. The slew aim
+# is for the slow corner and leaves room under the limit at the typical one.
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+
+# macro clock pins
+# The SRAMs' clock pins lie at the far end of the wire into the macro, where
+# a leaf of the default size leaves the slew over the limit. Their drivers
+# take the largest clock buffer.
+foreach pin [all_registers -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[is_buffer [get_property [get_lib_cells -of_objects $driver] name]]} {
+        replace_cell $driver $clock_root_cell
+    }
+}
 
 # small gated clocks
 # A gate with few registers can be left driving them straight, which leaves
 # its net without a tree. Each such net gets one buffer.
-set block [ord::get_db_block]
 set count 0
-foreach inst [$block getInsts] {
-    set gated [$inst findITerm GCLK]
-    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+foreach cell [get_cells -hierarchical *u_cell] {
+    set gated_pin [get_pins -quiet -of_objects $cell -filter "name == GCLK"]
+    if {![llength $gated_pin]} {
         continue
     }
-    set registers 0
-    foreach iterm [[$gated getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getInst] ne $inst} {
-            incr registers
-        }
+    set loads [get_pins -of_objects [get_nets -of_objects $gated_pin] -filter "direction == input"]
+    if {[llength [lsearch -all -inline [lmap pin $loads {get_property $pin is_register_clock}] 0]]} {
+        continue
     }
-    if {$registers > 0} {
-        set name [string map {\\ ""} [$inst getName]]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_nets -of_objects [get_pins $name/GCLK]] \
-            -buffer_name gated_clock_buffer -net_name gated_clock
-        incr count
-    }
+    insert_buffer -buffer_cell $clock_root_cell -net [get_nets -of_objects $gated_pin] \
+        -buffer_name gated_clock_buffer -net_name gated_clock
+    incr count
 }
 puts "clock tree: $count gated clocks without a tree"
+
+# Repair would size the gates down again, which unbalances their branches.
+foreach cell [get_cells -hierarchical *u_cell] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        set_dont_touch $cell
+    }
+}
 detailed_placement
 check_placement -verbose
 

@@ -29,8 +29,10 @@ set max_routing_layer met4
 
 # clock tree
 set clock_max_skew 0.15
-set clock_max_slew 0.25
+set clock_max_slew 0.20
 set min_clock_layer met3
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 
 # repair after the tree
 set hold_margin 0.15
