@@ -102,7 +102,7 @@ $(LAYOUT)/final.gds: $(LAYOUT)/final.def $(GDS_TECH) $(KIT)
 # clock insertion and skew at each corner and mode
 $(LAYOUT)/clock_report.log: scripts/clock_report.tcl $(LAYOUT)/final.def constraints/func.sdc constraints/shift.sdc $(KIT)
 	@rm -f $@.tmp
-	@for corner in slow fast; do for mode in func shift; do \
+	@for corner in slow typ fast; do for mode in func shift; do \
 	    CLOCK_CORNER=$$corner CLOCK_MODE=$$mode openroad -exit scripts/clock_report.tcl >> $@.tmp 2>&1 || status=1; \
 	done; done; grep '^clock report\|^FAIL' $@.tmp; exit $${status:-0}
 	@mv $@.tmp $@

@@ -8,9 +8,12 @@ set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 
 # mean insertion delay of clk_core at the registers, in ns
-set windows {slow {1.6 2.4} fast {0.6 1.0}}
-set corner_lib {slow ss_100C_1v60 fast ff_n40C_1v95}
-set corner_rc {slow max fast min}
+set windows {slow {3.5 4.3} typ {2.0 2.4} fast {1.3 1.6}}
+set corner_lib {slow ss_100C_1v60 typ tt_025C_1v80 fast ff_n40C_1v95}
+set corner_rc {slow max typ nom fast min}
+
+# slew limit at register and macro clock pins, judged at the typical corner
+set clock_pin_slew 0.150
 if {![dict exists $windows $corner]} {
     puts "clock report: no corner '$corner'"
     exit 2
@@ -33,13 +36,19 @@ set_propagated_clock [all_clocks]
 
 # parasitics
 # One extraction serves both modes of a corner, so the SPEF is kept beside
-# the DEF and read again while it is newer.
-set spef [file rootname $def_file]_clock_[dict get $corner_rc $corner].spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $def_file]} {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $corner_rc $corner].calibre
-    write_spef $spef
+# the DEF and read again while it is newer. A placed layout has no wires to
+# extract, so CLOCK_ESTIMATE takes the placement estimate.
+if {[info exists ::env(CLOCK_ESTIMATE)]} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    set spef [file rootname $def_file]_clock_[dict get $corner_rc $corner].spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $def_file]} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $corner_rc $corner].calibre
+        write_spef $spef
+    }
+    read_spef $spef
 }
-read_spef $spef
 
 # insertion of a rising edge, midway between early and late
 proc insertion {pins} {
@@ -91,5 +100,52 @@ foreach clock {clk_core clk_axi} {
         set failed 1
     }
 }
+
+# slew at every pin of the trees
+# The walk goes from each clock port through buffers, inverters and gates
+# to the register and macro clock pins.
+foreach clock {clk_core clk_axi} {
+    set worst_pin 0.0
+    set worst_tree 0.0
+    set over 0
+    set nets [list [get_nets $clock]]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [get_full_name $net]]} {
+            continue
+        }
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            set worst_tree [expr {max($worst_tree, $slew)}]
+            set cell [get_cells -of_objects $pin]
+            set lib_cell [get_lib_cells -of_objects $cell]
+            set passes [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]
+                || [string match *dlclkp* [get_property $lib_cell name]]}]
+            set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            if {!$passes || ![llength $outputs]} {
+                set worst_pin [expr {max($worst_pin, $slew)}]
+                if {$slew > $clock_pin_slew} {
+                    incr over
+                }
+            } else {
+                foreach output $outputs {
+                    set next [get_nets -quiet -of_objects $output]
+                    if {[llength $next]} {
+                        lappend nets $next
+                    }
+                }
+            }
+        }
+    }
+    puts [format "clock report: %s %s %s: slew at most %.3f ns at clock pins, %.3f ns in the tree, %d clock pins over %.3f ns" \
+        $mode $corner $clock $worst_pin $worst_tree $over $clock_pin_slew]
+    if {$corner eq "typ" && $over} {
+        puts [format "FAIL clock report: %s %s %s: %d clock pins over %.3f ns" $mode $corner $clock $over $clock_pin_slew]
+        set failed 1
+    }
+}
+
 report_clock_skew -digits 3
 exit $failed
