@@ -39,9 +39,11 @@ give the block's clock in chip-level timing.
    * - Corner
      - Mean insertion delay of clk_core
    * - ss_100C_1v60
-     - 1.6 to 2.4 ns
+     - 3.5 to 4.3 ns
+   * - tt_025C_1v80
+     - 2.0 to 2.4 ns
    * - ff_n40C_1v95
-     - 0.6 to 1.0 ns
+     - 1.3 to 1.6 ns
 
 .. list-table::
    :header-rows: 1

@@ -150,18 +150,156 @@ synchronized request or acknowledge is high, and they do not change then.
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` enters at the south edge. A trunk runs north in the gap between
-groups 1 and 2 to the middle of the encoder band, and a balanced tree spreads
-from there. The macros' clock pins join the tree of the registers beside them.
-The lane input registers are clocked at or slightly before the mean arrival,
-so that the minimum input delay of 0 ns needs no hold buffers on 2,000 inputs
-in the north strip.
+``clk_core`` enters at the south edge, below the gap between groups 1 and 2.
+A root buffer (``clkbuf_16``) stands at the pin and drives the trunk north to
+the first level of a balanced tree. The 152 clock gates are placed at the
+middle of their registers, moved clear of a macro where that middle falls on
+one, and take the ``sdlclkp_4`` size, which repair keeps. The tree below the
+root is built by the tree builder, which balances the gated branches against
+the free registers. The SRAMs' clock pins are driven by ``clkbuf_16`` leaves,
+because their pins lie at the end of the wire into the macro. ``clk_axi`` has
+its own root buffer at its pin and a tree of five levels for its 84 registers.
+
+The clock-pin limit is 150 ps at tt_025C_1v80 at every register and macro
+clock pin. Slew at ss_100C_1v60 is about 1.5 times that at the typical corner
+on this tree (201 ps against 132 ps at the worst pin), so the tree is built to
+0.20 ns at the slow corner, which leaves about 15 ps at the typical corner for
+routing. That proved too little on three leaves that the router took round
+the crowded channels (*Clock tree* in runs/). Every pin of both trees is read by the clock report (``make
+clock_report``), which fails on a register or macro clock pin over the limit.
+
+The path to a lane input register, near the mean arrival, shows the levels.
+Wire is the half perimeter of the net that the cell drives, and delays come
+from the placement estimate, with input slew included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Fanout
+     - Wire (um)
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+   * - 0
+     - ``clk_core`` pin
+     - 1
+     - 15
+     - 0.05
+     - 0.03
+     - 0.02
+   * - 1
+     - root ``clkbuf_16``
+     - 1
+     - 932
+     - 0.45
+     - 0.27
+     - 0.20
+   * - 2
+     - ``clkinv_16``
+     - 3
+     - 800
+     - 0.33
+     - 0.19
+     - 0.13
+   * - 3
+     - ``clkinv_4``
+     - 2
+     - 14
+     - 0.26
+     - 0.16
+     - 0.11
+   * - 4
+     - ``clkinv_16``
+     - 2
+     - 808
+     - 0.28
+     - 0.17
+     - 0.12
+   * - 5
+     - ``clkinv_16``
+     - 3
+     - 776
+     - 0.28
+     - 0.18
+     - 0.13
+   * - 6
+     - ``inv_6``
+     - 2
+     - 562
+     - 0.22
+     - 0.12
+     - 0.08
+   * - 7
+     - ``inv_6``
+     - 1
+     - 201
+     - 0.19
+     - 0.12
+     - 0.09
+   * - 8
+     - ``clkbuf_8``
+     - 1
+     - 7
+     - 0.26
+     - 0.14
+     - 0.09
+   * - 9
+     - ``buf_12``
+     - 4
+     - 121
+     - 0.20
+     - 0.11
+     - 0.08
+   * - 10
+     - clock gate ``sdlclkp_4``
+     - 1
+     - 14
+     - 0.44
+     - 0.23
+     - 0.15
+   * - 11
+     - ``inv_16``
+     - 4
+     - 314
+     - 0.21
+     - 0.11
+     - 0.08
+   * - 12
+     - leaf ``clkinv_16``
+     - 34
+     - 121
+     - 0.19
+     - 0.13
+     - 0.10
+   * -
+     - total
+     -
+     -
+     - 3.37
+     - 1.95
+     - 1.37
+
+A free register takes as many cells, with buffers in place of the gate.
+Levels 3 and 8 drive almost no wire, since the builder adds them to balance
+the branches. The depth follows from the die. The farthest registers lie
+about 3 mm of wire from the pin, and a stage that drives some 800 um of wire
+takes about 0.3 ns at the slow corner, so the registers in the band need
+about nine stages above their gate. The gate itself takes 0.44 ns at the slow
+corner, about twice a buffer.
 
 The port budgets count from the mean arrival of ``clk_core`` at the registers.
 The chip must therefore clock the front end in step with that arrival, and the
 plan fixes an insertion-delay window for ``clk_core`` that both revisions
 meet. The window is the tree's target and the port clocks' latency, and it is
-checked on each layout.
+checked on each layout by the clock report.
+
+The window is set round the routed tree's means (3.90, 2.20 and 1.43 ns),
+about 10% each way, which leaves room for the final drop's extra logic and for
+the floorplan changes still to come. The first window (1.6 to 2.4 ns at the
+slow corner) assumed a far shallower tree than the level table shows this die
+to need.
 
 .. list-table::
    :header-rows: 1
@@ -169,9 +307,23 @@ checked on each layout.
    * - Corner
      - Mean insertion delay of clk_core at the registers
    * - ss_100C_1v60
-     - 1.6 to 2.4 ns
+     - 3.5 to 4.3 ns
+   * - tt_025C_1v80
+     - 2.0 to 2.4 ns
    * - ff_n40C_1v95
-     - 0.6 to 1.0 ns
+     - 1.3 to 1.6 ns
+
+The lane input registers are clocked at the mean arrival, and the minimum
+input delay of 0 ns from the front end then needs a hold buffer on each input.
+The hold slack at a lane input register is about 1.05 D - 0.1 M + 0.03 ns at
+the fast corner, where M is the mean insertion and D the register's lead on
+it, since the 5% derates count early on the reference register and late on
+the capture register and no common path is credited. With M = 1.3 ns the lead
+must be 0.24 ns at the fast corner to meet the flow's hold margin of 0.15 ns,
+or about 0.6 ns at the slow corner. That is more than the 0.5 ns that sign-off
+allows a port register from the mean, so the lane input registers would also
+be listed as clocked apart for pin timing. The lead is not built (*Clock tree*
+in runs/).
 
 Size
 ----
