@@ -101,6 +101,14 @@ and the sign-off row gives the sign-off command's figures.
      - -0.036
      - 18,199 DRC
      - 0.549
+   * - clock gates placed, root buffers, slew aim 0.20 ns
+     - 0f01d1a
+     - detailed route, fill
+     - -0.494
+     - -0.873
+     - 0.091
+     - 20%, 15,489 DRC
+     - 0.549
 
 Records
 -------
@@ -115,6 +123,9 @@ Records
   routing, antennas and GDS in the overflowing outline.
 - *Sign-off, first pass*: the first full sign-off
   run and its failures.
+- *Clock tree*: the clock gates, root buffers and
+  slew aim of the tree, the insertion window re-derived from it, and the
+  lead at the lane input registers that was not reached.
 
 Checks seen to fail
 -------------------
