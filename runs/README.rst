@@ -181,6 +181,14 @@ and the sign-off row gives the sign-off command's figures.
      -
      - 1,680 edges
      - 0.594
+   * - clock gates placed, root buffers, slew aim 0.20 ns
+     - 0f01d1a
+     - detailed route, fill
+     - -0.494
+     - -0.873
+     - 0.091
+     - 20%, 15,489 DRC
+     - 0.549
 
 Records
 -------
@@ -197,6 +205,9 @@ Records
   run and its failures.
 - *Floorplan redesign*: three floorplans at 52%, the
   channel budget and the derived outline that routes.
+- *Clock tree*: the clock gates, root buffers and
+  slew aim of the tree, the insertion window re-derived from it, and the
+  lead at the lane input registers that was not reached.
 
 Checks seen to fail
 -------------------
