@@ -80,18 +80,24 @@ root_buffer clk_axi
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 
 # macro clock pins
-# The SRAMs' clock pins lie at the far end of the wire into the macro, where
-# a leaf of the default size leaves the slew over the limit. Their drivers
-# take the largest clock buffer.
+# The SRAMs' clock pins lie at the far end of the wire into the macro, and a
+# leaf in the crowded channels may stand far from them. Each pin gets a
+# buffer of its own beside it, clear of the halo.
+set macro_pin_count 0
 foreach pin [all_registers -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {![[[$db_pin getInst] getMaster] isBlock]} {
         continue
     }
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    if {[is_buffer [get_property [get_lib_cells -of_objects $driver] name]]} {
-        replace_cell $driver $clock_root_cell
-    }
+    set box [$db_pin getBBox]
+    lassign [legal_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
+    set name [string map {\\ "" . _ / _ [ _ ] _} [get_full_name $pin]]
+    insert_buffer -buffer_cell $clock_root_cell -load_pins $pin -location [list $x $y] \
+        -buffer_name ${name}_buffer -net_name ${name}_clock
+    incr macro_pin_count
 }
+puts "clock tree: $macro_pin_count macro clock pins with a buffer beside them"
 
 # small gated clocks
 # A gate with few registers can be left driving them straight, which leaves

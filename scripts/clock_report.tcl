@@ -127,12 +127,15 @@ foreach clock {clk_core clk_axi} {
             if {!$passes || ![llength $outputs]} {
                 set worst_pin [expr {max($worst_pin, $slew)}]
                 if {$slew > $clock_pin_slew} {
+                    if {$corner eq "typ"} {
+                        puts [format "clock report: %s %s %s at %.3f ns" $mode $corner [get_full_name $pin] $slew]
+                    }
                     incr over
                 }
             } else {
                 foreach output $outputs {
                     set next [get_nets -quiet -of_objects $output]
-                    if {[llength $next]} {
+                    if {[llength $next] && $next ne "NULL"} {
                         lappend nets $next
                     }
                 }
