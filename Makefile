@@ -7,10 +7,12 @@ STAMP ?= build/stamp
 NETLIST ?= build/synth/tdc_top.v
 export LAYOUT_DIR := $(LAYOUT)
 export NETLIST
+VIEWS := $(LAYOUT)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 STAGES := 1_floorplan 2_scan_swap 3_tapcell 4_pdn 5_global_place 6_scan_stitch 7_repair 8_detail_place 9_global_route \
 	10_clock_tree 11_tree_repair 12_route_guides 13_detail_route 14_antennas 15_fill
 
-.PHONY: synth floorplan place grt cts route final gds clock_report check picture clean FORCE
+.PHONY: synth floorplan place grt cts route final gds views clock_report check picture clean FORCE
 
 synth: build/synth/tdc_top.v
 floorplan: $(LAYOUT)/4_pdn.def
@@ -20,6 +22,8 @@ cts: $(LAYOUT)/11_tree_repair.def
 route: $(LAYOUT)/14_antennas.def
 final: $(LAYOUT)/final.def
 gds: $(LAYOUT)/final.gds
+views: $(VIEWS)/tdc_top.gds $(VIEWS)/tdc_top.lef $(VIEWS)/tdc_top.v $(VIEWS)/tdc_top_func.sdc $(VIEWS)/tdc_top_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tdc_top_$(corner).lib $(VIEWS)/tdc_top_$(corner).spef)
 clock_report: $(LAYOUT)/clock_report.log
 check: $(LAYOUT)/check_floorplan.log
 picture: $(LAYOUT)/8_detail_place.png
@@ -106,6 +110,29 @@ $(LAYOUT)/final.gds: $(LAYOUT)/final.def $(GDS_TECH) $(KIT)
 	    [top.shapes(layout.layer(layer, 20)).insert(top.shapes(layout.layer(layer, 16))) for layer in (69, 70, 71, 72)]; \
 	    layout.write(sys.argv[1])' $(LAYOUT)/final.tmp.gds
 	@mv $(LAYOUT)/final.tmp.gds $@
+
+# hand-off views
+# The layout tool writes the abstract, the timing models with their SPEF and
+# the mode SDCs (tools/tools.mk). The GDS and the netlist are the flow's own.
+$(VIEWS)/tdc_top.gds: $(LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/tdc_top.v: $(LAYOUT)/final.def
+	@mkdir -p $(@D)
+	cp $(LAYOUT)/final.v $@
+
+# The abstract closes met5 with the lower layers, where the block has only
+# its power straps, so that obstruction is dropped and the top can cross
+# the block on met5 between them.
+$(VIEWS)/tdc_top.lef: $(LAYOUT)/abstract.lef
+	@mkdir -p $(@D)
+	awk '/^  OBS/ { obs = 1 } obs && /LAYER met5 ;/ { skip = 1; next } \
+	    skip && /RECT/ { next } { skip = 0; print } /^  END$$/ { obs = 0 }' $< > $@
+
+$(LAYOUT)/model_func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
 
 # clock insertion and skew at each corner and mode
 $(LAYOUT)/clock_report.log: scripts/clock_report.tcl $(LAYOUT)/final.def constraints/func.sdc constraints/shift.sdc $(KIT)

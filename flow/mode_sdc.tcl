@@ -1,0 +1,14 @@
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set layout_dir $::env(LAYOUT_DIR)
+set mode $::env(VIEW_MODE)
+
+read_liberty $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty build/kit/$sram.lib
+read_db $layout_dir/final.odb
+
+# The port delays refer to a register at the mean clock arrival, which the
+# written file names, so the helper it was sourced from is not needed.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+write_sdc -digits 4 $layout_dir/views/tdc_top_$mode.sdc
