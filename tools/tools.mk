@@ -21,3 +21,16 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 $(LAYOUT)/final.def: $(STAMP)/final.md5
 	$(LAYOUT_TOOL) -log $(LAYOUT)/final.log flow/final.tcl > /dev/null 2>&1 || { grep -i 'error' $(LAYOUT)/final.log | tail -5; exit 1; }
+
+# hand-off views, one session for each corner and mode
+$(LAYOUT)/abstract.lef: flow/abstract.tcl $(LAYOUT)/final.def
+	$(LAYOUT_TOOL) -log $(LAYOUT)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || { grep -i 'error' $(LAYOUT)/abstract.log | tail -5; exit 1; }
+
+$(VIEWS)/tdc_top_%.lib $(VIEWS)/tdc_top_%.spef: flow/timing_view.tcl $(LAYOUT)/model_func.sdc $(LAYOUT)/final.def $(KIT) $(wildcard tools/layout_hooks.tcl)
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(LAYOUT_TOOL) -log $(LAYOUT)/view_$*.log flow/timing_view.tcl > /dev/null 2>&1 || { grep -i 'error' $(LAYOUT)/view_$*.log | tail -5; exit 1; }
+	@grep '^timing view' $(LAYOUT)/view_$*.log
+
+$(VIEWS)/tdc_top_%.sdc: flow/mode_sdc.tcl constraints/%.sdc $(LAYOUT)/final.def $(KIT)
+	@mkdir -p $(VIEWS)
+	VIEW_MODE=$* $(LAYOUT_TOOL) -log $(LAYOUT)/view_$*.log flow/mode_sdc.tcl > /dev/null 2>&1 || { grep -i 'error' $(LAYOUT)/view_$*.log | tail -5; exit 1; }
