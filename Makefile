@@ -12,7 +12,7 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 STAGES := 1_floorplan 2_scan_swap 3_tapcell 4_pdn 5_global_place 6_scan_stitch 7_repair 8_detail_place 9_global_route \
 	10_clock_tree 11_tree_repair 12_route_guides 13_detail_route 14_antennas 15_fill
 
-.PHONY: synth floorplan place grt cts route final gds views clock_report check picture clean FORCE
+.PHONY: synth floorplan place grt cts route final gds views views-check clock_report check picture clean FORCE
 
 synth: build/synth/tdc_top.v
 floorplan: $(LAYOUT)/4_pdn.def
@@ -24,6 +24,7 @@ final: $(LAYOUT)/final.def
 gds: $(LAYOUT)/final.gds
 views: $(VIEWS)/tdc_top.gds $(VIEWS)/tdc_top.lef $(VIEWS)/tdc_top.v $(VIEWS)/tdc_top_func.sdc $(VIEWS)/tdc_top_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tdc_top_$(corner).lib $(VIEWS)/tdc_top_$(corner).spef)
+views-check: $(LAYOUT)/views_check.log
 clock_report: $(LAYOUT)/clock_report.log
 check: $(LAYOUT)/check_floorplan.log
 picture: $(LAYOUT)/8_detail_place.png
@@ -133,6 +134,20 @@ $(VIEWS)/tdc_top.lef: $(LAYOUT)/abstract.lef
 $(LAYOUT)/model_func.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
+
+# read-back of the views
+# The abstract and each timing model are placed as a macro in a small top,
+# and each SPEF is read on the netlist with the func SDC, the shift SDC at
+# the slow corner alone.
+$(LAYOUT)/views_check.log: views scripts/check_macro_views.tcl scripts/check_parasitics.tcl
+	@rm -f $@.tmp
+	@for corner in $(VIEW_CORNERS); do \
+	    VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner openroad -exit scripts/check_macro_views.tcl >> $@.tmp 2>&1 || status=1; \
+	    VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_MODE=func openroad -exit scripts/check_parasitics.tcl >> $@.tmp 2>&1 || status=1; \
+	done; \
+	VIEWS_DIR=$(VIEWS) VIEW_CORNER=ss_100C_1v60 VIEW_MODE=shift openroad -exit scripts/check_parasitics.tcl >> $@.tmp 2>&1 || status=1; \
+	grep '^abstract\|^macro\|^parasitics\|^FAIL' $@.tmp; exit $${status:-0}
+	@mv $@.tmp $@
 
 # clock insertion and skew at each corner and mode
 $(LAYOUT)/clock_report.log: scripts/clock_report.tcl $(LAYOUT)/final.def constraints/func.sdc constraints/shift.sdc $(KIT)
