@@ -91,7 +91,40 @@ Hand-off
 --------
 
 The hand-off views are GDS, the netlist, extracted parasitics, a timing model
-and an abstract, for both revisions. ``make final`` writes the netlist
-(build/layout/final.v) and the parasitics at the max and min RC corners, and
-``make gds`` the GDS, from a layout that does not yet pass sign-off. The
-abstract and the timing model are not written yet.
+and an abstract, for both revisions. ``make views`` writes them into
+``build/layout/views`` from the routed layout, and into
+``build/drop/layout/views`` for the final drop with
+``LAYOUT=build/drop/layout``. ``make views-check`` reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS
+     - ``tdc_top.gds``
+   * - abstract
+     - ``tdc_top.lef``
+   * - netlist, without taps, decaps and fill
+     - ``tdc_top.v``
+   * - timing model
+     - ``tdc_top_ss_100C_1v60.lib``, ``tdc_top_tt_025C_1v80.lib``,
+       ``tdc_top_ff_n40C_1v95.lib``
+   * - parasitics (max, nominal and min RC rules)
+     - ``tdc_top_ss_100C_1v60.spef``, ``tdc_top_tt_025C_1v80.spef``,
+       ``tdc_top_ff_n40C_1v95.spef``
+   * - constraints
+     - ``tdc_top_func.sdc``, ``tdc_top_shift.sdc``
+
+Signal pins are on met2 at the north and south edges. The block obstructs li1
+to met4 over its whole area and leaves met5 open between its own straps. VDD
+and VSS are pins on met4 and met5, and the top joins them on met5.
+
+The models hold the block's clock insertion in their setup, hold and
+clock-to-output arcs, from about 3 ns at ss_100C_1v60 to about 1.1 ns at
+ff_n40C_1v95 on ``clk_core``. The block's port budgets count from its own
+register clock, so the top's tree must reach ``clk_core`` and ``clk_axi``
+early by that insertion, and the top must be timed with propagated clocks.
+The SRAM has a typical Liberty only, so every model arc whose path passes an
+SRAM is an estimate at ss and ff. These views come from a layout that does
+not yet pass sign-off.

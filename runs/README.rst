@@ -197,6 +197,8 @@ Records
   run and its failures.
 - *Floorplan redesign*: three floorplans at 52%, the
   channel budget and the derived outline that routes.
+- *Hand-off views*: abstract, timing models, SPEF and
+  mode SDCs of the routed layout, and their read-back.
 
 Checks seen to fail
 -------------------
@@ -218,6 +220,11 @@ Every check that the project writes was run once on a bad input:
    * - equivalence (``make eq``)
      - placed netlist with one ``and2`` turned into an ``or2``
      - not equivalent, registers without partner
+   * - view read-back (``make views-check``)
+     - abstract without the pin ``ro_valid``, and ss SPEF without the net
+       ``_1012_``
+     - fails on the pin missing from the abstract, and on the net without
+       parasitics
    * - scan shift, four-state, latency
      - see *Own checks of tdc_top* in tests/
      - each fails as recorded there

@@ -67,6 +67,8 @@ signoff/pending with its figure.
     make grt       # trial global route and timing reports
     make final     # clock tree, routing, fill and the final views
     make gds       # GDS
+    make views     # hand-off views: LEF, Liberty, SPEF, SDC, netlist, GDS
+    make views-check  # read-back of the views
     make check     # floorplan and scan check
     make eq        # equivalence of the routed netlist with the RTL
     make signoff   # full sign-off and the own checks
