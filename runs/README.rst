@@ -208,6 +208,8 @@ Records
 - *Clock tree*: the clock gates, root buffers and
   slew aim of the tree, the insertion window re-derived from it, and the
   lead at the lane input registers that was not reached.
+- *Hand-off views*: abstract, timing models, SPEF and
+  mode SDCs of the routed layout, and their read-back.
 
 Checks seen to fail
 -------------------
@@ -235,6 +237,11 @@ Every check that the project writes was run once on a bad input:
    * - floorplan check, macros against the base (``make drop-grt``)
      - base DEF with the FIFO macro of group 0 moved 0.46 um east
      - fails on that macro's place
+   * - view read-back (``make views-check``)
+     - abstract without the pin ``ro_valid``, and ss SPEF without the net
+       ``_1012_``
+     - fails on the pin missing from the abstract, and on the net without
+       parasitics
    * - scan shift, four-state, latency
      - see *Own checks of tdc_top* in tests/
      - each fails as recorded there
