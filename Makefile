@@ -200,7 +200,7 @@ ci: bench grt check early final layout eq gate scan-check xprop-check latency-ch
 # both revisions, each with the sign-off command and the own checks
 signoff: $(LAYOUT)/final.gds
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	$(MAKE) -k clock_report check scan-check xprop-check latency-check || status=1; \
+	$(MAKE) -k clock_report check scan-check xprop-check latency-check views views-check || status=1; \
 	$(MAKE) signoff-drop || status=1; \
 	exit $$status
 

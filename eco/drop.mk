@@ -42,7 +42,7 @@ drop-grt: $(DROP)/synth/tdc_top.v build/layout/final.def
 	$(MAKE) $(DROP_LAYOUT) grt check
 
 drop-layout: $(DROP)/synth/tdc_top.v build/layout/final.def
-	$(MAKE) $(DROP_LAYOUT) gds check clock_report
+	$(MAKE) $(DROP_LAYOUT) gds check clock_report views views-check
 
 # drop testbench: model and bench patched onto copies, each run of eco/design.json
 # DROP_BENCH_RTL and DROP_BENCH_DIR let the same runs judge another RTL.
