@@ -1,5 +1,6 @@
 include = "signoff/tdc_top.limits.toml"
 design = "eco/design.json"
+name = "tdc_top_dh"
 
 [files]
 synth = "build/drop/synth/tdc_top.v"
