@@ -155,7 +155,7 @@ $(LAYOUT)/views_check.log: views scripts/check_macro_views.tcl scripts/check_par
 $(LAYOUT)/clock_report.log: scripts/clock_report.tcl $(LAYOUT)/final.def constraints/func.sdc constraints/shift.sdc $(KIT)
 	@rm -f $@.tmp
 	@for corner in slow typ fast; do for mode in func shift; do \
-	    CLOCK_CORNER=$$corner CLOCK_MODE=$$mode openroad -exit scripts/clock_report.tcl >> $@.tmp 2>&1 || status=1; \
+	    CLOCK_DEF=$(LAYOUT)/final.def CLOCK_CORNER=$$corner CLOCK_MODE=$$mode openroad -exit scripts/clock_report.tcl >> $@.tmp 2>&1 || status=1; \
 	done; done; grep '^clock report\|^FAIL' $@.tmp; exit $${status:-0}
 	@mv $@.tmp $@
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
+import os
 import re
 import sys
 from pathlib import Path
 
-layout = Path("build/layout")
+layout = Path(os.environ.get("LAYOUT_DIR", "build/layout"))
 pending = Path("signoff/pending")
 
 listed = set()
