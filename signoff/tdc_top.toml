@@ -76,6 +76,13 @@ reason = "the slave's core_release flop on clk_axi asserts the core reset asynch
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_axi.core_release", "u_axi.release_delay"]
+modes = ["func"]
+reason = "rst_core_n high sets the slave's hold on the core at once, so that the core leaves reset through its own synchronizer; the set releases while both flops already hold 1, since the pin's synchronizer still reads high, and test mode gates it off"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_axi_n"]
 to = ["u_axi_reset.first_stage", "u_axi_reset.second_stage"]
 modes = ["func"]
