@@ -90,12 +90,12 @@ $(LAYOUT)/check_floorplan.log: scripts/check_floorplan.tcl $(LAYOUT)/5_global_pl
 # GDS
 # KLayout merges the layouts of the cells and the SRAM into the routed DEF.
 # The technology file names its LEFs relative to the DEF, so a copy made
-# for build/layout goes to a run-time folder with the layer properties.
+# for each layout folder goes beside it with the layer properties.
 # The block's pins come out on the pin datatype (16) alone, where the top's
 # wires can stop short of the drawn metal, so they are copied to the drawing
 # datatype (20) of met2 to met5.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
-GDS_TECH := build/klayout/sky130hd.lyt
+GDS_TECH := $(LAYOUT)/klayout/sky130hd.lyt
 GDS_CELLS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds
 
 $(GDS_TECH): $(PLATFORM_DIR)/sky130hd.lyt $(PLATFORM_DIR)/sky130hd.lyp

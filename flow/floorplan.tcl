@@ -187,25 +187,37 @@ foreach pin $north_pins {
 }
 
 # south pins
-# clk_core enters in the middle gap, under its trunk. The AXI slave and the
-# register file sit near the middle, so their pins and the other resets do too.
+# Every south pin has a fixed place, so that both revisions of the block
+# have the same pins. clk_core enters in the middle, the AXI slave's pins,
+# the other clock and resets and the test pins flank it in name order, and
+# each core chain's pins sit under the stripe of flops that the chain holds.
+proc place_south_pin {name x} {
+    global pin_layer
+    set x [expr {round(($x - 0.23) / 0.46) * 0.46 + 0.23}]
+    place_pin -pin_name $name -layer $pin_layer -location [list $x 0] -force_to_die_boundary
+}
+
 set middle [expr {round($die_width / 2.0 / 0.46) * 0.46 + 0.23}]
-place_pin -pin_name clk_core -layer $pin_layer -location [list $middle 0] -force_to_die_boundary
+place_south_pin clk_core $middle
 
-set axi_pins [concat [get_ports s_axi_*] [get_ports {clk_axi rst_core_n rst_axi_n scan_en test_mode}] \
-    [get_ports "scan_in\[$axi_chain\]"] [get_ports "scan_out\[$axi_chain\]"]]
-set_io_pin_constraint -pin_names $axi_pins \
-    -region bottom:[expr {$middle - 300}]-[expr {$middle + 300}]
+set middle_pins [list clk_axi rst_core_n rst_axi_n scan_en test_mode "scan_in\[$axi_chain\]" "scan_out\[$axi_chain\]"]
+set middle_pins [concat $middle_pins [lsort -dictionary [lmap port [get_ports s_axi_*] {get_full_name $port}]]]
+set south_pitch 4.6
+set half [expr {([llength $middle_pins] + 1) / 2}]
+for {set index 0} {$index < [llength $middle_pins]} {incr index} {
+    if {$index < $half} {
+        set x [expr {$middle - ($half - $index) * $south_pitch}]
+    } else {
+        set x [expr {$middle + ($index - $half + 1) * $south_pitch}]
+    }
+    place_south_pin [lindex $middle_pins $index] $x
+}
 
-# Core chain c is stitched from the c-th stripe of flops from the west, so
-# its pins sit under that stripe.
 set stripe [expr {$core_width / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set x0 [expr {$margin_x + $chain * $stripe}]
-    set_io_pin_constraint -pin_names [get_ports "scan_in\[$chain\] scan_out\[$chain\]"] \
-        -region bottom:[expr {$x0 + 10}]-[expr {$x0 + $stripe - 10}]
+    set center [expr {$margin_x + ($chain + 0.5) * $stripe}]
+    place_south_pin "scan_in\[$chain\]" [expr {$center - $south_pitch}]
+    place_south_pin "scan_out\[$chain\]" [expr {$center + $south_pitch}]
 }
-place_pins -hor_layers met3 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks \
-    -exclude top:* -exclude left:* -exclude right:*
 
 save_stage 1_floorplan

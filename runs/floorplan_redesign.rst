@@ -163,14 +163,20 @@ strip east of column 3 for the wires that wrap round it.
      - 16,229 (8% of the die)
      - -1.21
 
+Last, the south pins were given fixed places in name order instead of the
+pin placer's, so that both revisions have the same pins. The pin placer had
+spread the AXI pins by the logic behind them, and with the fixed order the
+trial route fell to 644 congested edges (877 tracks), with setup +0.39 ns.
+
 A region that held the lanes to the band also kept all other logic out of it,
 so the merger and the group logic moved down into the gaps, and it was
 dropped.
 
-The kept outline (``floorplan_derived.png``) no longer gets the router's
-warning that the route is unlikely to close. The 2,325 edges that remain lie
-at the top of the middle gap under the band, where lanes that did not fit
-under the band's cap sit, and round the merger in the gap west of column 3.
+The kept outline (``floorplan_derived.png``, with the fixed south pins) no
+longer gets the router's warning that the route is unlikely to close. Of the
+644 edges that remain, 58% lie in the row channels round the merger and the
+engines, 26% in the gaps and 10% on the east strip, where column 3's
+histogram write-back wraps.
 Detailed routing of this outline ended with no violation (see the runs
 table), so the outline is taken for closure. The die is 5.2 mm2 against the
 goal of 4.6 mm2 and utilization is 32.1% against 52%, both listed in
