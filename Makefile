@@ -164,6 +164,10 @@ $(LAYOUT)/clock_report.log: scripts/clock_report.tcl $(LAYOUT)/final.def constra
 feed-points: $(LAYOUT)/final.def
 	python3 scripts/feed_points.py $< $(SIGNOFF_CONFIG)
 
+# the README's picture of the routed block
+doc/layout.png: $(LAYOUT)/final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=5.3 openroad -exit scripts/layout_image.tcl > $(LAYOUT)/layout_png.log 2>&1
+
 $(LAYOUT)/%.png: $(LAYOUT)/%.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ openroad -exit scripts/layout_image.tcl > $@.log 2>&1
 

@@ -9,16 +9,20 @@ on. The ports and registers are specified in *Interface of tdc_top*.
 Outline and pins
 ----------------
 
-The core is 2,973.4 x 1,487.8 um in the current floorplan, with the long side
-north. Every front-end pin and the readout link are on the north edge on met2
+The die is 3,197.9 x 1,632.0 um and the core 3,177.7 x 1,610.2 um, with the
+long side north. Every front-end pin and the readout link are on the north edge on met2
 at a pitch of 1.38 um. Pair slot p (p = 0 to 7, west to east) runs
 ``fe_strobe[2p]``, ``fe_snapshot_2p[0]``, ``fe_snapshot_(2p+1)[127]``,
 ``fe_snapshot_2p[1]``, ``fe_snapshot_(2p+1)[126]`` and so on to
 ``fe_snapshot_2p[127]``, ``fe_snapshot_(2p+1)[0]``, then ``fe_strobe[2p+1]``.
 This is the front end's own order, which interleaves the taps of mirrored
 channel pairs. The ``ro_*`` pins follow at the east end. AXI4-Lite, clocks,
-resets, ``scan_en``, ``test_mode`` and the scan ports are on the south edge.
-Both revisions keep the same pins, pin order and outline.
+resets, ``scan_en``, ``test_mode`` and the scan ports are on the south edge at
+fixed places: ``clk_core`` at the middle, the AXI ports, ``clk_axi``, the
+resets, the test pins and chain 15 on either side of it at a pitch of 4.6 um
+in name order, and each core chain's ``scan_in`` and ``scan_out`` under the
+fifteenth of the core that its flops fill. Both revisions keep the same pins,
+pin order and outline, which their sign-off checks.
 
 Clocks
 ------
@@ -80,6 +84,17 @@ until then. A reset of one domain alone is allowed. After
 (``STATUS.CLEAR_DONE``), during which hits are written but not counted. In
 test mode both resets act directly from their pins.
 
+Power
+-----
+
+The block's grid has met1 rails, met4 straps every 55.2 um and met5 straps
+every 54.4 um. The chip feeds it at the met5 strap ends on the west and east
+edges and the met4 strap ends on the south edge, the points that
+``signoff/tdc_top.toml`` lists. On the sustained workload at tt_025C_1v80 the
+block takes 192.6 mW, 126.9 mW of it in the macros, and the static IR drop at
+those feed points is 0.56% on VDD and 0.52% on VSS, against the 3% of each
+rail that the block may use.
+
 Readout link
 ------------
 
@@ -128,5 +143,5 @@ ff_n40C_1v95 on ``clk_core``. The block's port budgets count from its own
 register clock, so the top's tree must reach ``clk_core`` and ``clk_axi``
 early by that insertion, and the top must be timed with propagated clocks.
 The SRAM has a typical Liberty only, so every model arc whose path passes an
-SRAM is an estimate at ss and ff. These views come from a layout that does
-not yet pass sign-off.
+SRAM is an estimate at ss and ff. The block is not signed off: its die is
+5.22 mm2 against the goal of 4.6 mm2 (see the README).

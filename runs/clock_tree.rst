@@ -168,3 +168,39 @@ Sign-off was not run on this tree. The slew and insertion figures above rest
 on the placement estimate, and the SRAMs' typical-only timing makes their
 clock pins' figures estimates. The shift mode gives the same tree and was not
 reported apart.
+
+On the derived outline
+----------------------
+
+The tree was built again on the derived outline (*Floorplan redesign*) with
+the port buffers in. After routing, two SRAM clock pins were still at 183 ps
+at tt_025C_1v80, each at the end of a leaf that the builder had placed in a
+crowded channel away from the pin. Each SRAM clock pin now gets a
+``clkbuf_16`` of its own beside it, clear of the halo, which took the worst
+clock pin to 135 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed, extracted)
+     - Stock tree
+     - This tree
+     - With a buffer at each SRAM clock pin
+   * - mean ``clk_core`` insertion, ss / tt / ff (ns)
+     - 3.49 / - / 1.29
+     - 3.63 / 2.04 / 1.34
+     - 3.64 / 2.04 / 1.34
+   * - worst clock-pin slew at tt (ps)
+     - 154 (sign-off)
+     - 183
+     - 135 (sign-off 136)
+   * - clock pins over 150 ps at tt
+     - 156
+     - 2
+     - 0
+
+The window that the plan derived from this tree on the first floorplan (3.5 to
+4.3, 2.0 to 2.4 and 1.3 to 1.6 ns) holds both revisions on the derived
+outline: the double-hit revision reaches 3.81, 2.10 and 1.37 ns. 1,936 hold
+buffers remain, most of them on the ``fe_*`` inputs, since the lane input
+registers are still clocked at the mean.
