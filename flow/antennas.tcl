@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 open_stage 13_detail_route
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # antenna repair
 # The nets that the router left over the ratio get diodes, bridges or
