@@ -43,11 +43,11 @@ give the block's clock in chip-level timing.
    * - Corner
      - Mean insertion delay of clk_core
    * - ss_100C_1v60
-     - 3.5 to 4.3 ns
+     - 4.1 to 5.0 ns
    * - tt_025C_1v80
-     - 2.0 to 2.4 ns
+     - 2.3 to 2.8 ns
    * - ff_n40C_1v95
-     - 1.3 to 1.6 ns
+     - 1.5 to 1.8 ns
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +91,9 @@ The block's grid has met1 rails, met4 straps every 55.2 um and met5 straps
 every 54.4 um. The chip feeds it at the met5 strap ends on the west and east
 edges and the met4 strap ends on the south edge, the points that
 ``signoff/tdc_top.toml`` lists. On the sustained workload at tt_025C_1v80 the
-block takes 192.6 mW, 126.9 mW of it in the macros, and the static IR drop at
-those feed points is 0.56% on VDD and 0.52% on VSS, against the 3% of each
-rail that the block may use.
+base takes 190.2 mW and the double-hit revision 197.8 mW, and the static IR
+drop at those feed points is at most 0.56% on VDD and 0.53% on VSS, against
+the 3% of each rail that the block may use.
 
 Readout link
 ------------

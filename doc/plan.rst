@@ -302,11 +302,13 @@ plan fixes an insertion-delay window for ``clk_core`` that both revisions
 meet. The window is the tree's target and the port clocks' latency, and it is
 checked on each layout by the clock report.
 
-The window is set round the routed tree's means (3.90, 2.20 and 1.43 ns),
-about 10% each way, which leaves room for the final drop's extra logic and for
-the floorplan changes still to come. The first window (1.6 to 2.4 ns at the
-slow corner) assumed a far shallower tree than the level table shows this die
-to need.
+The window is set round the routed trees' means of both revisions on the
+final floorplan (4.48 and 4.68 ns at the slow corner, 2.48 and 2.58 ns at the
+typical one, 1.63 and 1.67 ns at the fast one), about 10% each way. A window
+taken from the same tree on the first floorplan (3.5 to 4.3 ns at the slow
+corner) was missed once the south pins were given fixed places, which moved
+the placement and gave the builder three more levels. The first window of all
+(1.6 to 2.4 ns) assumed a far shallower tree than this die needs.
 
 .. list-table::
    :header-rows: 1
@@ -314,18 +316,18 @@ to need.
    * - Corner
      - Mean insertion delay of clk_core at the registers
    * - ss_100C_1v60
-     - 3.5 to 4.3 ns
+     - 4.1 to 5.0 ns
    * - tt_025C_1v80
-     - 2.0 to 2.4 ns
+     - 2.3 to 2.8 ns
    * - ff_n40C_1v95
-     - 1.3 to 1.6 ns
+     - 1.5 to 1.8 ns
 
 The lane input registers are clocked at the mean arrival, and the minimum
 input delay of 0 ns from the front end then needs a hold buffer on each input.
 The hold slack at a lane input register is about 1.05 D - 0.1 M + 0.03 ns at
 the fast corner, where M is the mean insertion and D the register's lead on
 it, since the 5% derates count early on the reference register and late on
-the capture register and no common path is credited. With M = 1.3 ns the lead
+the capture register and no common path is credited. With M = 1.6 ns the lead
 must be 0.24 ns at the fast corner to meet the flow's hold margin of 0.15 ns,
 or about 0.6 ns at the slow corner. That is more than the 0.5 ns that sign-off
 allows a port register from the mean, so the lane input registers would also

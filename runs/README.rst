@@ -189,6 +189,22 @@ and the sign-off row gives the sign-off command's figures.
      - 0.091
      - 20%, 15,489 DRC
      - 0.549
+   * - fixed south pins
+     - 0931642
+     - trial global route
+     - +0.394
+     - 0
+     -
+     - 644 edges
+     - 0.547
+   * - derived outline, sign-off
+     - 0931642
+     - sign-off
+     - +1.000
+     - 0
+     - +0.114
+     - 0 DRC
+     - 0.547
 
 Records
 -------
@@ -205,6 +221,8 @@ Records
   run and its failures.
 - *Floorplan redesign*: three floorplans at 52%, the
   channel budget and the derived outline that routes.
+- *Sign-off of the derived outline*: the full sign-off
+  run after the floorplan, port buffers and clock tree.
 - *Clock tree*: the clock gates, root buffers and
   slew aim of the tree, the insertion window re-derived from it, and the
   lead at the lane input registers that was not reached.

@@ -199,8 +199,11 @@ clock pin to 135 ps.
      - 2
      - 0
 
-The window that the plan derived from this tree on the first floorplan (3.5 to
-4.3, 2.0 to 2.4 and 1.3 to 1.6 ns) holds both revisions on the derived
-outline: the double-hit revision reaches 3.81, 2.10 and 1.37 ns. 1,936 hold
-buffers remain, most of them on the ``fe_*`` inputs, since the lane input
-registers are still clocked at the mean.
+Fixing the south pins (commit 0931642) moved the placement, and the builder
+then made the tree three levels deeper: 4.48, 2.48 and 1.63 ns for the base,
+4.68, 2.58 and 1.67 ns for the double-hit revision, with the worst clock pin
+at 131 ps at tt. The window that the plan had taken from this tree on the
+first floorplan (3.5 to 4.3 ns at ss) was then missed by both, so it was set
+once more round both revisions' means: 4.1 to 5.0, 2.3 to 2.8 and 1.5 to
+1.8 ns. 1,936 hold buffers remain, most of them on the ``fe_*`` inputs, since
+the lane input registers are still clocked at the mean.

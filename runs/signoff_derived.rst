@@ -1,17 +1,24 @@
 Sign-off of the derived outline
 ===============================
 
-The full sign-off (``signoff run signoff/tdc_top.toml --record -j 4``, 28
-minutes) was run on the routed layout of the derived outline at commit
-762c624, with the clock tree of 39897bf, the port buffers of a2d58df and the
-core reset through the AXI slave. It ended SIGNOFF FAIL with 27 checks
-passed, the crossings check failed on one reset path that had no entry, and
-the die-area goal open. The crossing was listed at 6d7a7da (a reset set that
-``rst_core_n`` drives into the slave's hold on the core), and
-``--only crossings`` then passed with 11 of 11 items. The figures were
-recorded in runs/signoff.csv.
+The full sign-off (``signoff run signoff/tdc_top.toml --record -j 4``, 26 to
+28 minutes a run) was run three times on the routed layout of the derived
+outline, with the clock tree of 39897bf, the port buffers of a2d58df and the
+core reset through the AXI slave.
 
-::
+The first run (commit 762c624) failed crossings on one reset path that had no
+entry, a set that ``rst_core_n`` drives into the slave's hold on the core,
+which 6d7a7da listed. The second (commit 84bda59, with the south pins fixed at
+0931642) failed DRC on one npc.2 marker, two ``conb_1`` tie cells that the
+route-guide stage had legalized against an ``o21ai_0``. The padding that the
+other stages give ``conb_1`` was added there (cb3b778). The third run, at
+cb3b778, ended SIGNOFF OPEN with 28 checks passed and only the die-area goal
+open, and its figures are recorded in runs/signoff.csv. The double-hit
+revision, laid out at the same commit by ``make drop-layout``, ended SIGNOFF
+OPEN with 29 checks passed (``signoff/tdc_top_dh.toml``, its frozen pins, pin
+order and outline included) and the same goal open.
+
+From the third run::
 
    PASS  routing      6 of 6 items passed
    PASS  antenna      1 of 1 items passed
@@ -34,7 +41,7 @@ Against the first full sign-off (routed layout of cdb575e in the 52% outline):
      - Derived outline
    * - checks failed
      - 7 (routing, antenna, DRC, LVS, slack, clocks, electrical)
-     - 1 (crossings, then listed), die-area goal open
+     - none, die-area goal open
    * - router violations, shorts
      - 18,199, 8,717
      - 0, 0
@@ -43,28 +50,28 @@ Against the first full sign-off (routed layout of cdb575e in the 52% outline):
      - 0, 0, 0
    * - setup WNS, ss_100C_1v60 (ns)
      - -0.445 (output ``ro_data[15]``)
-     - +1.000 (``ro_ready`` to the merger)
+     - +0.744 (``ro_ready`` to the merger)
    * - hold WNS, ff_n40C_1v95 (ns)
      - -0.036
-     - +0.114
+     - +0.092
    * - clock-pin slew at tt_025C_1v80
      - 756 ps, 4,645 pins over 150 ps
-     - 136 ps, none over
+     - 131 ps, none over
    * - mean ``clk_core`` insertion, ss / tt / ff (ns)
      - 4.00 / 2.25 / 1.46
-     - 3.64 / 2.05 / 1.35
+     - 4.48 / 2.49 / 1.64
    * - port-register spread round the mean, ss (ns)
      -
-     - 0.135 (limit 0.5)
+     - 0.209 (limit 0.5)
    * - slew, capacitance, port buffers
      - 54, 7, 107 ports without
      - 0, 0, every switching port buffered
    * - static IR drop VDD / VSS
      - 0.53% / 0.45%
-     - 0.56% / 0.52% (10.0 mV, 9.3 mV)
+     - 0.53% / 0.52% (9.5 mV, 9.3 mV)
    * - power on the workload, tt_025C_1v80
      - 188 mW
-     - 192.6 mW (macros 126.9 mW)
+     - 190.2 mW
    * - die area
      - 4.567 mm2
      - 5.219 mm2 (goal 4.6 mm2)
@@ -76,9 +83,9 @@ antenna, DRC and LVS with it; slew repair after the antenna repeaters; a
 buffers at the clock pins and a buffer beside each SRAM clock pin (*Clock
 tree*).
 
-Not run in this pass: the final drop's sign-off (its own configuration,
-``signoff/tdc_top_dh.toml``), which is recorded on its own. The SRAM has a
-typical view only, so every figure that rests on its timing is an estimate.
+The runs were made in a working tree, not by ``make signoff`` from a clean
+checkout. The SRAM has a typical view only, so every figure that rests on its
+timing is an estimate.
 
 Open
 ----

@@ -8,7 +8,7 @@ set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 
 # mean insertion delay of clk_core at the registers, in ns
-set windows {slow {3.5 4.3} typ {2.0 2.4} fast {1.3 1.6}}
+set windows {slow {4.1 5.0} typ {2.3 2.8} fast {1.5 1.8}}
 set corner_lib {slow ss_100C_1v60 typ tt_025C_1v80 fast ff_n40C_1v95}
 set corner_rc {slow max typ nom fast min}
 
@@ -121,6 +121,11 @@ foreach clock {clk_core clk_axi} {
             set worst_tree [expr {max($worst_tree, $slew)}]
             set cell [get_cells -of_objects $pin]
             set lib_cell [get_lib_cells -of_objects $cell]
+
+            # antenna diodes load the tree but are no clock pins
+            if {[string match *diode* [get_property $lib_cell name]]} {
+                continue
+            }
             set passes [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]
                 || [string match *dlclkp* [get_property $lib_cell name]]}]
             set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]

@@ -5,91 +5,117 @@ of the detector readout chip. It encodes each channel's 128-tap thermometer
 snapshot, calibrates the fine time by code density, writes 32-bit hit words
 into four group FIFOs and drains them onto a 64-bit valid/ready link, with
 AXI4-Lite for configuration and status. It is one flat level in sky130hd at
-100 MHz, with twelve 512x32 SRAM macros.
+100 MHz, with twelve 512x32 SRAM macros. Two revisions are delivered in one
+outline with identical pins: the base, and the double-hit revision (the final
+drop), which gives two hit words for a snapshot with two edges.
 
 ![Routed tdc_top](doc/layout.png)
 
-The picture shows the routed block of commit cdb575e: the twelve macros in
-four group columns, the encoder band along the north edge under the
-front-end pins, and the logic and wires in the channels and gaps.
+The picture shows the routed base of commit cb3b778: the twelve macros in four
+group columns, the encoder band along the north edge under the front-end pins,
+and the logic in the gaps and channels between the macros.
 
 ## Targets and results
 
-The figures come from the full sign-off run on the routed layout of commit
-cdb575e (*Sign-off, first pass* in runs/), unless the source names another run.
-The block is not signed off: the verdict is SIGNOFF FAIL, with 22 checks
-passed and 7 failed.
+Neither revision is signed off. The base ends SIGNOFF OPEN with 28 checks
+passed, and the double-hit revision SIGNOFF OPEN with 29 (its frozen pins,
+pin order and outline included). Both miss one goal:
+the die is 5.22 mm2 against at most 4.6 mm2, because no floorplan in the
+outline of the 52% rule routed, and the outline was derived instead from the
+routing demand between the macros (*Floorplan redesign* in runs/).
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| core clock, setup | 100 MHz at ss_100C_1v60 | internal paths met (+0.068 ns); output `ro_data[15]` -0.445 ns | sign-off |
-| AXI clock, setup | 50 MHz | met | sign-off |
-| hold | 0 ns at every corner | -0.036 ns on 3 scan paths at ff_n40C_1v95 | sign-off |
-| clock-pin slew at typical | 150 ps | 756 ps, 4,645 of 12,349 pins over | sign-off |
-| clk_core insertion window | 3.5 to 4.3 ns ss, 1.3 to 1.6 ns ff | 3.90 ns ss, 1.43 ns ff | clock report, 0f01d1a |
-| outline | about 2:1, long side north | core 2,988.6 x 1,496.0 um (2.0) | floorplan |
-| starting utilization | 52% | 52% (0.549 mm2 over 1.056 mm2) | floorplan |
-| encoder band at placement | at most 48% | 44.7% | floorplan check, 22252bb |
-| routing | met1 to met4, no violation | 18,199 violations, 8,717 shorts; route overflows by 19% | sign-off, back-end record |
-| DRC, LVS, antennas | clean | 4,193 DRC markers, 302 LVS shorts, 137 antenna nets | sign-off |
-| static IR drop | 3% per rail | 0.53% VDD, 0.45% VSS | power and ir at the plan's feed points |
-| latency, snapshot pin to FIFO write | 12 cycles | 9 cycles on RTL and routed netlist | latency check |
-| readout words per cycle | at least 1.98 | 2.000 | testbench workload |
-| group words per cycle | at least 0.99 | 1.000 | testbench workload |
-| size | about 80,000 cells | 40,145 cells | synthesis |
-| power on the workload | | 188 mW at tt_025C_1v80 | sign-off |
+The base figures come from the full sign-off run `signoff run
+signoff/tdc_top.toml --record` on the routed layout of commit cb3b778
+(*Sign-off of the derived outline* in runs/), the double-hit figures from
+`signoff run signoff/tdc_top_dh.toml --record` on the layout that `make
+drop-layout` builds at the same commit, and the rest from the project's own
+checks on those layouts. Both runs were made in a working tree, not from a
+clean checkout, and `make signoff` has not yet been run from one.
+
+| Target | Required | Base | Double-hit revision | Source |
+|---|---|---|---|---|
+| core clock, setup at ss_100C_1v60 | 100 MHz | +0.744 ns | +0.711 ns | sign-off |
+| hold, every corner | 0 ns | +0.092 ns at ff_n40C_1v95 | +0.102 ns | sign-off |
+| clock-pin slew at tt_025C_1v80 | 150 ps | 131 ps | 132 ps | sign-off |
+| port registers round the mean arrival | 0.5 ns | 0.209 ns at ss | 0.172 ns | sign-off |
+| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.48, 2.48, 1.63 ns | 4.68, 2.58, 1.67 ns | clock report |
+| routing on met1 to met4 | no violation | 0 | 0 | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | met | sign-off |
+| static IR drop at the feed points | 3% per rail | 0.53% VDD, 0.52% VSS | 0.56% VDD, 0.53% VSS | sign-off |
+| die area | at most 4.6 mm2 | 5.219 mm2 (missed) | 5.219 mm2 (missed) | sign-off |
+| utilization at the start of placement | 52%, 56% after the drop | 32.1% (missed) | 34.9% (missed) | floorplan |
+| outline | about 2:1, long side north | core 3,177.7 x 1,610.2 um (1.97) | the same | floorplan check |
+| latency, snapshot pin to FIFO write | 12 cycles | 9 | 9 and 10 (both words) | latency checks |
+| readout words per cycle | at least 1.98 | 2.000 | 2.000 | testbench workload |
+| group words per cycle | at least 0.99 | 1.000 | 1.000 | testbench workload |
+| size | about 80,000 cells (planned) | 40,228 cells | 45,489 cells | synthesis |
+| power on the workload, tt_025C_1v80 | | 190.2 mW | 197.8 mW | sign-off |
+
+Figures that rest on the SRAM's timing are estimates, since its Liberty is
+typical only.
 
 ## State
 
-The RTL is frozen at commit 22252bb. At that commit the standard-cell area at
-the start of placement is 0.549 mm2 (scan flops in, taps and buffers out), the
-macro area is 3.414 mm2, and the 52% rule gives a core of 2,988.6 x 1,496.0 um.
-Later RTL changes cite a report, a review finding or a failing test.
+Closed: the specification (*Interface of tdc_top* in doc/, with the
+double-hit revision in its own section), the reference model and testbench of
+both revisions (all runs pass, coverage and mutants pass), the RTL with 16
+encoder lanes and the core reset taken through the AXI slave, constraints for
+func and shift, the floorplan from its channel budget, the designed clock
+tree, the flow to a routed layout and GDS with no router violation,
+equivalence of the routed netlist with the RTL, crossings, scan chains,
+four-state and latency checks, IR drop, and the hand-off views of both
+revisions (`make views`, read back by `make views-check`).
 
-Closed: the specification (*Interface of tdc_top* in doc/), the reference model and
-testbench (all runs pass, coverage and mutants pass), the full RTL with 16
-encoder lanes, constraints for func and shift, synthesis and the flow to a
-routed layout and GDS, equivalence of the routed netlist with the RTL, the
-crossings, scan chains, four-state and latency checks, and IR drop.
+Open, as listed in signoff/pending:
 
-Open: the outline of the 52% rule overflows by 19% at global route
-(*Trial global route at 52%* in runs/), so detailed routing ends with violations, and
-the routing, DRC, LVS and antenna checks fail. The clock tree of 0f01d1a
-leaves 58 clock pins over the typical-corner slew limit where the router
-detoured three leaves, by the clock report, and has not been signed off. One
-link output misses setup and three scan paths miss hold. Every miss is listed in
-signoff/pending with its figure.
+- The die is 5.219 mm2 against the goal of at most 4.6 mm2, in both
+  revisions. Three floorplans in the 4.57 mm2 outline of the 52% rule left
+  11% to 19% of the die over capacity at global route, because the macros
+  take 76% of that core and block met1 to met4. The outline is the smallest
+  that the channel budget shows to route.
+- For the same reason utilization is 32.1% against 52% in the base and 34.9%
+  against 56% in the double-hit revision.
+- The trial global route of the base still reports 644 congested gcell edges
+  (877 tracks), which detailed routing absorbs.
+
+Not reached: the lane input registers are clocked at the mean arrival, so
+1,936 hold buffers remain, most of them on the `fe_*` inputs.
+
+The RTL of the base is frozen. The double-hit revision is patches in eco/ that
+make applies to copies of the RTL, model and testbench.
 
 ## Use
 
-    make ci        # what CI runs: bench, flow to the routed layout, checks
-    make synth     # synthesis
-    make place     # floorplan, scan, placement
-    make grt       # trial global route and timing reports
-    make final     # clock tree, routing, fill and the final views
-    make gds       # GDS
-    make views     # hand-off views: LEF, Liberty, SPEF, SDC, netlist, GDS
-    make views-check  # read-back of the views
-    make check     # floorplan and scan check
-    make eq        # equivalence of the routed netlist with the RTL
-    make signoff   # full sign-off and the own checks
+    make ci            # what CI runs: bench, flow to the routed layout, checks
+    make synth         # synthesis
+    make grt           # floorplan, placement, trial global route
+    make gds           # clock tree, routing, fill, final views and GDS
+    make check         # floorplan and scan check
+    make clock_report  # clock insertion, skew and slew at every corner
+    make eq            # equivalence of the routed netlist with the RTL
+    make views         # hand-off views; make views-check reads them back
+    make drop-layout   # the double-hit revision in the base outline
+    make drop-bench    # its testbench
+    make signoff       # both revisions: sign-off command and own checks
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
 tools named in *Tools* in tools/ (synthesis, layout, simulation and
-equivalence tools, with their versions and the step each runs), OpenROAD for
-pictures and checks, and the `signoff` command, which is the project's
-sign-off. Results go under build/.
+equivalence tools, with their versions and the step each runs), OpenROAD and
+KLayout for pictures, checks and the GDS, and the `signoff` command, which is
+the project's sign-off. Results go under build/.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification and plan, units, design review |
+| doc/ | specification and plan, units, integration notes, design review |
 | rtl/ | RTL, one module per file |
 | model/, tb/ | reference model and testbench |
+| eco/ | the double-hit revision: patches, its runs and make rules |
 | constraints/ | SDC for func and shift |
-| flow/, scripts/ | layout stages and own layout checks |
+| flow/, scripts/ | layout stages, views and own layout checks |
 | tests/ | own checks: scan shift, four-state run, latency, with their bad inputs in tests/cases/ |
 | tools/ | make include and scripts that name the tools |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configurations of both revisions, locked limits, pending list |
 | runs/ | table of runs and run records |
