@@ -8,7 +8,7 @@ read_liberty build/kit/$sram.lib
 read_db $layout_dir/final.odb
 
 # The port delays refer to a register at the mean clock arrival, which the
-# written file names, so the helper it was sourced from is not needed.
+# written file names, so the sign-off's SDC procedures are not needed to read it.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 write_sdc -digits 4 $layout_dir/views/tdc_top_$mode.sdc

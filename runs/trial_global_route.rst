@@ -62,7 +62,7 @@ region group to its scan twin, which it used to drop.
 Fences were tried and not kept. A fence closes its area to every other cell,
 so the band could not be fenced for the lanes without pushing the rest below
 it (40% overflow), and group slabs over the whole area below the band left no
-room for repair buffers and unnamed logic (GPL-0301). The register file and
+room for repair buffers and unnamed logic, and the placer stopped. The register file and
 AXI slave fenced at the foot of the middle gap gained no overflow and cost
 4 ns of slack on the register bus. Equal side strips and gaps, and a halo of
 2 um, were worse.

@@ -63,7 +63,7 @@ The models are written from a copy of the func SDC without
 ``set_driving_cell``, so that no arc from an input carries the buffer that
 the SDC assumes in front of it. The mode SDCs keep the driving cells, and
 every port delay in them names its reference register, so they read without
-the project's helper.
+the sign-off's SDC procedures.
 
 The abstract contains 2,284 signal pins on met2, as placed, and VDD and VSS
 on met4 and met5 as the grid gives them. Obstructions cover li1 to met4 over
