@@ -80,7 +80,10 @@ Open, as listed in signoff/pending:
   (877 tracks), which detailed routing absorbs.
 
 Not reached: the lane input registers are clocked at the mean arrival, so
-1,936 hold buffers remain, most of them on the `fe_*` inputs.
+1,936 hold buffers remain, most of them on the `fe_*` inputs. The SRAMs'
+address and mask pins are held to 0.15 ns by the flow's run-time copy of the
+macro's Liberty and by the flow gate, since an SDC read by OpenSTA cannot put
+a slew limit on single pins, so sign-off holds them only to the SDC's 1.5 ns.
 
 The RTL of the base is frozen. The double-hit revision is patches in eco/ that
 make applies to copies of the RTL, model and testbench.
