@@ -108,8 +108,9 @@ drop-latency: $(DROP)/rtl/patched $(DROP)/tests/patched
 	if [ $$status -eq 0 ]; then echo "drop-latency: PASS"; else echo "drop-latency: FAIL"; exit 1; fi
 
 # sign-off of the drop, with its own configuration and checks
+# Its bench reads the patched model and testbench, which must stand first.
 .PHONY: signoff-drop
-signoff-drop: drop-layout
+signoff-drop: drop-layout $(DROP)/tb/patched
 	signoff run signoff/tdc_top_dh.toml --out build/signoff/tdc_top_dh; status=$$?; \
 	$(MAKE) -k drop-bench drop-latency || status=1; \
 	exit $$status

@@ -83,8 +83,17 @@ antenna, DRC and LVS with it; slew repair after the antenna repeaters; a
 buffers at the clock pins and a buffer beside each SRAM clock pin (*Clock
 tree*).
 
-The runs were made in a working tree, not by ``make signoff`` from a clean
-checkout. The SRAM has a typical view only, so every figure that rests on its
+The runs were made in a working tree. ``make signoff`` from a clean checkout
+of 031d973 then gave SIGNOFF OPEN for the base with 28 checks passed and the
+record check passing against runs/signoff.csv, and the clock report, floorplan,
+scan, four-state, latency and view checks passed on both revisions. The
+double-hit revision's sign-off in that run failed design, bench, coverage,
+mutants, gate simulation, power and IR, because its patched model and
+testbench did not exist yet when the command started::
+
+   fail files: 1 named files do not exist: build/drop/model/tdc_model.sv
+
+The drop's sign-off target now makes them first. The run was not repeated. The SRAM has a typical view only, so every figure that rests on its
 timing is an estimate.
 
 Open

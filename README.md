@@ -29,8 +29,12 @@ signoff/tdc_top.toml --record` on the routed layout of commit cb3b778
 (*Sign-off of the derived outline* in runs/), the double-hit figures from
 `signoff run signoff/tdc_top_dh.toml --record` on the layout that `make
 drop-layout` builds at the same commit, and the rest from the project's own
-checks on those layouts. Both runs were made in a working tree, not from a
-clean checkout, and `make signoff` has not yet been run from one.
+checks on those layouts. Both runs were made in a working tree. `make
+signoff` from a clean checkout of commit 031d973 gave the same verdict for the
+base (SIGNOFF OPEN, 28 checks passed, the recorded figures matched) and every
+own check passed on both revisions, but the double-hit revision's sign-off
+found no bench, since its patched model and testbench were made only after
+it. The Makefile now makes them first, and that run has not been repeated.
 
 | Target | Required | Base | Double-hit revision | Source |
 |---|---|---|---|---|
