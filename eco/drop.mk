@@ -20,11 +20,12 @@ $(DROP)/synth/tdc_top.v: $(DROP)/rtl/patched tools/synth.tcl constraints/func.sd
 
 # directed run of the double-hit cases
 drop-check: $(DROP)/rtl/patched eco/double_hit_tb.sv
-	verilator --binary --timing -Wno-fatal -j 2 --top-module double_hit_tb -Mdir $(DROP)/sim \
-	    -DFUNCTIONAL -DUNIT_DELAY= eco/double_hit_tb.sv $(sort $(wildcard $(DROP)/rtl/*.v)) \
-	    tb/models/$(SRAM).v -v $(DROP_CELLS)/primitives.v -v $(DROP_CELLS)/sky130_fd_sc_hd.v \
-	    > $(DROP)/sim.log 2>&1 || { tail -20 $(DROP)/sim.log; exit 1; }
-	$(DROP)/sim/Vdouble_hit_tb | tee $(DROP)/check.log | grep '^double-hit-check'
+	@mkdir -p $(DROP)/sim
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= eco/double_hit_tb.sv $(sort $(wildcard $(DROP)/rtl/*.v)) \
+	    tb/models/$(SRAM).v "-v $(DROP_CELLS)/primitives.v" "-v $(DROP_CELLS)/sky130_fd_sc_hd.v" > $(DROP)/sim/check.f
+	tools/simulate.sh $(DROP)/check.log 300 double_hit_tb $(DROP)/sim/check.f; \
+	    code=$$?; grep '^double-hit-check' $(DROP)/check.log; \
+	    [ $$code -eq 0 ] || { echo "double-hit-check: simulator exit $$code (see $(DROP)/check.log)"; exit 1; }
 	@grep -q '^double-hit-check: PASS' $(DROP)/check.log
 
 # cell area at the start of placement, base and drop
@@ -60,19 +61,17 @@ $(DROP)/tb/patched: model/tdc_model.sv tb/tdc_tb.sv $(DROP_BENCH_PATCHES)
 	for patch in $(DROP_BENCH_PATCHES); do patch -s -d $(DROP) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	@touch $@
 
-$(DROP_BENCH_DIR)/Vtdc_tb: $(DROP)/rtl/patched $(DROP)/tb/patched eco/design.json
+$(DROP_BENCH_DIR)/bench.f: $(DROP)/rtl/patched $(DROP)/tb/patched eco/design.json
 	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -j 2 --top-module tdc_tb -Mdir $(@D) -DFUNCTIONAL -DUNIT_DELAY= \
-	    $(DROP)/model/tdc_model.sv $(DROP)/tb/tdc_tb.sv $(DROP_BENCH_RTL) \
-	    tb/models/$(SRAM).v -v $(DROP_CELLS)/primitives.v -v $(DROP_CELLS)/sky130_fd_sc_hd.v \
-	    > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(DROP)/model/tdc_model.sv $(DROP)/tb/tdc_tb.sv $(DROP_BENCH_RTL) \
+	    tb/models/$(SRAM).v "-v $(DROP_CELLS)/primitives.v" "-v $(DROP_CELLS)/sky130_fd_sc_hd.v" > $@
 
-drop-bench: $(DROP_BENCH_DIR)/Vtdc_tb
+drop-bench: $(DROP_BENCH_DIR)/bench.f
 	@python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))' > $(DROP_BENCH_DIR)/runs
 	@status=0; \
 	while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
-	    timeout 60 $(DROP_BENCH_DIR)/Vtdc_tb $$args +period_ns=10 > $(DROP_BENCH_DIR)/$$name.log 2>&1; code=$$?; \
+	    tools/simulate.sh $(DROP_BENCH_DIR)/$$name.log 120 tdc_tb $(DROP_BENCH_DIR)/bench.f $$args +period_ns=10; code=$$?; \
 	    if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(DROP_BENCH_DIR)/$$name.log && ! grep -q '^BENCH FAIL' $(DROP_BENCH_DIR)/$$name.log; then \
 	        echo "$$name: PASS"; \
 	    else \
@@ -97,10 +96,9 @@ $(DROP)/tests/patched: tests/latency_tb.sv $(DROP_LATENCY_PATCH)
 drop-latency: $(DROP)/rtl/patched $(DROP)/tests/patched
 	@status=0; \
 	for bench in tests/latency_tb.sv $(DROP)/tests/latency_tb.sv; do \
-	    iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s latency_tb -o $(DROP)/tests/latency.vvp $$bench $(DROP)/rtl/*.v \
-	        tb/models/$(SRAM).v $(DROP_CELLS)/primitives.v $(DROP_CELLS)/sky130_fd_sc_hd.v \
-	        > $(DROP)/tests/compile.log 2>&1 || { tail -5 $(DROP)/tests/compile.log; exit 1; }; \
-	    timeout 300 vvp -n $(DROP)/tests/latency.vvp +bound=$(LATENCY_BOUND) > $(DROP)/tests/latency.log 2>&1 || status=1; \
+	    printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $$bench $(sort $(wildcard $(DROP)/rtl/*.v)) tb/models/$(SRAM).v \
+	        "-v $(DROP_CELLS)/primitives.v" "-v $(DROP_CELLS)/sky130_fd_sc_hd.v" > $(DROP)/tests/latency.f; \
+	    tools/simulate.sh $(DROP)/tests/latency.log 300 latency_tb $(DROP)/tests/latency.f +bound=$(LATENCY_BOUND) || status=1; \
 	    echo "$$bench:"; \
 	    grep '^cycles\|^latency-check' $(DROP)/tests/latency.log | sed 's/^/  /'; \
 	    grep -q '^latency-check: PASS' $(DROP)/tests/latency.log || status=1; \

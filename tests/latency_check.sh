@@ -5,8 +5,7 @@ bound=$1
 input=${2:-}
 work=${3:-build/tests/latency}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-models="tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $cells/primitives.v $cells/sky130_fd_sc_hd.v"
-rm -f "$work"/*.log "$work"/*.vvp
+rm -f "$work"/*.log "$work"/*.f
 mkdir -p "$work"
 
 fail() {
@@ -34,11 +33,16 @@ for design in $designs; do
         options="-DNETLIST -DUNIT_DELAY=#1"
         label=$netlist
     fi
-    iverilog -g2012 -DFUNCTIONAL $options -s latency_tb -o "$work/$design.vvp" \
-        tests/latency_tb.sv $sources $models > "$work/$design.compile.log" 2>&1 ||
-        { tail -5 "$work/$design.compile.log"; fail "compile of $label"; }
-    timeout 300 vvp -n "$work/$design.vvp" +bound=$bound > "$work/$design.log" 2>&1 || status=1
+    # one file list a design, compiled and run by the simulator (tools/)
+    {
+        printf '%s\n' -DFUNCTIONAL $options tests/latency_tb.sv $sources
+        echo "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+        echo "-v $cells/primitives.v"
+        echo "-v $cells/sky130_fd_sc_hd.v"
+    } > "$work/$design.f"
+    tools/simulate.sh "$work/$design.log" 300 latency_tb "$work/$design.f" +bound=$bound; code=$?
     echo "$label:"
+    [ $code -eq 0 ] || { status=1; echo "  simulator exit $code (see $work/$design.log)"; }
     grep '^cycles\|^latency-check' "$work/$design.log" | sed 's/^/  /'
     grep -q '^latency-check: PASS' "$work/$design.log" || status=1
 done

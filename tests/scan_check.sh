@@ -5,7 +5,7 @@ input=$1
 work=${2:-build/tests/scan}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram_model=tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
-rm -f "$work"/*.log "$work"/*.vvp "$work"/chains.args
+rm -f "$work"/*.log "$work"/*.f "$work"/chains.args
 mkdir -p "$work"
 
 fail() {
@@ -23,14 +23,21 @@ python3 tests/scan_chains.py "$netlist" "$work/chains.args" > "$work/chains.log"
 # gate-level shift
 # The flop models get one unit of delay on Q, so that a clock tree of
 # zero-delay buffers cannot race data through two flops at one edge.
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_tb -o "$work/scan.vvp" \
-    tests/scan_tb.sv "$netlist" "$sram_model" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-    > "$work/compile.log" 2>&1 || { tail -5 "$work/compile.log"; fail "compile (see $work/compile.log)"; }
+cat > "$work/scan.f" <<LIST
+-DFUNCTIONAL
+-DUNIT_DELAY=#1
+tests/scan_tb.sv
+$netlist
+$sram_model
+-v $cells/primitives.v
+-v $cells/sky130_fd_sc_hd.v
+LIST
 
 # The memory model reports its unknown selects until the chains are
-# filled, so its messages stay in the log.
-timeout 600 vvp -n "$work/scan.vvp" +four_state $(cat "$work/chains.args") > "$work/sim.log" 2>&1
+# filled, so its messages stay in the log and do not set the exit status
+# (SIM_ERRORS=report); the bench's closing line decides.
+SIM_ERRORS=report tools/simulate.sh "$work/sim.log" 600 scan_tb "$work/scan.f" +four_state $(cat "$work/chains.args")
 status=$?
 grep '^chain\|^scan-check' "$work/sim.log"
 [ $status -eq 0 ] || fail "simulator exit $status (see $work/sim.log)"
-grep -q '^scan-check: PASS' "$work/sim.log" || exit 1
+grep -q '^scan-check: PASS' "$work/sim.log" || fail "no passing line in $work/sim.log"
