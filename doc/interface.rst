@@ -96,6 +96,13 @@ Ports
 Every output is driven from a register. In functional mode ``scan_en`` and
 ``test_mode`` must be held low. In test mode both resets act directly from
 their pins, and the scan outputs are only meaningful while ``scan_en`` is high.
+With ``scan_en`` low and both reset pins high, raising or lowering
+``test_mode`` resets nothing: the core and the slave keep their state and go
+on running, since each reset synchronizer stays released while its pin is
+high, in either mode. This holds for the logic of the RTL and the netlist;
+sign-off takes ``test_mode`` as a constant, so a change of it is not timed
+against the clocks, and a glitch of the reset selectors while it changes is
+not analysed.
 
 Front-end inputs
 ----------------
