@@ -197,7 +197,7 @@ eq: $(EQ_DIR)/pass
 gate: $(LAYOUT)/9_global_route.def $(LAYOUT)/final.def
 	python3 scripts/flow_gate.py
 
-ci: bench grt check early final layout eq gate scan-check xprop-check latency-check
+ci: bench grt check early final layout eq gate scan-check xprop-check latency-check drop-check drop-bench drop-latency
 
 # full sign-off and the own checks, outside CI
 .PHONY: signoff
