@@ -102,7 +102,7 @@ Open
 - Die area 5.219 mm2 against the goal of at most 4.6 mm2, and utilization
   32.1% against 52%: the outline is the smallest that the channel budget
   shows to route, since no floorplan in the 52% outline routed.
-- The trial global route still reports 2,325 congested gcell edges, which
-  detailed routing absorbs.
+- The trial global route still reports 644 congested gcell edges (877
+  tracks) with the south pins fixed, which detailed routing absorbs.
 - 1,936 hold buffers remain, most of them on the ``fe_*`` inputs. The lane
   input registers are not clocked early, so each input path takes delay.
