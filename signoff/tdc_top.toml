@@ -98,6 +98,10 @@ scheme = "qualified"
 from = ["u_regfile.ack_rdata", "u_regfile.ack_error"]
 reason = "held while the acknowledge is high; the slave takes them only after its synchronized acknowledge rises"
 
+# the kit's metal density rules on the final GDS too
+[decks]
+density = true
+
 # feed points: strap ends at the die edges of final.def, written by scripts/feed_points.py
 [power]
 sources.VDD = [["met4", 65.320, 0.000], ["met4", 120.520, 0.000], ["met4", 175.720, 0.000], ["met4", 230.920, 0.000], ["met4", 286.120, 0.000], ["met4", 341.320, 0.000], ["met4", 396.520, 0.000], ["met4", 451.720, 0.000], ["met4", 506.920, 0.000], ["met4", 562.120, 0.000], ["met4", 617.320, 0.000], ["met4", 672.520, 0.000], ["met4", 727.720, 0.000], ["met4", 782.920, 0.000], ["met4", 838.120, 0.000], ["met4", 893.320, 0.000], ["met4", 948.520, 0.000], ["met4", 1003.720, 0.000], ["met4", 1058.920, 0.000], ["met4", 1114.120, 0.000], ["met4", 1169.320, 0.000], ["met4", 1224.520, 0.000], ["met4", 1279.720, 0.000], ["met4", 1334.920, 0.000], ["met4", 1390.120, 0.000], ["met4", 1445.320, 0.000], ["met4", 1500.520, 0.000], ["met4", 1555.720, 0.000], ["met4", 1610.920, 0.000], ["met4", 1666.120, 0.000], ["met4", 1721.320, 0.000], ["met4", 1776.520, 0.000], ["met4", 1831.720, 0.000], ["met4", 1886.920, 0.000], ["met4", 1942.120, 0.000], ["met4", 1997.320, 0.000], ["met4", 2052.520, 0.000], ["met4", 2107.720, 0.000], ["met4", 2162.920, 0.000], ["met4", 2218.120, 0.000], ["met4", 2273.320, 0.000], ["met4", 2328.520, 0.000], ["met4", 2383.720, 0.000], ["met4", 2438.920, 0.000], ["met4", 2494.120, 0.000], ["met4", 2549.320, 0.000], ["met4", 2604.520, 0.000], ["met4", 2659.720, 0.000], ["met4", 2714.920, 0.000], ["met4", 2770.120, 0.000], ["met4", 2825.320, 0.000], ["met4", 2880.520, 0.000], ["met4", 2935.720, 0.000], ["met4", 2990.920, 0.000], ["met4", 3046.120, 0.000], ["met4", 3101.320, 0.000], ["met4", 3156.520, 0.000], ["met5", 0.000, 65.280], ["met5", 0.000, 119.680], ["met5", 0.000, 174.080], ["met5", 0.000, 228.480], ["met5", 0.000, 282.880], ["met5", 0.000, 337.280], ["met5", 0.000, 391.680], ["met5", 0.000, 446.080], ["met5", 0.000, 500.480], ["met5", 0.000, 554.880], ["met5", 0.000, 609.280], ["met5", 0.000, 663.680], ["met5", 0.000, 718.080], ["met5", 0.000, 772.480], ["met5", 0.000, 826.880], ["met5", 0.000, 881.280], ["met5", 0.000, 935.680], ["met5", 0.000, 990.080], ["met5", 0.000, 1044.480], ["met5", 0.000, 1098.880], ["met5", 0.000, 1153.280], ["met5", 0.000, 1207.680], ["met5", 0.000, 1262.080], ["met5", 0.000, 1316.480], ["met5", 0.000, 1370.880], ["met5", 0.000, 1425.280], ["met5", 0.000, 1479.680], ["met5", 0.000, 1534.080], ["met5", 0.000, 1588.480], ["met5", 3197.920, 65.280], ["met5", 3197.920, 119.680], ["met5", 3197.920, 174.080], ["met5", 3197.920, 228.480], ["met5", 3197.920, 282.880], ["met5", 3197.920, 337.280], ["met5", 3197.920, 391.680], ["met5", 3197.920, 446.080], ["met5", 3197.920, 500.480], ["met5", 3197.920, 554.880], ["met5", 3197.920, 609.280], ["met5", 3197.920, 663.680], ["met5", 3197.920, 718.080], ["met5", 3197.920, 772.480], ["met5", 3197.920, 826.880], ["met5", 3197.920, 881.280], ["met5", 3197.920, 935.680], ["met5", 3197.920, 990.080], ["met5", 3197.920, 1044.480], ["met5", 3197.920, 1098.880], ["met5", 3197.920, 1153.280], ["met5", 3197.920, 1207.680], ["met5", 3197.920, 1262.080], ["met5", 3197.920, 1316.480], ["met5", 3197.920, 1370.880], ["met5", 3197.920, 1425.280], ["met5", 3197.920, 1479.680], ["met5", 3197.920, 1534.080], ["met5", 3197.920, 1588.480]]
