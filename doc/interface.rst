@@ -342,8 +342,8 @@ skipped. Each channel counts the increments that are issued for it. It latches
 n from ``CAL_LOG2`` when its count starts, which is at the end of the clear
 sweep and at each swap, so a new n takes effect at the next start. When its
 count reaches 2^n the channel stops counting (``WAITING``) and queues for its
-group's calibration engine. While a channel waits or is calibrated its hits
-are still looked up and written, but do not count.
+group's calibration engine. While a channel waits or is being calibrated
+(``CALIBRATING``) its hits are still looked up and written, but do not count.
 
 The engine serves waiting channels round robin. For bins k = 0 to 127 it reads
 the count h_k, keeps the running sum S_k = h_0 + ... + h_k (S_-1 = 0), writes
