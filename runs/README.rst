@@ -205,6 +205,22 @@ and the sign-off row gives the sign-off command's figures.
      - +0.114
      - 0 DRC
      - 0.547
+   * - release, clean checkout, base
+     - 4be92e5
+     - sign-off
+     - +0.744
+     - 0
+     - +0.092
+     - 0 DRC
+     - 0.547
+   * - release, clean checkout, double-hit revision
+     - 4be92e5
+     - sign-off
+     - +0.711
+     - 0
+     - +0.102
+     - 0 DRC
+     - 0.595
 
 Records
 -------
@@ -228,6 +244,8 @@ Records
   lead at the lane input registers that was not reached.
 - *Hand-off views*: abstract, timing models, SPEF and
   mode SDCs of the routed layout, and their read-back.
+- *Release*: ``make signoff`` on a clean checkout, both
+  revisions from synthesis to sign-off, views and own checks.
 
 Checks seen to fail
 -------------------
@@ -263,6 +281,9 @@ Every check that the project writes was run once on a bad input:
    * - scan shift, four-state, latency
      - see *Own checks of tdc_top* in tests/
      - each fails as recorded there
+   * - double-hit testbench (``make drop-bench``)
+     - the base RTL in place of the patched one (``DROP_BENCH_RTL``)
+     - 10 of 12 runs fail
 
 CI
 --
@@ -276,4 +297,6 @@ final views, the floorplan check, the early sign-off, the placement, macro,
 grid and routing checks (routing open on its pending rows), equivalence of
 the routed netlist, the gate, and the three own checks. The routed figures
 of the gate (13,776 router violations, -0.379 ns setup, +0.032 ns hold)
-repeated exactly in both clones and in the work tree.
+repeated exactly in both clones and in the work tree. At commit 4be92e5,
+with the derived outline and the double-hit revision's directed cases,
+testbench and latency check added, it passed in 8 minutes 54 seconds.

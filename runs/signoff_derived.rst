@@ -93,7 +93,8 @@ testbench did not exist yet when the command started::
 
    fail files: 1 named files do not exist: build/drop/model/tdc_model.sv
 
-The drop's sign-off target now makes them first. The run was not repeated. The SRAM has a typical view only, so every figure that rests on its
+The drop's sign-off target now makes them first, and the run was repeated
+at 4be92e5 (*Release*). The SRAM has a typical view only, so every figure that rests on its
 timing is an estimate.
 
 Open
