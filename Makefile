@@ -209,3 +209,4 @@ signoff: $(LAYOUT)/final.gds
 	exit $$status
 
 include eco/drop.mk
+include eco/metal.mk

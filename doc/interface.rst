@@ -470,6 +470,46 @@ own reset path is independent of ``rst_axi_n``.
 
 The ready outputs change only at ``clk_axi`` edges.
 
+Metal revision
+--------------
+
+A late change to the register map adds one status bit. It is made in the
+base layout by a change of metal layers alone (the metal revision), and the
+double-hit revision takes it in its RTL. Everything in the sections above
+holds for the metal revision except what this section changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Field
+     - Meaning
+   * - 0x0000
+     - ``ID``
+     - [31:0]
+     - 0x5444_4311 in the metal revision, 0x5444_4312 in the double-hit
+       revision
+   * - 0x000C
+     - ``STATUS``
+     - [1] ``ALL_CALIBRATED``
+     - 1 while every channel whose ``CHANNEL_ENABLE`` bit is set has its
+       ``CALIBRATED`` bit set
+
+A channel whose enable bit is clear does not count, so the bit reads 1 with
+``CHANNEL_ENABLE`` = 0, and it reads 0 after a core reset while any channel
+is enabled. Bits 7:4 of ``ID`` count the changes to the register map after
+the first revision, and bits 3:0 give the revision (1 base, 2 double-hit).
+
+A read of ``STATUS`` samples ``ALL_CALIBRATED``, ``CALIBRATED`` and
+``CLEAR_DONE`` at one ``clk_core`` edge, and ``ALL_CALIBRATED`` is formed from
+the ``CALIBRATED`` bits of that edge and the ``CHANNEL_ENABLE`` value of that
+edge. In every read, bit 1 is therefore 1 exactly when each channel c with
+``CHANNEL_ENABLE[c]`` set has bit 16 + c set in the same read. A read in the
+cycle of a swap sees the swapping channel as calibrated in both fields or in
+neither. Accesses do not overlap, so a read that follows a write to
+``CHANNEL_ENABLE`` sees the written value, and a read ahead of it the old one.
+
 Double-hit revision
 -------------------
 
@@ -477,7 +517,8 @@ In the double-hit revision a snapshot with two edges gives two hit words, one
 for each hit, instead of one word with the two-edge flag. The revision has
 the same ports, registers and pipeline, and everything in the sections above
 holds for it except what this section changes. Software tells the revisions
-apart by ``ID``, which reads 0x5444_4302 in the double-hit revision.
+apart by ``ID``, which reads 0x5444_4312 in the double-hit revision (see
+Metal revision for ``STATUS[1]``, which it also has).
 
 Words of a snapshot
 ~~~~~~~~~~~~~~~~~~~

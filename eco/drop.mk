@@ -1,6 +1,6 @@
 # final drop: double-hit decoding, patched onto a copy of the frozen RTL
 DROP := build/drop
-DROP_PATCHES := eco/double_hit.patch eco/revision_id.patch
+DROP_PATCHES := eco/double_hit.patch eco/all_calibrated.patch eco/revision_id.patch
 DROP_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 .PHONY: drop-rtl drop-synth drop-check drop-area
