@@ -2,6 +2,9 @@ source flow/settings.tcl
 open_stage 6_scan_stitch
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+# spare cells
+source flow/spare_cells.tcl
+
 estimate_parasitics -placement
 
 # port buffers

@@ -40,6 +40,36 @@ set min_clock_layer met3
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 
+# spare cells
+# Kits go to the control logic where late fixes land, several round the
+# register file and AXI slave, and the rest spread in proportion to the logic.
+set spare_kit {
+    sky130_fd_sc_hd__inv_2 4
+    sky130_fd_sc_hd__nand2_2 3
+    sky130_fd_sc_hd__nor2_2 2
+    sky130_fd_sc_hd__nand4_2 2
+    sky130_fd_sc_hd__nor4_2 2
+    sky130_fd_sc_hd__a22oi_2 2
+    sky130_fd_sc_hd__o22ai_2 1
+    sky130_fd_sc_hd__a21oi_2 1
+    sky130_fd_sc_hd__o21ai_2 1
+    sky130_fd_sc_hd__mux2_2 1
+    sky130_fd_sc_hd__xor2_2 1
+    sky130_fd_sc_hd__dfrtp_1 2
+    sky130_fd_sc_hd__diode_2 2
+}
+set spare_clusters {
+    spare_register 6 {u_regfile.* u_axi.*}
+    spare_group0 2 {{groups\[0\].u_group.*}}
+    spare_group1 2 {{groups\[1\].u_group.*}}
+    spare_group2 2 {{groups\[2\].u_group.*}}
+    spare_group3 2 {{groups\[3\].u_group.*}}
+    spare_readout 3 {u_merger.* {groups\[*\].u_drain.*}}
+}
+set spare_tile 400.0
+set spare_cells_per_kit 2000
+set spare_pattern spare_*
+
 # port buffers
 set port_buffer_cell sky130_fd_sc_hd__buf_2
 

@@ -41,6 +41,10 @@ proc is_buffer {master_name} {
     regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} $master_name
 }
 
+proc is_flop {master_name} {
+    regexp {__s?e?df[a-z]+_[0-9]+$} $master_name
+}
+
 proc is_tap {master_name} {
     string match *tapvpwrvgnd* $master_name
 }
@@ -445,6 +449,55 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 judge [expr {$chain_count == 16}] "$chain_count chains"
 judge [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
+
+# spare cells
+# Spare flops are plain flops outside the chains, and every spare input
+# but a clock or a diode is tied low, so no spare is in use.
+set spare_cells 0
+set spare_area 0.0
+set spare_flops 0
+set loose_flops {}
+set untied {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [plain_name $inst]
+    if {![string match $setting(spare_pattern) $name]} {
+        if {[is_flop [$master getName]] && [$inst findITerm SCD] eq "NULL"} {
+            lappend loose_flops $name
+        }
+        continue
+    }
+    incr spare_cells
+    set spare_area [expr {$spare_area + [$master getArea] / $dbu / $dbu}]
+    if {[is_flop [$master getName]]} {
+        incr spare_flops
+        if {[$inst findITerm SCD] ne "NULL"} {
+            lappend loose_flops $name
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || $pin in {CLK DIODE}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[[$other getMTerm] getName] eq "LO" && [string match $setting(spare_pattern) [plain_name [$other getInst]]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            lappend untied $name/$pin
+        }
+    }
+}
+judge [expr {$spare_cells > 0}] [format "%d spare cells, %.0f um2 (%.2f%% of the cell area), %d of them flops" \
+    $spare_cells $spare_area [expr {100.0 * $spare_area / $cell_area}] $spare_flops]
+judge [expr {[llength $loose_flops] == 0}] "flops that are neither chained scan flops nor plain spares: [llength $loose_flops] [lrange $loose_flops 0 4]"
+judge [expr {[llength $untied] == 0}] "spare inputs not tied low: [llength $untied] [lrange $untied 0 4]"
 
 puts "check_floorplan: $failures failed"
 if {$failures} {
