@@ -53,3 +53,51 @@ metal-bench: $(METAL_BENCH_DIR)/bench.f
 	    fi; \
 	done < $(METAL_BENCH_DIR)/runs; \
 	if [ $$status -eq 0 ]; then echo "metal-bench: PASS"; else echo "metal-bench: FAIL"; exit 1; fi
+
+# metal-only change on the routed base
+# The cone is mapped onto free spares round the register file, only the
+# changed nets are routed with every other net held, and their wiring is
+# spliced into the base layout. The final views then come from that DEF.
+.PHONY: metal-layout metal-compare metal-eq
+METAL_SPARES := spare_register_*
+METAL_CONE := eco/all_calibrated_cone.tcl
+INPUTS_eco_connect := flow/eco_connect.tcl $(METAL_CONE) build/layout/final.def $(FLOW) $(KIT)
+INPUTS_eco_route := flow/eco_route.tcl $(METAL)/layout/eco_connect.def $(FLOW) $(KIT)
+# Their stamps stay in one place, since the sub-make below moves STAMP.
+define metal_stamp
+$(METAL)/stamp/$(1).md5: $(INPUTS_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(INPUTS_$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach stage,eco_connect eco_route,$(eval $(call metal_stamp,$(stage))))
+
+$(METAL)/layout/eco_connect.def: $(METAL)/stamp/eco_connect.md5
+	@mkdir -p $(@D)
+	ECO_BASE_DIR=build/layout ECO_SPARES='$(METAL_SPARES)' ECO_CONE=$(METAL_CONE) LAYOUT_DIR=$(@D) \
+	    $(LAYOUT_TOOL) -log $(@D)/eco_connect.log flow/eco_connect.tcl > /dev/null 2>&1 || { grep -i 'error' $(@D)/eco_connect.log | tail -5; exit 1; }
+	@grep '^eco: .* changed nets' $(@D)/eco_connect.log
+
+$(METAL)/layout/eco_routed.def: $(METAL)/stamp/eco_route.md5
+	LAYOUT_DIR=$(@D) $(LAYOUT_TOOL) -log $(@D)/eco_route.log flow/eco_route.tcl > /dev/null 2>&1 || { grep -i 'error' $(@D)/eco_route.log | tail -5; exit 1; }
+	@grep '^eco route' $(@D)/eco_route.log
+
+$(METAL)/layout/eco.def: $(METAL)/layout/eco_routed.def scripts/eco_splice.py
+	python3 scripts/eco_splice.py $(@D)/eco_connect.def $< $(@D)/eco_nets.txt $@
+
+METAL_LAYOUT := LAYOUT=$(METAL)/layout STAMP=$(METAL)/stamp NETLIST=$(METAL)/synth/tdc_top.v \
+    INPUTS_final="flow/final.tcl $(METAL)/layout/eco.def $(FLOW)"
+
+metal-layout: $(METAL)/layout/eco.def
+	FINAL_DEF=$(METAL)/layout/eco.def $(MAKE) $(METAL_LAYOUT) gds
+
+# what the change moved, against the base
+metal-compare: $(METAL)/layout/eco.def scripts/eco_compare.py
+	FINAL_DEF=$(METAL)/layout/eco.def $(MAKE) $(METAL_LAYOUT) final
+	python3 scripts/eco_compare.py build/layout/final.def $(METAL)/layout/final.def $(METAL)/layout/eco_nets.txt \
+	    $(METAL)/layout/eco_route_drc.rpt | tee $(METAL)/layout/eco_compare.log
+
+# equivalence of the changed layout with the patched RTL
+metal-eq: $(METAL)/rtl/patched
+	FINAL_DEF=$(METAL)/layout/eco.def $(MAKE) $(METAL_LAYOUT) final
+	$(MAKE) EQ_DIR=$(METAL)/eq EQ_DEF=$(METAL)/layout/final.def RTL="$(sort $(wildcard $(METAL)/rtl/*.v))" eq

@@ -1,6 +1,18 @@
 source flow/settings.tcl
 set ::clock_tree_built 1
-open_stage 15_fill
+
+# A layout changed outside the stages, such as a metal-only change, comes
+# as a DEF.
+if {[info exists ::env(FINAL_DEF)]} {
+    read_lef $platform/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    read_lef build/kit/$sram.lef
+    read_def $::env(FINAL_DEF)
+    set_dont_use $dont_use_cells
+    read_constraints
+} else {
+    open_stage 15_fill
+}
 
 # final views
 # The database and the DEF are written before extraction, which drops the
