@@ -83,7 +83,7 @@ $(METAL)/layout/eco_routed.def: $(METAL)/stamp/eco_route.md5
 	@grep '^eco route' $(@D)/eco_route.log
 
 $(METAL)/layout/eco.def: $(METAL)/layout/eco_routed.def scripts/eco_splice.py
-	python3 scripts/eco_splice.py $(@D)/eco_connect.def $< $(@D)/eco_nets.txt $@
+	python3 scripts/eco_splice.py $(@D)/eco_connect.def $< $(@D)/eco_nets.txt,$(@D)/eco_released.txt $@
 
 METAL_LAYOUT := LAYOUT=$(METAL)/layout STAMP=$(METAL)/stamp NETLIST=$(METAL)/synth/tdc_top.v \
     INPUTS_final="flow/final.tcl $(METAL)/layout/eco.def $(FLOW)"
@@ -95,7 +95,7 @@ metal-layout: $(METAL)/layout/eco.def
 metal-compare: $(METAL)/layout/eco.def scripts/eco_compare.py
 	FINAL_DEF=$(METAL)/layout/eco.def $(MAKE) $(METAL_LAYOUT) final
 	python3 scripts/eco_compare.py build/layout/final.def $(METAL)/layout/final.def $(METAL)/layout/eco_nets.txt \
-	    $(METAL)/layout/eco_route_drc.rpt | tee $(METAL)/layout/eco_compare.log
+	    $(METAL)/layout/eco_released.txt $(METAL)/layout/eco_route_drc.rpt | tee $(METAL)/layout/eco_compare.log
 
 # equivalence of the changed layout with the patched RTL
 metal-eq: $(METAL)/rtl/patched

@@ -60,10 +60,10 @@ set spare_kit {
 }
 set spare_clusters {
     spare_register 6 {u_regfile.* u_axi.*}
-    spare_group0 2 {{groups\[0\].u_group.*}}
-    spare_group1 2 {{groups\[1\].u_group.*}}
-    spare_group2 2 {{groups\[2\].u_group.*}}
-    spare_group3 2 {{groups\[3\].u_group.*}}
+    spare_group0 3 {{groups\[0\].u_group.channels*} {groups\[0\].u_group.u_engine.*} {groups\[0\].u_group.u_increment.*}}
+    spare_group1 3 {{groups\[1\].u_group.channels*} {groups\[1\].u_group.u_engine.*} {groups\[1\].u_group.u_increment.*}}
+    spare_group2 3 {{groups\[2\].u_group.channels*} {groups\[2\].u_group.u_engine.*} {groups\[2\].u_group.u_increment.*}}
+    spare_group3 3 {{groups\[3\].u_group.channels*} {groups\[3\].u_group.u_engine.*} {groups\[3\].u_group.u_increment.*}}
     spare_readout 3 {u_merger.* {groups\[*\].u_drain.*}}
 }
 set spare_tile 400.0
@@ -82,6 +82,12 @@ set hold_margin 0.15
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set route_iterations 12
+
+# metal-only change
+# Only the changed nets are routed, around fixed wires. A round that ends
+# with a short at a held wire or an antenna is followed by another.
+set eco_route_iterations 20
+set eco_route_rounds 4
 
 # extraction
 # The tool layer may add options of its own extractor.

@@ -45,10 +45,12 @@ def wire_length(wiring, units):
 
 
 def main():
-    base_path, changed_path, nets_path, drc_path = sys.argv[1:5]
+    base_path, changed_path, nets_path, released_path, drc_path = sys.argv[1:6]
     base, base_nets, units = read_def(base_path)
     changed, changed_nets, _ = read_def(changed_path)
-    expected = {name.replace("\\", "") for name in open(nets_path).read().split()}
+    edited = {name.replace("\\", "") for name in open(nets_path).read().split()}
+    released = {name.replace("\\", "") for name in open(released_path).read().split()}
+    expected = edited | released
     failures = []
 
     for part in ("DIEAREA", "ROWS", "PINS", "COMPONENTS", "SPECIALNETS"):
@@ -62,7 +64,9 @@ def main():
     removed = sorted(set(base_nets) - set(changed_nets))
     unexpected = sorted(rerouted - expected)
     unrouted = sorted(name for name in expected - rerouted if name in changed_nets and changed_nets[name][1])
-    print(f"nets rerouted: {len(rerouted)}, changed by the edit: {len(expected)}")
+    print(f"nets rerouted: {len(rerouted)}, changed by the edit: {len(edited)}, held nets released: {len(released)}")
+    for name in sorted(released):
+        print(f"released: {name}")
     if unexpected:
         failures.append(f"{len(unexpected)} nets rerouted that the edit did not change, first {unexpected[:3]}")
     if removed:
@@ -100,6 +104,14 @@ def main():
     print(f"router markers on changed nets: {markers}")
     if markers:
         failures.append(f"{markers} router markers on changed nets")
+
+    # the routed layout's own checks
+    final_dir = changed_path.rsplit("/", 1)[0]
+    drc = open(f"{final_dir}/final_drc.rpt").read().count("violation type")
+    antennas = len(re.findall(r"^Net: ", open(f"{final_dir}/final_antennas.rpt").read(), re.M))
+    print(f"router check of the final layout: {drc} violations, {antennas} antenna nets")
+    if drc or antennas:
+        failures.append(f"{drc} routing violations and {antennas} antenna nets in the final layout")
 
     for failure in failures:
         print(f"FAIL: {failure}")

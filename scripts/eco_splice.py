@@ -21,7 +21,9 @@ def main():
     layout_path, routed_path, nets_path, output_path = sys.argv[1:5]
     layout = open(layout_path).read()
     routed = open(routed_path).read()
-    changed = set(open(nets_path).read().split())
+    changed = set()
+    for path in nets_path.split(","):
+        changed.update(open(path).read().split())
 
     start, end = section(routed, "NETS")
     routed_nets = entries(routed[start.end():end])
