@@ -1,4 +1,4 @@
-include = "signoff/tdc_top.limits.toml"
+include = ["signoff/tdc_top.limits.toml", "signoff/tdc_top.faults.toml"]
 design = "design.json"
 
 [files]
