@@ -70,8 +70,9 @@ proc root_buffer {clock} {
     set root [insert_buffer -buffer_cell $clock_root_cell -net [get_nets $clock] -location [list $x $y] \
         -buffer_name ${clock}_root -net_name ${clock}_root]
     set_dont_touch $root
+    return $root
 }
-root_buffer clk_core
+set core_root [root_buffer clk_core]
 root_buffer clk_axi
 
 # trees
@@ -132,6 +133,45 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# insertion target
+# The builder's depth follows the placement, while the chip clocks the
+# front end by the plan's window of mean insertion. A tree that comes out
+# shallower gets clock buffers between its root buffer and its top, one at
+# a time, until the mean at the slow corner reaches the target. Repair and
+# routing later add about 0.25 ns to the placement estimate.
+proc mean_insertion {} {
+    set times {}
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property [get_lib_cells -of_objects $cell] name] eq $::sram ||
+                [llength [get_pins -quiet -of_objects $cell -filter "name == GCLK"]]} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        if {$late ne ""} {
+            lappend times $late
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set root_location [lmap value [[sta::sta_to_db_inst $core_root] getLocation] {expr {$value / double($dbu)}}]
+set root_net [get_nets -of_objects [get_pins -of_objects $core_root -filter "direction == output"]]
+set lifts {}
+unset_dont_touch $core_root
+while {[set mean [mean_insertion]] < $clock_insertion_target && [llength $lifts] < $clock_lift_limit} {
+    lappend lifts [insert_buffer -buffer_cell $clock_root_cell -net $root_net -location $root_location \
+        -buffer_name clk_core_lift -net_name clk_core_lift]
+    estimate_parasitics -placement
+}
+foreach cell [concat [list $core_root] $lifts] {
+    set_dont_touch $cell
+}
+puts [format "clock tree: %d buffers lift the mean insertion of clk_core to %.3f ns at the slow corner (target %.2f ns)" \
+    [llength $lifts] $mean $clock_insertion_target]
+detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
 report_corners
 

@@ -39,6 +39,8 @@ set clock_max_slew 0.20
 set min_clock_layer met3
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_insertion_target 4.25
+set clock_lift_limit 16
 
 # spare cells
 # Kits go to the control logic where late fixes land, several round the
