@@ -240,7 +240,7 @@ window end with SLVERR, and read data is 0 with SLVERR.
      - ``ID``
      - RO
      - 0x5444_4301
-     - block identifier
+     - block identifier (see Metal revision for the later values)
    * - 0x0004
      - ``CHANNEL_ENABLE``
      - RW
@@ -255,7 +255,9 @@ window end with SLVERR, and read data is 0 with SLVERR.
      - ``STATUS``
      - RO
      - 0
-     - [0] ``CLEAR_DONE``, [31:16] ``CALIBRATED`` per channel
+     - [0] ``CLEAR_DONE``, [31:16] ``CALIBRATED`` per channel; [1]
+       ``ALL_CALIBRATED`` in the metal and double-hit revisions (see Metal
+       revision)
    * - 0x1000 + 0x40 c
      - ``CH_STATUS``
      - RO
@@ -498,7 +500,9 @@ holds for the metal revision except what this section changes.
 
 A channel whose enable bit is clear does not count, so the bit reads 1 with
 ``CHANNEL_ENABLE`` = 0, and it reads 0 after a core reset while any channel
-is enabled. Bits 7:4 of ``ID`` count the changes to the register map after
+is enabled. ``CHANNEL_ENABLE`` gates only the strobes, so a channel that is
+disabled while it waits or is being calibrated still completes that
+calibration and sets its ``CALIBRATED`` bit. Bits 7:4 of ``ID`` count the changes to the register map after
 the first revision, and bits 3:0 give the revision (1 base, 2 double-hit).
 
 A read of ``STATUS`` samples ``ALL_CALIBRATED``, ``CALIBRATED`` and

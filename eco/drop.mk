@@ -47,7 +47,7 @@ drop-layout: $(DROP)/synth/tdc_top.v build/layout/final.def
 
 # drop testbench: model and bench patched onto copies, each run of eco/design.json
 # DROP_BENCH_RTL and DROP_BENCH_DIR let the same runs judge another RTL.
-DROP_BENCH_PATCHES := eco/double_hit_model.patch eco/double_hit_bench.patch
+DROP_BENCH_PATCHES := eco/double_hit_model.patch eco/double_hit_bench.patch eco/all_calibrated_model.patch eco/all_calibrated_dh_bench.patch
 DROP_BENCH_DIR ?= $(DROP)/bench
 DROP_BENCH_RTL ?= $$(python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
