@@ -159,6 +159,11 @@ $(LAYOUT)/clock_report.log: scripts/clock_report.tcl $(LAYOUT)/final.def constra
 	done; done; grep '^clock report\|^FAIL' $@.tmp; exit $${status:-0}
 	@mv $@.tmp $@
 
+# free spare cells by unit, on the layout as it stands
+.PHONY: spare-report
+spare-report: scripts/spare_report.py
+	python3 scripts/spare_report.py $(LAYOUT)/final.def | tee $(LAYOUT)/spare_report.log
+
 # IR feed points of the sign-off configuration, from the routed grid
 .PHONY: feed-points
 feed-points: $(LAYOUT)/final.def

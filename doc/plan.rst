@@ -532,3 +532,85 @@ second encoder. It is a patch in eco/ applied to a copy of the frozen RTL and
 testbench, built with the base's floorplan, pin and macro placement scripts,
 and it must fit the base outline with the same pins, macro placement and
 latency bound.
+
+Spare cells
+-----------
+
+The layout carries spare cells from release 1.1 on, so that a late
+functional fix can be made in the metal layers alone. A fix of this block
+most likely lands in control logic: the register map and its read path, the
+AXI slave, a group's channel state, engine or increment, or the readout
+merger and drains. The encoder lanes are sixteen copies of one datapath, and
+a change there would need sixteen copies of its gates, which no spare budget
+covers. The spares are therefore weighted toward the control logic.
+
+Every kit is the same 25 cells, 238 um2. The gates have drive 2, because a
+spare usually drives a net that the change adds across its unit, and a
+size-1 gate at ss_100C_1v60 is slow past about 30 fF (some 150 um of wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a kit
+     - Count
+   * - ``inv_2``
+     - 4
+   * - ``nand2_2``
+     - 3
+   * - ``nor2_2``, ``nand4_2``, ``nor4_2``, ``a22oi_2``
+     - 2 each
+   * - ``o22ai_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``
+     - 1 each
+   * - ``dfrtp_1`` (plain flop with reset)
+     - 2
+   * - ``diode_2``
+     - 2
+   * - ``conb_1`` (ties the kit's inputs low)
+     - 1
+
+The register file's change of release 1.1 sizes the cluster there. Its
+function is a reduction over 32 inputs with an address decode, and on this
+kit it maps to 40 gates: 20 inverters, 8 AOI22, 5 NOR4, 4 NAND4, 2 NOR2 and
+a NAND2 (*Metal-only change* in runs/). Six kits give 126 gates and 24
+inverters, enough for this change with about a third of each kind to spare,
+or for three changes of a few gates each. Each group's control logic gets
+three kits and the readout three, for a fix of a state-machine condition or
+a counter of up to some 20 gates. The rest are spread in proportion to the
+logic, one kit for every 2,000 logic cells in each 400 um tile of the core.
+
+The kits are placed after global placement, at the medians of equal slices
+of each unit's central cells, and legalized with the other cells. In all
+there are 44 kits, 1,100 cells and 10,460 um2, 1.81% of the cell area
+(*Floorplan check* of the release run). They count in the size and in the
+utilization.
+
+Spare inputs are tied low by the kit's own tie cell, so no input floats and
+the outputs stay constant. The gates and tie nets are kept from sizing and
+buffering. The flops are plain flops, outside the scan chains, with data and
+reset tied low and their clock pins on ``clk_core``, where the tree builder
+balances them with the other registers. A fix that uses a spare flop leaves
+an unscanned register, which must then be listed with the scan figures. The
+diodes stand unconnected, to cure an antenna on a rerouted net, because a
+metal-only change cannot add a cell.
+
+``make spare-report`` gives, for each unit, the free gates within 150 um of
+its median, the distance from that median to the nearest spare of each kind,
+and how far 90% of the unit's cells are from their nearest spare gate.
+
+Metal-only change
+-----------------
+
+A late change is mapped by hand onto free spares near the logic that it
+changes, as a list of gates in eco/. The flow's ECO stages connect them on
+the routed base database, change no cell and move none, and route only the
+nets whose pins changed, with every other net held as fixed shapes. A held
+net that takes the only access to an old pin of a changed net is released
+and routed with it, and an antenna on a routed net gets a spare diode. The
+stage's compare script holds the result to that: cells, pins, grid and every
+other net unchanged, and router checks clean. Sign-off then takes the new
+layout with its own configuration, the patched RTL and a synthesis of it as
+the reference, and a frozen table against the base layout.
+
+The first such change adds ``STATUS[1]`` and sets ``ID`` to 0x5444_4311
+(*Interface of tdc_top*, Metal revision). The double-hit revision takes the
+same change in its RTL and reads 0x5444_4312.
