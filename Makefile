@@ -202,14 +202,18 @@ eq: $(EQ_DIR)/pass
 gate: $(LAYOUT)/9_global_route.def $(LAYOUT)/final.def
 	python3 scripts/flow_gate.py
 
-ci: bench grt check early final layout eq gate scan-check xprop-check latency-check drop-check drop-bench drop-latency
+ci: bench grt check early final layout eq gate scan-check xprop-check latency-check drop-check drop-bench drop-latency \
+	metal-ci metal-compare metal-eq
 
 # full sign-off and the own checks, outside CI
 .PHONY: signoff
-# both revisions, each with the sign-off command and the own checks
+# The base, its metal revision and the double-hit revision each get the
+# sign-off command and the own checks. The own checks and views come first,
+# since the faults that sign-off plants act on their inputs.
 signoff: $(LAYOUT)/final.gds
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	$(MAKE) -k clock_report check scan-check xprop-check latency-check views views-check || status=1; \
+	$(MAKE) -k clock_report check scan-check xprop-check latency-check views views-check; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) signoff-metal || status=1; \
 	$(MAKE) signoff-drop || status=1; \
 	exit $$status
 

@@ -58,7 +58,7 @@ metal-bench: $(METAL_BENCH_DIR)/bench.f
 # The cone is mapped onto free spares round the register file, only the
 # changed nets are routed with every other net held, and their wiring is
 # spliced into the base layout. The final views then come from that DEF.
-.PHONY: metal-layout metal-compare metal-eq
+.PHONY: metal-layout metal-views metal-compare metal-eq metal-ci signoff-metal
 METAL_SPARES := spare_register_*
 METAL_CONE := eco/all_calibrated_cone.tcl
 INPUTS_eco_connect := flow/eco_connect.tcl $(METAL_CONE) build/layout/final.def $(FLOW) $(KIT)
@@ -91,6 +91,10 @@ METAL_LAYOUT := LAYOUT=$(METAL)/layout STAMP=$(METAL)/stamp NETLIST=$(METAL)/syn
 metal-layout: $(METAL)/layout/eco.def
 	FINAL_DEF=$(METAL)/layout/eco.def $(MAKE) $(METAL_LAYOUT) gds
 
+# views, clock report and read-back of the metal revision
+metal-views: $(METAL)/layout/eco.def
+	FINAL_DEF=$(METAL)/layout/eco.def $(MAKE) -k $(METAL_LAYOUT) clock_report views views-check
+
 # what the change moved, against the base
 metal-compare: $(METAL)/layout/eco.def scripts/eco_compare.py
 	FINAL_DEF=$(METAL)/layout/eco.def $(MAKE) $(METAL_LAYOUT) final
@@ -101,3 +105,16 @@ metal-compare: $(METAL)/layout/eco.def scripts/eco_compare.py
 metal-eq: $(METAL)/rtl/patched
 	FINAL_DEF=$(METAL)/layout/eco.def $(MAKE) $(METAL_LAYOUT) final
 	$(MAKE) EQ_DIR=$(METAL)/eq EQ_DEF=$(METAL)/layout/final.def RTL="$(sort $(wildcard $(METAL)/rtl/*.v))" eq
+
+# sign-off of the metal revision, with its own configuration and checks
+# The scan chains and the clock tree are the base's, and are checked again
+# on the changed layout.
+signoff-metal: metal-layout metal-synth $(METAL)/tb/patched
+	signoff run signoff/tdc_top_eco.toml --out build/signoff/tdc_top_eco; status=$$?; \
+	$(MAKE) -k metal-compare metal-eq metal-views metal-bench || status=1; \
+	$(MAKE) scan-check SCAN_NETLIST=$(METAL)/layout/final.def || status=1; \
+	exit $$status
+
+# what CI runs of the metal revision, beside metal-compare and metal-eq
+metal-ci: $(METAL)/rtl/patched $(METAL)/tb/patched
+	signoff run signoff/tdc_top_eco.toml --only lock,design,bench --out build/signoff/tdc_top_eco_bench
