@@ -32,17 +32,19 @@ gate inv_2 id_bit_next {A {new id_bit_next_n}} [register u_regfile.ack_rdata\[4\
 rewire [register u_regfile.ack_rdata\[4\] _DFFE_PP_] {new id_bit_next}
 
 # channels that are enabled and calibrated, two at a time
+# The base already brings an inverted copy of most CALIBRATED bits to the
+# register file, so those are tapped there rather than at the channels.
 for {set channel 0} {$channel < 16} {incr channel} {
     set group [expr {$channel / 4}]
     set local [expr {$channel % 4}]
-    gate inv_2 calibrated_n_$channel [list A [list q [register groups\[$group\].u_group.channels\[$local\].u_state.calibrated _DFFE_PP0P_]]]
+    set calibrated_n($channel) [inverted calibrated_n_$channel [register groups\[$group\].u_group.channels\[$local\].u_state.calibrated _DFFE_PP0P_]]
 }
 for {set pair 0} {$pair < 8} {incr pair} {
     set even [expr {2 * $pair}]
     set odd [expr {2 * $pair + 1}]
     gate a22oi_2 pair_ready_$pair [list \
-        A1 [list q [register u_regfile.channel_enable\[$even\] _DFFE_PP1P_]] A2 [list new calibrated_n_$even] \
-        B1 [list q [register u_regfile.channel_enable\[$odd\] _DFFE_PP1P_]] B2 [list new calibrated_n_$odd]]
+        A1 [list q [register u_regfile.channel_enable\[$even\] _DFFE_PP1P_]] A2 $calibrated_n($even) \
+        B1 [list q [register u_regfile.channel_enable\[$odd\] _DFFE_PP1P_]] B2 $calibrated_n($odd)]
 }
 gate nand4_2 low_pairs_n {A {new pair_ready_0} B {new pair_ready_1} C {new pair_ready_2} D {new pair_ready_3}}
 gate nand4_2 high_pairs_n {A {new pair_ready_4} B {new pair_ready_5} C {new pair_ready_6} D {new pair_ready_7}}

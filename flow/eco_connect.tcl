@@ -33,14 +33,17 @@ proc instance {name} {
     dict get $instances $name
 }
 
-# free spares of the cluster
+# free spares
 # A spare is free while its output is open and its inputs are on its kit's
-# tie net.
+# tie net. The cone's gates go to the free spares nearest their inputs, which
+# are those of the cluster round the changed logic, and those near a distant
+# tap when a long wire must be driven from there.
 set cluster_pattern $::env(ECO_SPARES)
 set spares {}
 set cluster_x 0.0
 set cluster_y 0.0
-foreach name [dict keys $instances $cluster_pattern] {
+set cluster_count 0
+foreach name [dict keys $instances $spare_pattern] {
     set inst [dict get $instances $name]
     set master [[$inst getMaster] getName]
     if {[string match *conb_1 $master] || [string match *diode* $master] || [$inst findITerm CLK] ne "NULL"} {
@@ -55,19 +58,22 @@ foreach name [dict keys $instances $cluster_pattern] {
             set free 0
         }
     }
-    if {$free} {
-        dict lappend spares [regsub {^sky130_fd_sc_hd__} $master ""] $inst
+    if {!$free} {
+        continue
+    }
+    dict lappend spares [regsub {^sky130_fd_sc_hd__} $master ""] $inst
+    if {[string match $cluster_pattern $name]} {
         lassign [center_of $inst] x y
         set cluster_x [expr {$cluster_x + $x}]
         set cluster_y [expr {$cluster_y + $y}]
+        incr cluster_count
     }
 }
-set spare_count [llength [concat {*}[dict values $spares]]]
-if {$spare_count == 0} {
+if {$cluster_count == 0} {
     error "eco: no free spare matches $cluster_pattern"
 }
-set cluster [list [expr {$cluster_x / $spare_count}] [expr {$cluster_y / $spare_count}]]
-puts [format "eco: %d free spares round %.1f %.1f um" $spare_count {*}$cluster]
+set cluster [list [expr {$cluster_x / $cluster_count}] [expr {$cluster_y / $cluster_count}]]
+puts [format "eco: %d free spares in the cluster round %.1f %.1f um" $cluster_count {*}$cluster]
 
 set changed {}
 set places {}
@@ -77,29 +83,91 @@ proc mark {net} {
     dict set changed [$net getName] $net
 }
 
-# The loads of a register's output reach the cluster through repair
-# buffers, so the cone taps the net of that tree that comes nearest.
-proc register_output {name} {
+# The loads of a register's output reach the cluster through repair buffers
+# and inverters, so the cone taps the net of that tree that comes nearest,
+# for each polarity.
+proc register_taps {name} {
     global cluster
-    set nets [list [[instance $name] findITerm Q]]
-    set nets [list [[lindex $nets 0] getNet]]
-    set best ""
-    set best_distance 1e9
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
+    set best [dict create 0 [list "" 1e9] 1 [list "" 1e9]]
+    set queue [list [list [[[instance $name] findITerm Q] getNet] 0]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        # a net of a size-1 repair cell has no load to spare
+        set weak 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {__(inv|buf)_1$} [[[$iterm getInst] getMaster] getName]]} {
+                set weak 1
+            }
+        }
         foreach iterm [$net getITerms] {
             set gap [distance [center_of $iterm] $cluster]
-            if {$gap < $best_distance} {
-                set best $net
-                set best_distance $gap
+            if {!$weak && $gap < [lindex [dict get $best $inverted] 1]} {
+                dict set best $inverted [list $net $gap]
             }
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && [regexp {__buf_[0-9]+$} [$master getName]]} {
-                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp {__buf_[0-9]+$} $master]} {
+                lappend queue [list [[[$iterm getInst] findITerm X] getNet] $inverted]
+            } elseif {[regexp {__inv_[0-9]+$} $master]} {
+                lappend queue [list [[[$iterm getInst] findITerm Y] getNet] [expr {!$inverted}]]
             }
         }
     }
     return $best
+}
+
+proc register_output {name} {
+    lindex [dict get [register_taps $name] 0] 0
+}
+
+# the inverted output of a register, as a reference for gate
+# An inverted copy within reach of the cluster is tapped as it is. Otherwise
+# a chain of spare inverters of drive 4 runs from the nearest copy to the
+# cluster, the first beside the tap and the rest evenly along the way, so
+# that none drives more than eco_drive_reach of wire. The chain starts on the
+# copy that needs the fewest inverters for the right polarity.
+proc inverted {name register} {
+    global places cluster eco_tap_reach eco_drive_reach spare_pattern
+    set taps [register_taps $register]
+    set best {}
+    foreach polarity {1 0} {
+        lassign [dict get $taps $polarity] net gap
+        if {$net eq ""} {
+            continue
+        }
+        set count [expr {$gap <= $eco_tap_reach ? 0 : int(ceil($gap / $eco_drive_reach))}]
+        if {($polarity + $count) % 2 == 0} {
+            incr count
+        }
+        if {$best eq "" || $count < [lindex $best 0] || ($count == [lindex $best 0] && $gap < [lindex $best 2])} {
+            set best [list $count $net $gap]
+        }
+    }
+    lassign $best count net gap
+    set reference [list net [$net getName]]
+    if {$count == 0} {
+        dict set places [$net getName] [center_of_net $net]
+        puts [format "eco: %-24s tapped on %s, %.0f um from the cluster" $name [$net getName] $gap]
+        return $reference
+    }
+    lassign [center_of_net $net] tap_x tap_y
+    lassign $cluster cluster_x cluster_y
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set share [expr {($stage - 1) / double($count)}]
+        set point [list [expr {$tap_x + $share * ($cluster_x - $tap_x)}] [expr {$tap_y + $share * ($cluster_y - $tap_y)}]]
+        set stage_name [expr {$stage == $count ? $name : "${name}_stage_$stage"}]
+        gate inv_4 $stage_name [list A $reference] "" $point $spare_pattern
+        set reference [list new $stage_name]
+    }
+    return $reference
 }
 
 proc source_net {reference} {
@@ -117,6 +185,13 @@ proc source_net {reference} {
                 if {[$iterm isOutputSignal]} {
                     dict set places [$net getName] [center_of $iterm]
                 }
+            }
+            return $net
+        }
+        net {
+            set net [$block findNet $name]
+            if {![dict exists $places $name]} {
+                dict set places $name [center_of_net $net]
             }
             return $net
         }
@@ -146,8 +221,11 @@ proc center_of_net {net} {
 
 # one gate of the cone on the free spare of its kind nearest to its inputs
 # and to the register that it feeds, if one is given
-proc gate {kind name connections {register ""}} {
-    global block spares places
+proc gate {kind name connections {register ""} {at ""} {pool ""}} {
+    global block spares places cluster_pattern
+    if {$pool eq ""} {
+        set pool $cluster_pattern
+    }
     set inputs {}
     set points {}
     foreach {pin reference} $connections {
@@ -158,14 +236,22 @@ proc gate {kind name connections {register ""}} {
     if {$register ne ""} {
         lappend points [center_of [[instance $register] findITerm D]]
     }
+    if {$at ne ""} {
+        set points [list $at]
+    }
     set target [list [::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] [::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]]]
     set target [lmap value $target { expr {$value / [llength $points]} }]
     if {![dict exists $spares $kind] || [llength [dict get $spares $kind]] == 0} {
         error "eco: no free $kind spare left for $name"
     }
-    set candidates [lsort -real -index 0 [lmap inst [dict get $spares $kind] { list [distance [center_of $inst] $target] $inst }]]
+    set candidates [lsort -real -index 0 [lmap inst [dict get $spares $kind] {
+        expr {[string match $pool [$inst getName]] ? [list [distance [center_of $inst] $target] $inst] : [continue]}
+    }]]
+    if {[llength $candidates] == 0} {
+        error "eco: no free $kind spare matches $pool for $name"
+    }
     set spare [lindex $candidates 0 1]
-    dict set spares $kind [lmap entry [lrange $candidates 1 end] { lindex $entry 1 }]
+    dict set spares $kind [lsearch -all -inline -not -exact [dict get $spares $kind] $spare]
 
     # the spare and its tie net are kept from repair, and stay so once used
     $spare setDoNotTouch 0

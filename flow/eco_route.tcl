@@ -6,6 +6,10 @@ read_lef build/kit/$sram.lef
 read_def $layout_dir/eco_connect.def
 read_constraints
 
+# The global router cures antennas with bridges and new diodes, and a
+# metal-only change may take only the bridges.
+set_dont_use [concat $dont_use_cells sky130_fd_sc_hd__diode_*]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set changed {}

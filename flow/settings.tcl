@@ -46,7 +46,8 @@ set clock_lift_limit 16
 # Kits go to the control logic where late fixes land, several round the
 # register file and AXI slave, and the rest spread in proportion to the logic.
 set spare_kit {
-    sky130_fd_sc_hd__inv_2 4
+    sky130_fd_sc_hd__inv_2 2
+    sky130_fd_sc_hd__inv_4 2
     sky130_fd_sc_hd__nand2_2 3
     sky130_fd_sc_hd__nor2_2 2
     sky130_fd_sc_hd__nand4_2 2
@@ -71,6 +72,7 @@ set spare_clusters {
 set spare_tile 400.0
 set spare_cells_per_kit 2000
 set spare_pattern spare_*
+set spare_axi_kit spare_register_0
 
 # port buffers
 set port_buffer_cell sky130_fd_sc_hd__buf_2
@@ -90,6 +92,8 @@ set route_iterations 12
 # with a short at a held wire or an antenna is followed by another.
 set eco_route_iterations 20
 set eco_route_rounds 4
+set eco_tap_reach 150.0
+set eco_drive_reach 1200.0
 
 # extraction
 # The tool layer may add options of its own extractor.

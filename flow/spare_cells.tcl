@@ -30,7 +30,8 @@ set kit_count 0
 # Its cells are laid side by side from the point, and legalization later
 # puts them on free sites nearby. Every input is tied low by the kit's own
 # tie cell, and the flops run on clk_core, held in reset, so that the tree
-# builder balances them with the rest.
+# builder balances them with the rest. One kit by the AXI slave has its flops
+# on clk_axi instead.
 proc place_kit {name x y} {
     global block db dbu spare_kit low_nets spare_gates kit_count
     set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] ${name}_tie]
@@ -50,7 +51,7 @@ proc place_kit {name x y} {
                     continue
                 }
                 if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    $iterm connect [$block findNet clk_core]
+                    $iterm connect [$block findNet [expr {$name eq $::spare_axi_kit ? "clk_axi" : "clk_core"}]]
                 } elseif {[[$iterm getMTerm] getName] ne "DIODE"} {
                     $iterm connect $low
                 }

@@ -105,8 +105,19 @@ def main():
     if markers:
         failures.append(f"{markers} router markers on changed nets")
 
-    # the routed layout's own checks
+    # slew, capacitance and fanout against the base's own report
     final_dir = changed_path.rsplit("/", 1)[0]
+    base_dir = base_path.rsplit("/", 1)[0]
+    violators = []
+    for directory in (base_dir, final_dir):
+        report = open(f"{directory}/final_electrical.rpt").read()
+        violators.append(set(re.findall(r"^(\S+)[ \t].*\(VIOLATED\)", report, re.M)))
+    added = sorted(violators[1] - violators[0])
+    print(f"electrical violations: {len(violators[0])} in the base, {len(added)} added")
+    if added:
+        failures.append(f"{len(added)} slew, capacitance or fanout violations added, first {added[:3]}")
+
+    # the routed layout's own checks
     drc = open(f"{final_dir}/final_drc.rpt").read().count("violation type")
     antennas = len(re.findall(r"^Net: ", open(f"{final_dir}/final_antennas.rpt").read(), re.M))
     print(f"router check of the final layout: {drc} violations, {antennas} antenna nets")

@@ -15,7 +15,7 @@ UNITS = [
     ("readout merger and drains", r"u_merger\.|groups\[\d\]\.u_drain\."),
     ("encoder lanes", r"lanes\[\d+\]\."),
 ]
-KINDS = ["inv_2", "nand2_2", "nor2_2", "nand4_2", "nor4_2", "a22oi_2", "o22ai_2", "a21oi_2", "o21ai_2",
+KINDS = ["inv_2", "inv_4", "nand2_2", "nor2_2", "nand4_2", "nor4_2", "a22oi_2", "o22ai_2", "a21oi_2", "o21ai_2",
          "mux2_2", "xor2_2", "dfrtp_1", "diode_2"]
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \)", re.M)
 
