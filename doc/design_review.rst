@@ -293,3 +293,145 @@ Review of the double-hit revision
      - The specification writes the highest edge (the earlier hit) first and
        grants the second word as a request of its own.
      - drop bench, contention runs
+
+Review of the spare cells and the metal revision
+------------------------------------------------
+
+The work order for the spare cells and the first metal-only change was
+reviewed against the register file and the routed layout as they stood at
+release 1.0, before the spare plan was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``ALL_CALIBRATED`` is a function of 32 inputs, about 50 cells of a
+       kit of 2-input gates. Spares spread at 1% of the area by register
+       count give the register file about one kit, so the cone would spread
+       over some 650 um, with nets of 90 to 140 fF beyond what a size-1 spare
+       drives at ss_100C_1v60.
+     - serious
+     - Kits weighted toward control logic, six of them round the register
+       file and AXI slave within about 150 um, gates at drive 2, and a stated
+       capacity and reach for every unit.
+     - ``make spare-report``; slack and electrical checks of the metal
+       revision's sign-off; longest new net in the compare script
+   * - L2
+     - A rerouted net of about 1 mm (``calibrated[15:12]``) into a spare
+       input breaks the antenna ratio, and the flow's antenna repair would
+       add a diode, which a metal-only change cannot.
+     - serious
+     - Two diodes in every kit; an antenna on a rerouted net is cured by a
+       spare diode or by routing alone.
+     - routing rounds of the metal-only change; antenna and frozen checks of
+       its sign-off
+   * - L3
+     - Running the router again moves neighbouring nets and the clock trunks.
+       The register file sits beside the root of ``clk_core`` and the
+       ``clk_axi`` tree, with clock-pin slew at 131 ps against 150 ps and hold
+       at +0.092 ns, and the frozen base layers would not show a moved wire.
+     - serious
+     - Only the changed nets are routed, every other net held as fixed
+       shapes, and the rerouted nets must equal the changed ones.
+     - compare script of the metal-only change; clock report on the metal
+       revision
+   * - L4
+     - The double-hit revision gains ``STATUS[1]`` but would keep ID
+       0x5444_4302, so software that polls the bit on a 1.0 part of that ID
+       waits for ever.
+     - medium
+     - ``ID`` bits 7:4 count register-map changes: 0x5444_4311 for the metal
+       revision and 0x5444_4312 for the double-hit revision.
+     - ID reads in the benches of both patched revisions
+   * - L5
+     - Spare flops of the scan kind would fail the chain rule of the
+       floorplan check, and a spare register added for timing could sample
+       ``STATUS[1]`` one edge apart from ``STATUS[31:16]``.
+     - minor
+     - Plain flops with reset, outside the chains and known to the floorplan
+       check; the specification names the sampling edge.
+     - floorplan check (``loose_flop`` fault); ``swap`` reads through each
+       first swap
+
+A second reviewer, with the requirements, the plan and the change, worked
+cases against the first mapping of the change and its routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The cone took each ``CALIBRATED`` bit from its register's own output,
+       a size-1 flop, whose net grew from 10 to 56 um to 0.8 to 1.5 mm. The
+       metal layout then had 64 pins over the 1.5 ns slew limit and 14
+       outputs over their capacitance limit, none of them in the base.
+     - serious
+     - Inverted copies that the base brings to the register file are tapped
+       where they lie within 150 um, and every other bit gets a drive-4
+       spare inverter beside its register, which drives the long wire. Each
+       kit holds two ``inv_4`` for this.
+     - compare script (electrical rows); electrical check of the metal
+       revision's sign-off
+   * - F2
+     - The compare script passed that layout, since it did not read the
+       slew, capacitance and fanout report.
+     - medium
+     - The script fails on any violation that the base's report lacks. It
+       failed on the first mapping (63 added) and passes on the present one.
+     - ``make metal-compare``
+   * - F3
+     - The plan counted 126 gates in six kits, where a kit has 20 logic gates,
+       and claimed a third of each kind to spare, where 4 of 24 inverters
+       were left.
+     - minor
+     - Figures recounted on the final mapping: 120 gates in the cluster, 25
+       used.
+     - *Spare cells* in the plan; ``make spare-report``
+   * - F4
+     - Drive 2 does not give every kind the same reach. ``nor4_2`` allows 37
+       fF (about 150 um) and the AOI and OAI gates about 80 to 105 fF.
+     - minor
+     - The plan lists the load and wire that each kind drives, and long
+       wires go through drive-4 inverters.
+     - compare script (electrical rows)
+   * - F5
+     - A used spare flop is a plain flop and cannot be scanned, against the
+       requirements' full scan.
+     - medium
+     - None in the layout: plain flops outside the chains are what the
+       floorplan check's chain rule and the spare plan require, and a
+       scannable spare would stand outside the chains as well. A change that
+       uses one must list the unscanned register with the scan figures.
+     - floorplan check (``loose_flop`` fault)
+   * - F6
+     - Every spare flop was on ``clk_core``, while the AXI slave, a likely
+       place for a fix, runs on ``clk_axi``.
+     - minor
+     - The flops of one kit beside the AXI slave are on ``clk_axi``.
+     - clock report of each build (90 ``clk_axi`` registers)
+   * - F7
+     - The specification said that a channel disabled while waiting still
+       completes its calibration, which contradicts ``CAL_ENABLE`` low
+       holding a waiting channel.
+     - minor
+     - The specification says that such a channel is calibrated as if it
+       were enabled.
+     - wording of *Interface of tdc_top*, Metal revision; no bench case of
+       its own
+   * - F8
+     - The plan's utilization of 32.1% left out the spares that it says
+       count.
+     - minor
+     - Utilization is restated with the spares.
+     - floorplan check, utilization row

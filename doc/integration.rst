@@ -108,10 +108,12 @@ Hand-off
 --------
 
 The hand-off views are GDS, the netlist, extracted parasitics, a timing model
-and an abstract, for both revisions. ``make views`` writes them into
-``build/layout/views`` from the routed layout, and into
-``build/drop/layout/views`` for the final drop with
-``LAYOUT=build/drop/layout``. ``make views-check`` reads them back.
+and an abstract, for each of the three builds: the base, its metal revision
+and the double-hit revision. ``make views`` writes the base's into
+``build/layout/views``, ``make metal-views`` the metal revision's into
+``build/metal/layout/views`` and ``make drop-layout`` the double-hit
+revision's into ``build/drop/layout/views``. Each build's read-back runs with
+it.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,30 @@ early by that insertion, and the top must be timed with propagated clocks.
 The SRAM has a typical Liberty only, so every model arc whose path passes an
 SRAM is an estimate at ss and ff. The block is not signed off: its die is
 5.22 mm2 against the goal of 4.6 mm2 (see the README).
+
+Spare cells and metal-only changes
+----------------------------------
+
+Every build carries 44 kits of spare cells, 1,100 cells in all, so that a
+late fix can be made in the metal layers of a committed base. A kit holds
+drive-2 gates (``inv_2``, ``nand2_2``, ``nor2_2``, ``nand4_2``,
+``nor4_2``, ``a22oi_2``, ``o22ai_2``, ``a21oi_2``, ``o21ai_2``,
+``mux2_2``, ``xor2_2``), two ``dfrtp_1`` flops, two ``diode_2`` and the
+``conb_1`` that ties its inputs low. Six kits sit round the register file
+and AXI slave near the middle of the south edge, three in the control logic
+of each group, three at the readout merger, and the rest spread over the
+core in proportion to the logic. The instances are named
+``spare_<place>_<kit>_<cell>_<index>``. *Spare cells* in the plan gives the
+free gates within reach of each unit. The spare flops are clocked by
+``clk_core``, held in reset and outside the scan chains.
+
+A metal-only change is made on the routed base by the ECO stages of the
+flow (``make metal-layout``): a list of gates in eco/ is mapped onto free
+spares near the logic, only the nets whose pins change are routed, every
+other net stays as it was, and an antenna on a routed net takes a spare
+diode. ``make metal-compare`` checks that no cell, pin, grid shape or other
+net moved, and the change's sign-off configuration holds the base layers,
+ports, pins and outline frozen against the base layout. The first change
+(release 1.1) adds ``STATUS[1]`` and reads 0x5444_4311 in ``ID``; it takes
+40 spare gates round the register file, so that kits there have 86 free
+gates left.

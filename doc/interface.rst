@@ -501,8 +501,8 @@ holds for the metal revision except what this section changes.
 A channel whose enable bit is clear does not count, so the bit reads 1 with
 ``CHANNEL_ENABLE`` = 0, and it reads 0 after a core reset while any channel
 is enabled. ``CHANNEL_ENABLE`` gates only the strobes, so a channel that is
-disabled while it waits or is being calibrated still completes that
-calibration and sets its ``CALIBRATED`` bit. Bits 7:4 of ``ID`` count the changes to the register map after
+disabled while it waits or is being calibrated is calibrated as if it were
+enabled (see Calibration), and sets its ``CALIBRATED`` bit at its swap. Bits 7:4 of ``ID`` count the changes to the register map after
 the first revision, and bits 3:0 give the revision (1 base, 2 double-hit).
 
 A read of ``STATUS`` samples ``ALL_CALIBRATED``, ``CALIBRATED`` and

@@ -371,7 +371,8 @@ with 0.513 mm2 of standard cells. The 720 added registers are the highest code
 at E3 and E4 (14 in each lane) and in each input buffer entry (28 in each
 buffer), with a few for the second grant. Counted as at the start of
 placement, the cell area grows from 0.547 mm2 to 0.594 mm2 (8.2%), which gives
-34.9% in the base outline, against the requirements' 56%. Most of the growth
+34.9% in the base outline (35.5% with the spare cells), against the
+requirements' 56%. Most of the growth
 is in the lanes, which grow by about a fifth.
 
 Floorplan
@@ -413,7 +414,7 @@ pins, and a 5 um halo keeps cells off its pins.
    * - core
      - 3,177.7 x 1,610.2 um (5.12 mm2), die 5.22 mm2
    * - utilization
-     - 32.1% at the start of placement
+     - 32.1% at the start of placement, 32.8% with the spare cells
 
 Channel budget
 ~~~~~~~~~~~~~~
@@ -544,50 +545,87 @@ merger and drains. The encoder lanes are sixteen copies of one datapath, and
 a change there would need sixteen copies of its gates, which no spare budget
 covers. The spares are therefore weighted toward the control logic.
 
-Every kit is the same 25 cells, 238 um2. The gates have drive 2, because a
-spare usually drives a net that the change adds across its unit, and a
-size-1 gate at ss_100C_1v60 is slow past about 30 fF (some 150 um of wire).
+Every kit is the same 25 cells, 243 um2, of which 20 are logic gates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cells of a kit
+   * - Cell
      - Count
+     - Max. load at ss_100C_1v60
+     - Wire it drives, about
+   * - ``inv_4``
+     - 2
+     - 361 fF
+     - 1.2 mm
    * - ``inv_2``
-     - 4
+     - 2
+     - 210 fF
+     - 0.9 mm
    * - ``nand2_2``
      - 3
-   * - ``nor2_2``, ``nand4_2``, ``nor4_2``, ``a22oi_2``
+     - 184 fF
+     - 0.8 mm
+   * - ``mux2_2``
+     - 1
+     - 187 fF
+     - 0.8 mm
+   * - ``a22oi_2``
+     - 2
+     - 105 fF
+     - 450 um
+   * - ``nand4_2``, ``nor2_2``
      - 2 each
-   * - ``o22ai_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``
+     - 86 to 87 fF
+     - 350 um
+   * - ``o22ai_2``, ``a21oi_2``, ``o21ai_2``, ``xor2_2``
      - 1 each
+     - 78 to 87 fF
+     - 350 um
+   * - ``nor4_2``
+     - 2
+     - 37 fF
+     - 150 um
    * - ``dfrtp_1`` (plain flop with reset)
      - 2
+     -
+     -
    * - ``diode_2``
      - 2
+     -
+     -
    * - ``conb_1`` (ties the kit's inputs low)
      - 1
+     -
+     -
+
+The wire figures take about 0.2 fF/um on met2 and met3 and the slew limit of
+1.5 ns into account. A change maps its logic onto gates in the cluster next
+to the logic that it changes, and where an input comes from far away, a
+drive-4 inverter of a kit near that input drives the long wire.
 
 The register file's change of release 1.1 sizes the cluster there. Its
-function is a reduction over 32 inputs with an address decode, and on this
-kit it maps to 40 gates: 20 inverters, 8 AOI22, 5 NOR4, 4 NAND4, 2 NOR2 and
-a NAND2 (*Metal-only change* in runs/). Six kits give 126 gates and 24
-inverters, enough for this change with about a third of each kind to spare,
-or for three changes of a few gates each. Each group's control logic gets
-three kits and the readout three, for a fix of a state-machine condition or
-a counter of up to some 20 gates. The rest are spread in proportion to the
-logic, one kit for every 2,000 logic cells in each 400 um tile of the core.
+function is a reduction over the 16 ``CALIBRATED`` bits and the 16 enables
+with an address decode. It takes 25 gates in the cluster (8 AOI22, 5 NOR4, 4
+NAND4, 2 NOR2, a NAND2 and 5 inverters), and 14 drive-4 inverters beside the
+``CALIBRATED`` registers in the groups, which drive wires of up to 1.3 mm to
+the cluster (*Metal-only change* in runs/). Six kits hold 120 gates, which
+leaves about 95 after this change, enough for another of its size or several
+of a few gates each. Each group's control logic gets three kits and the
+readout three, for a fix of a state-machine condition or a counter of up to
+some 20 gates. The rest are spread in proportion to the logic, one kit for
+every 2,000 logic cells in each 400 um tile of the core.
 
 The kits are placed after global placement, at the medians of equal slices
 of each unit's central cells, and legalized with the other cells. In all
-there are 44 kits, 1,100 cells and 10,460 um2, 1.81% of the cell area
-(*Floorplan check* of the release run). They count in the size and in the
-utilization.
+there are 44 kits, 1,100 cells and 10,680 um2, 1.85% of the cell area. They
+count in the size and in the utilization.
 
 Spare inputs are tied low by the kit's own tie cell, so no input floats and
 the outputs stay constant. The gates and tie nets are kept from sizing and
 buffering. The flops are plain flops, outside the scan chains, with data and
-reset tied low and their clock pins on ``clk_core``, where the tree builder
+reset tied low. Their clock pins are on ``clk_core``, except in one kit
+beside the AXI slave, where they are on ``clk_axi``, and the tree builder
 balances them with the other registers. A fix that uses a spare flop leaves
 an unscanned register, which must then be listed with the scan figures. The
 diodes stand unconnected, to cure an antenna on a rerouted net, because a
