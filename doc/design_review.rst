@@ -433,5 +433,5 @@ cases against the first mapping of the change and its routed layout.
      - The plan's utilization of 32.1% left out the spares that it says
        count.
      - minor
-     - Utilization is restated with the spares.
+     - Utilization is restated with the spares (32.8% and 35.6%).
      - floorplan check, utilization row

@@ -371,7 +371,7 @@ with 0.513 mm2 of standard cells. The 720 added registers are the highest code
 at E3 and E4 (14 in each lane) and in each input buffer entry (28 in each
 buffer), with a few for the second grant. Counted as at the start of
 placement, the cell area grows from 0.547 mm2 to 0.594 mm2 (8.2%), which gives
-34.9% in the base outline (35.5% with the spare cells), against the
+34.9% in the base outline (35.6% with the spare cells), against the
 requirements' 56%. Most of the growth
 is in the lanes, which grow by about a fifth.
 

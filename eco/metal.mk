@@ -107,12 +107,13 @@ metal-eq: $(METAL)/rtl/patched
 	$(MAKE) EQ_DIR=$(METAL)/eq EQ_DEF=$(METAL)/layout/final.def RTL="$(sort $(wildcard $(METAL)/rtl/*.v))" eq
 
 # sign-off of the metal revision, with its own configuration and checks
-# The scan chains and the clock tree are the base's, and are checked again
-# on the changed layout.
+# The scan chains, clock tree and pipeline are the base's, and are checked
+# again on the changed layout. The RTL runs of the latency and four-state
+# checks are the base's.
 signoff-metal: metal-layout metal-synth $(METAL)/tb/patched
 	signoff run signoff/tdc_top_eco.toml --out build/signoff/tdc_top_eco; status=$$?; \
 	$(MAKE) -k metal-compare metal-eq metal-views metal-bench || status=1; \
-	$(MAKE) scan-check SCAN_NETLIST=$(METAL)/layout/final.def || status=1; \
+	$(MAKE) -k scan-check latency-check xprop-check CHECK_NETLIST=$(METAL)/layout/final.def || status=1; \
 	exit $$status
 
 # what CI runs of the metal revision, beside metal-compare and metal-eq

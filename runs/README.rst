@@ -245,7 +245,11 @@ Records
 - *Hand-off views*: abstract, timing models, SPEF and
   mode SDCs of the routed layout, and their read-back.
 - *Release*: ``make signoff`` on a clean checkout, both
-  revisions from synthesis to sign-off, views and own checks.
+  revisions from synthesis to sign-off, views and own checks (release 1.0).
+- *Spare cells and the metal-only change*: the spare kits, the clock tree's
+  insertion target, the mappings of the change and the routing of its nets.
+- *Release 1.1*: ``make signoff`` on a clean checkout, the three builds from
+  synthesis to sign-off, views and own checks.
 
 Checks seen to fail
 -------------------
@@ -284,6 +288,21 @@ Every check that the project writes was run once on a bad input:
    * - double-hit testbench (``make drop-bench``)
      - the base RTL in place of the patched one (``DROP_BENCH_RTL``)
      - 10 of 12 runs fail
+   * - metal revision testbench (``make metal-bench``)
+     - the base RTL in place of the patched one (``METAL_BENCH_RTL``)
+     - 7 of 12 runs fail
+   * - floorplan check, spare cells
+     - a spare flop renamed out of the spares in the placed DEF
+     - fails on a flop that is neither chained nor a spare
+   * - compare script of the metal-only change (``make metal-compare``)
+     - the first mapping of the change; a held net's first point moved
+       0.46 um
+     - fails on 63 added slew and load violations; fails on a net rerouted
+       that the change did not touch
+
+From release 1.1 on, the sign-off command plants these bad inputs itself
+(``[[fault]]`` entries in ``signoff/*.faults.toml``, *Own checks of tdc_top*
+in tests/), so every full run shows each own check failing on its bad input.
 
 CI
 --
