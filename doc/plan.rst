@@ -358,7 +358,9 @@ runs/).
      - 0.390 mm2
 
 At commit 22252bb synthesis gives 40,157 cells and 12,349 registers, with
-0.472 mm2 of standard cells.
+0.472 mm2 of standard cells. From release 1.1 on, the layout adds 1,100
+spare cells (10,680 um2, 1.85% of the cell area) to the base and 1,175
+(11,408 um2) to the double-hit revision (see Spare cells).
 
 Sixteen lanes land nearer the estimate of 80,000 cells, so ``ENCODER_LANES``
 is 16 and every channel has its own lane. The design is half the size that
@@ -633,7 +635,59 @@ metal-only change cannot add a cell.
 
 ``make spare-report`` gives, for each unit, the free gates within 150 um of
 its median, the distance from that median to the nearest spare of each kind,
-and how far 90% of the unit's cells are from their nearest spare gate.
+and how far 90% of the unit's cells are from their nearest spare gate. On the
+routed base of release 1.1 it reads as below. The largest change that a unit
+can take within 150 um is its count of gates there, of the kit's mix; a
+larger one takes gates from the next kits, with a drive-4 inverter for each
+wire past the reach of its driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates within 150 um
+     - Flops, diodes
+     - Nearest spare of each kind (um)
+     - 90% of cells within (um)
+   * - register file and AXI slave
+     - 127
+     - 12, 12
+     - 6 to 32, diode 52
+     - 65
+   * - group 0 control
+     - 80
+     - 8, 8
+     - 46 to 70, diode 86
+     - 482
+   * - group 1 control
+     - 80
+     - 8, 8
+     - 2 to 46
+     - 171
+   * - group 2 control
+     - 60
+     - 6, 6
+     - 35 to 63
+     - 135
+   * - group 3 control
+     - 97
+     - 10, 10
+     - 15 to 37
+     - 449
+   * - readout merger and drains
+     - 80
+     - 7, 6
+     - 27 to 71
+     - 232
+   * - encoder lanes
+     - 20
+     - 2, 2
+     - 26 to 105
+     - 206
+
+Groups 0 and 3 have their channel states spread over some 1.1 mm of the
+south half, so a fix at their far channels takes its gates from the tile
+kits between them or runs a drive-4 inverter to the group's kits.
 
 Metal-only change
 -----------------
