@@ -302,6 +302,12 @@ plan fixes an insertion-delay window for ``clk_core`` that both revisions
 meet. The window is the tree's target and the port clocks' latency, and it is
 checked on each layout by the clock report.
 
+The builder's depth follows the placement, so from release 1.1 on the flow
+lifts a tree that comes out shallow with clock buffers between its root
+buffer and its top, one at a time, until the mean insertion at the slow
+corner reaches 4.25 ns by the placement estimate, which routing raises by
+about 0.25 ns. The base of release 1.1 took three such buffers.
+
 The window is set round the routed trees' means of both revisions on the
 final floorplan (4.48 and 4.68 ns at the slow corner, 2.48 and 2.58 ns at the
 typical one, 1.63 and 1.67 ns at the fast one), about 10% each way. A window

@@ -221,6 +221,38 @@ and the sign-off row gives the sign-off command's figures.
      - +0.102
      - 0 DRC
      - 0.595
+   * - spares, tree lifted, routed base
+     - 3eca483
+     - detailed route, fill
+     - +0.671
+     - 0
+     - +0.124
+     - 0 DRC
+     - 0.547
+   * - release 1.1, clean checkout, base
+     - bc6bae1
+     - sign-off
+     - +0.753
+     - 0
+     - +0.118
+     - 0 DRC
+     - 0.547
+   * - release 1.1, clean checkout, metal revision
+     - bc6bae1
+     - sign-off
+     - +0.752
+     - 0
+     - +0.118
+     - 0 DRC
+     - 0.547
+   * - release 1.1, clean checkout, double-hit revision
+     - bc6bae1
+     - sign-off
+     - +0.216
+     - 0
+     - +0.120
+     - 0 DRC
+     - 0.594
 
 Records
 -------

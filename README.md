@@ -12,16 +12,17 @@ which gives two hit words for a snapshot with two edges.
 
 ![Routed tdc_top](doc/layout.png)
 
-The picture shows the routed base of release 1.1: the twelve macros in four
-group columns, the encoder band along the north edge under the front-end pins,
-and the logic in the gaps and channels between the macros.
+The picture shows the routed base of release 1.1 (commit bc6bae1): the
+twelve macros in four group columns, the encoder band along the north edge
+under the front-end pins, and the logic in the gaps and channels between the
+macros.
 
 ## Releases
 
 | Release | Figures from | Content |
 |---|---|---|
 | 1.0 | commit 4be92e5 (recorded at ba85af5) | base and double-hit revision |
-| 1.1 | the work tree of its flow (see below) | spare cells in both revisions; metal revision of the base with `STATUS[1]` (`ALL_CALIBRATED`) and `ID` 0x5444_4311; the double-hit revision with the same bit and `ID` 0x5444_4312 |
+| 1.1 | commit bc6bae1 | spare cells in both revisions; metal revision of the base with `STATUS[1]` (`ALL_CALIBRATED`) and `ID` 0x5444_4311; the double-hit revision with the same bit and `ID` 0x5444_4312 |
 
 Each release builds from its own commit. Release 1.1 moves the base's cells
 (the spares are placed with them), so its base is a new layout, and the
@@ -29,19 +30,19 @@ metal revision is made on that layout.
 
 ## Targets and results
 
-No build is signed off. The sign-off command and the project's own checks
-were run on the three layouts built in the work tree from the flow of release
-1.1 (*Spare cells and the metal-only change* in runs/). The base ended
-SIGNOFF OPEN with 29 checks passed, and the double-hit revision SIGNOFF OPEN
-with 30, its frozen pins, pin order and outline included. The metal
-revision passed 29, its frozen base layers, ports, pins, pin order and
-outline included, and failed the netlist simulation from a random start
-before the testbench fix of the same release, which a rerun of that check
-passed. All three miss one goal: the die is 5.219 mm2 against at most 4.6 mm2, because no
-floorplan in the outline of the 52% rule routed, and the outline was derived
-instead from the routing demand between the macros (*Floorplan redesign* in
-runs/). Every own check passed on each build. The figures below come from
-those runs; the clean-checkout run of ``make signoff`` is pending.
+No build is signed off. `make signoff` on a clean checkout of commit
+bc6bae1, with the locked limits beside it, built the three layouts, ran the
+sign-off command and the project's own checks on each, and built and read back
+the hand-off views of all three (*Release 1.1* in runs/). The base ended
+SIGNOFF OPEN with 30 checks passed, the metal revision SIGNOFF OPEN with 31,
+its frozen base layers, ports, pins, pin order and outline included, and the
+double-hit revision SIGNOFF OPEN with 31, its frozen ports, pins, pin order
+and outline included. All three miss one goal: the die is
+5.219 mm2 against at most 4.6 mm2, because no floorplan in the outline of the
+52% rule routed, and the outline was derived instead from the routing demand
+between the macros (*Floorplan redesign* in runs/). Every own check passed on
+each build. All figures below come from that run; later commits change
+documents only.
 
 | Target | Required | Base | Metal revision | Double-hit revision | Source |
 |---|---|---|---|---|---|
@@ -113,10 +114,16 @@ Weaknesses that no limit fails:
   buffers that the flow adds after the root buffer, because the builder's
   depth follows the placement. The double-hit revision's tree sits near the
   top of the window (*Release 1.1* in runs/).
+- The double-hit revision's setup margin fell from +0.711 ns in release 1.0
+  to +0.216 ns, on a group 3 path that ends in a hold buffer, with its tree
+  0.5 ns later than the base's.
 - A used spare flop is a plain flop and leaves an unscanned register. Spare
   reach is uneven: 90% of the cells of groups 0 and 3 lie within about
   480 um of a spare gate, against 65 um at the register file
   (`make spare-report`).
+- The read-back of the timing models checks that every path of a small top
+  is timed, not its slack, which is negative at the block's own budgets
+  there (-2.46 ns setup at ss) since the top's clock is ideal.
 - The routing of a metal-only change sees the held nets as fixed boxes, and
   reports markers among those boxes that the real wires do not have. Only
   markers on the changed nets are judged there; the spliced layout is judged
