@@ -162,7 +162,7 @@ Second review
        both revisions, used as the tree's target and given in the
        integration notes.
      - ``make clock_report`` on each layout, at each corner and mode; the
-       first tree misses the window (listed in signoff/pending)
+       first tree misses the window (listed in tb/pending)
    * - S6
      - A core reset between a write address and its data either answers the
        write before W is taken or pairs the pending W with the next address.
@@ -193,7 +193,7 @@ requirements and the plan alone.
        gave 56.2% for the drop, a figure of the outline that was dropped.
      - serious
      - No fix in this outline, which is the smallest that the budget shows to
-       route. Both misses are listed in signoff/pending, and the plan gives
+       route. Both misses are listed in tb/pending, and the plan gives
        the measured figures.
      - floorplan check (``make check``, ``make drop-grt``)
    * - F2

@@ -12,9 +12,9 @@ foreach line [split $settings_text \n] {
     }
 }
 
-# misses that signoff/pending lists are reported but do not fail the check
+# misses that tb/pending lists are reported but do not fail the check
 set pending_keys {}
-foreach line [split [read [open signoff/pending]] \n] {
+foreach line [split [read [open tb/pending]] \n] {
     if {[regexp {^(\S+)\s} $line -> key]} {
         lappend pending_keys $key
     }
@@ -26,7 +26,7 @@ proc judge {ok text {key ""}} {
     if {$ok} {
         puts "pass: $text"
     } elseif {$key ne "" && $key in $pending_keys} {
-        puts "FAIL (listed as $key in signoff/pending): $text"
+        puts "FAIL (listed as $key in tb/pending): $text"
     } else {
         puts "FAIL: $text"
         incr failures

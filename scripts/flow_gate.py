@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 layout = Path(os.environ.get("LAYOUT_DIR", "build/layout"))
-pending = Path("signoff/pending")
+pending = Path("tb/pending")
 
 listed = set()
 if pending.exists():

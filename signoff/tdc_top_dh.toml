@@ -1,4 +1,4 @@
-include = ["signoff/tdc_top.limits.toml", "signoff/tdc_top_dh.faults.toml"]
+include = ["signoff/tdc_top_dh.limits.toml", "signoff/tdc_top_dh.faults.toml"]
 design = "eco/design.json"
 name = "tdc_top_dh"
 

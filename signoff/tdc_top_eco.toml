@@ -1,4 +1,4 @@
-include = ["signoff/tdc_top.limits.toml", "signoff/tdc_top_eco.faults.toml"]
+include = ["signoff/tdc_top_eco.limits.toml", "signoff/tdc_top_eco.faults.toml"]
 design = "eco/metal_design.json"
 name = "tdc_top_eco"
 

@@ -83,7 +83,7 @@ equivalence of each routed netlist with its RTL, crossings, scan chains,
 four-state and latency checks, IR drop, the hand-off views of all three
 builds, and the own checks' bad inputs planted by the sign-off command.
 
-Open, as listed in signoff/pending:
+Open, as listed in tb/pending:
 
 - The die is 5.219 mm2 against the goal of at most 4.6 mm2, in all three
   builds. Three floorplans in the 4.57 mm2 outline of the 52% rule left
