@@ -329,6 +329,7 @@ module tdc_group #(
 
     tdc_sram_512x32 u_hist_ram (
         .clk        (clk),
+        .scan_en    (scan_en),
         .write_en   (hist_write_en),
         .write_addr (hist_write_addr),
         .write_data (hist_write_data),
@@ -385,6 +386,7 @@ module tdc_group #(
 
     tdc_sram_512x32 u_table_ram (
         .clk        (clk),
+        .scan_en    (scan_en),
         .write_en   (table_write_en),
         .write_addr (table_write_addr),
         .write_data (table_write_data),
@@ -527,6 +529,7 @@ module tdc_group #(
 
     tdc_sram_512x32 u_fifo_ram (
         .clk        (clk),
+        .scan_en    (scan_en),
         .write_en   (fifo_write),
         .write_addr ({word_channel, write_ptr[6:0]}),
         .write_data ({FIRST_CHANNEL[3:2], word_channel, word_time, word_two_edge, lost_pending[word_channel]}),

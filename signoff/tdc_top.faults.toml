@@ -15,6 +15,13 @@ command = "make scan-check SCAN_NETLIST=build/layout/final.v"
 says = "scan-check: FAIL, 1 of 16 chains"
 needs = ["build/layout/final.v"]
 
+[[fault]]
+name = "macro_gate_closed_in_shift"
+build = "python3 tests/cases/close_macro_gate.py build/layout/final.v build/layout/final.v 'groups[2].u_group.u_hist_ram.u_read_gate'"
+command = "make scan-check SCAN_NETLIST=build/layout/final.v"
+says = "scan-check: macro clock pin 13 took"
+needs = ["build/layout/final.v"]
+
 # latency and four-state runs on the RTL
 [[fault]]
 name = "latency_four_stages"
@@ -27,6 +34,12 @@ name = "bvalid_unreset"
 build = "cp tests/cases/tdc_axi_slave_bvalid_unreset.v rtl/tdc_axi_slave.v"
 command = "make xprop-check XPROP_NETLIST="
 says = "s_axi_bvalid is x"
+
+[[fault]]
+name = "macro_enable_unreset"
+build = "cp tests/cases/tdc_sram_512x32_enable_unreset.v rtl/tdc_sram_512x32.v"
+command = "make xprop-check XPROP_NETLIST="
+says = "xprop-check: macro clock"
 
 # floorplan check on the placed design
 # The make targets of the layout checks would remake the layout in the copy,

@@ -94,6 +94,49 @@ module scan_tb;
     integer value;
     reg expected;
 
+    // macro clocks
+    // Shift mode opens every macro clock gate, so each of the 24 macro clock
+    // pins sees every rising edge of clk_core.
+    wire [23:0] macro_clock;
+    assign macro_clock[0] = dut.\groups[0].u_group.u_hist_ram.u_macro .clk0;
+    assign macro_clock[1] = dut.\groups[0].u_group.u_hist_ram.u_macro .clk1;
+    assign macro_clock[2] = dut.\groups[0].u_group.u_table_ram.u_macro .clk0;
+    assign macro_clock[3] = dut.\groups[0].u_group.u_table_ram.u_macro .clk1;
+    assign macro_clock[4] = dut.\groups[0].u_group.u_fifo_ram.u_macro .clk0;
+    assign macro_clock[5] = dut.\groups[0].u_group.u_fifo_ram.u_macro .clk1;
+    assign macro_clock[6] = dut.\groups[1].u_group.u_hist_ram.u_macro .clk0;
+    assign macro_clock[7] = dut.\groups[1].u_group.u_hist_ram.u_macro .clk1;
+    assign macro_clock[8] = dut.\groups[1].u_group.u_table_ram.u_macro .clk0;
+    assign macro_clock[9] = dut.\groups[1].u_group.u_table_ram.u_macro .clk1;
+    assign macro_clock[10] = dut.\groups[1].u_group.u_fifo_ram.u_macro .clk0;
+    assign macro_clock[11] = dut.\groups[1].u_group.u_fifo_ram.u_macro .clk1;
+    assign macro_clock[12] = dut.\groups[2].u_group.u_hist_ram.u_macro .clk0;
+    assign macro_clock[13] = dut.\groups[2].u_group.u_hist_ram.u_macro .clk1;
+    assign macro_clock[14] = dut.\groups[2].u_group.u_table_ram.u_macro .clk0;
+    assign macro_clock[15] = dut.\groups[2].u_group.u_table_ram.u_macro .clk1;
+    assign macro_clock[16] = dut.\groups[2].u_group.u_fifo_ram.u_macro .clk0;
+    assign macro_clock[17] = dut.\groups[2].u_group.u_fifo_ram.u_macro .clk1;
+    assign macro_clock[18] = dut.\groups[3].u_group.u_hist_ram.u_macro .clk0;
+    assign macro_clock[19] = dut.\groups[3].u_group.u_hist_ram.u_macro .clk1;
+    assign macro_clock[20] = dut.\groups[3].u_group.u_table_ram.u_macro .clk0;
+    assign macro_clock[21] = dut.\groups[3].u_group.u_table_ram.u_macro .clk1;
+    assign macro_clock[22] = dut.\groups[3].u_group.u_fifo_ram.u_macro .clk0;
+    assign macro_clock[23] = dut.\groups[3].u_group.u_fifo_ram.u_macro .clk1;
+    integer core_edges = 0;
+    integer macro_edges [24];
+    initial
+        for (int port = 0; port < 24; port = port + 1)
+            macro_edges[port] = 0;
+    always @(posedge clk_core)
+        core_edges = core_edges + 1;
+    genvar port;
+    generate
+        for (port = 0; port < 24; port = port + 1) begin : macro_ports
+            always @(posedge macro_clock[port])
+                macro_edges[port] = macro_edges[port] + 1;
+        end
+    endgenerate
+
     initial begin
         longest = 0;
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
@@ -165,10 +208,16 @@ module scan_tb;
                          cycles - length[chain] + 1);
             end
         end
+        for (int port = 0; port < 24; port = port + 1)
+            if (macro_edges[port] != core_edges) begin
+                $display("scan-check: macro clock pin %0d took %0d of %0d clk_core edges in shift", port,
+                         macro_edges[port], core_edges);
+                failed = failed + 1;
+            end
         if (failed != 0)
-            $display("scan-check: FAIL, %0d of %0d chains", failed, CHAINS);
+            $display("scan-check: FAIL, %0d of %0d chains or macro clock pins", failed, CHAINS);
         else
-            $display("scan-check: PASS, %0d chains over %0d shift cycles", CHAINS, cycles);
+            $display("scan-check: PASS, %0d chains over %0d shift cycles, 24 macro clock pins clocked at all %0d edges", CHAINS, cycles, core_edges);
         $finish;
     end
 

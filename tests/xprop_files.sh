@@ -32,5 +32,5 @@ printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "$rtl" "$models" tests/xprop_tb.sv > "$
 
 if [ -n "$input" ]; then
     netlist=$(tests/netlist.sh "$input" "$work") || fail "no netlist"
-    printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "$netlist" "$models" tests/xprop_tb.sv > "$work/netlist.f"
+    printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -DNETLIST "$netlist" "$models" tests/xprop_tb.sv > "$work/netlist.f"
 fi

@@ -130,6 +130,106 @@ module xprop_tb;
         end
     end
 
+    // macro clock gates
+    // Each macro port's clock gate latches its select, so an unknown select
+    // after reset would give the macro an unknown clock. The 24 enables are
+    // checked in each low phase of clk_core, when the gates' latches are
+    // open, and the gated clocks just after each rising edge.
+    wire [23:0] macro_enable;
+    wire [23:0] macro_clock;
+
+`ifdef NETLIST
+    // flattened names
+    assign macro_enable[0] = dut.\groups[0].u_group.u_hist_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[0] = dut.\groups[0].u_group.u_hist_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[1] = dut.\groups[0].u_group.u_hist_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[1] = dut.\groups[0].u_group.u_hist_ram.u_read_gate.u_cell .GCLK;
+    assign macro_enable[2] = dut.\groups[0].u_group.u_table_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[2] = dut.\groups[0].u_group.u_table_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[3] = dut.\groups[0].u_group.u_table_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[3] = dut.\groups[0].u_group.u_table_ram.u_read_gate.u_cell .GCLK;
+    assign macro_enable[4] = dut.\groups[0].u_group.u_fifo_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[4] = dut.\groups[0].u_group.u_fifo_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[5] = dut.\groups[0].u_group.u_fifo_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[5] = dut.\groups[0].u_group.u_fifo_ram.u_read_gate.u_cell .GCLK;
+    assign macro_enable[6] = dut.\groups[1].u_group.u_hist_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[6] = dut.\groups[1].u_group.u_hist_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[7] = dut.\groups[1].u_group.u_hist_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[7] = dut.\groups[1].u_group.u_hist_ram.u_read_gate.u_cell .GCLK;
+    assign macro_enable[8] = dut.\groups[1].u_group.u_table_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[8] = dut.\groups[1].u_group.u_table_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[9] = dut.\groups[1].u_group.u_table_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[9] = dut.\groups[1].u_group.u_table_ram.u_read_gate.u_cell .GCLK;
+    assign macro_enable[10] = dut.\groups[1].u_group.u_fifo_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[10] = dut.\groups[1].u_group.u_fifo_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[11] = dut.\groups[1].u_group.u_fifo_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[11] = dut.\groups[1].u_group.u_fifo_ram.u_read_gate.u_cell .GCLK;
+    assign macro_enable[12] = dut.\groups[2].u_group.u_hist_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[12] = dut.\groups[2].u_group.u_hist_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[13] = dut.\groups[2].u_group.u_hist_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[13] = dut.\groups[2].u_group.u_hist_ram.u_read_gate.u_cell .GCLK;
+    assign macro_enable[14] = dut.\groups[2].u_group.u_table_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[14] = dut.\groups[2].u_group.u_table_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[15] = dut.\groups[2].u_group.u_table_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[15] = dut.\groups[2].u_group.u_table_ram.u_read_gate.u_cell .GCLK;
+    assign macro_enable[16] = dut.\groups[2].u_group.u_fifo_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[16] = dut.\groups[2].u_group.u_fifo_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[17] = dut.\groups[2].u_group.u_fifo_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[17] = dut.\groups[2].u_group.u_fifo_ram.u_read_gate.u_cell .GCLK;
+    assign macro_enable[18] = dut.\groups[3].u_group.u_hist_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[18] = dut.\groups[3].u_group.u_hist_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[19] = dut.\groups[3].u_group.u_hist_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[19] = dut.\groups[3].u_group.u_hist_ram.u_read_gate.u_cell .GCLK;
+    assign macro_enable[20] = dut.\groups[3].u_group.u_table_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[20] = dut.\groups[3].u_group.u_table_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[21] = dut.\groups[3].u_group.u_table_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[21] = dut.\groups[3].u_group.u_table_ram.u_read_gate.u_cell .GCLK;
+    assign macro_enable[22] = dut.\groups[3].u_group.u_fifo_ram.u_write_gate.u_cell .GATE;
+    assign macro_clock[22] = dut.\groups[3].u_group.u_fifo_ram.u_write_gate.u_cell .GCLK;
+    assign macro_enable[23] = dut.\groups[3].u_group.u_fifo_ram.u_read_gate.u_cell .GATE;
+    assign macro_clock[23] = dut.\groups[3].u_group.u_fifo_ram.u_read_gate.u_cell .GCLK;
+`else
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : gates
+            assign macro_enable[6*group+0] = dut.groups[group].u_group.u_hist_ram.u_write_gate.u_cell.GATE;
+            assign macro_clock[6*group+0] = dut.groups[group].u_group.u_hist_ram.u_write_gate.u_cell.GCLK;
+            assign macro_enable[6*group+1] = dut.groups[group].u_group.u_hist_ram.u_read_gate.u_cell.GATE;
+            assign macro_clock[6*group+1] = dut.groups[group].u_group.u_hist_ram.u_read_gate.u_cell.GCLK;
+            assign macro_enable[6*group+2] = dut.groups[group].u_group.u_table_ram.u_write_gate.u_cell.GATE;
+            assign macro_clock[6*group+2] = dut.groups[group].u_group.u_table_ram.u_write_gate.u_cell.GCLK;
+            assign macro_enable[6*group+3] = dut.groups[group].u_group.u_table_ram.u_read_gate.u_cell.GATE;
+            assign macro_clock[6*group+3] = dut.groups[group].u_group.u_table_ram.u_read_gate.u_cell.GCLK;
+            assign macro_enable[6*group+4] = dut.groups[group].u_group.u_fifo_ram.u_write_gate.u_cell.GATE;
+            assign macro_clock[6*group+4] = dut.groups[group].u_group.u_fifo_ram.u_write_gate.u_cell.GCLK;
+            assign macro_enable[6*group+5] = dut.groups[group].u_group.u_fifo_ram.u_read_gate.u_cell.GATE;
+            assign macro_clock[6*group+5] = dut.groups[group].u_group.u_fifo_ram.u_read_gate.u_cell.GCLK;
+        end
+    endgenerate
+`endif
+
+    integer enable_checks = 0;
+
+    always @(negedge clk_core) begin
+        if (core_checking) begin
+            enable_checks = enable_checks + 1;
+            for (int gate = 0; gate < 24; gate = gate + 1)
+                if ($isunknown(macro_enable[gate]))
+                    report($sformatf("macro clock gate %0d enable", gate), $sformatf("%b", macro_enable[gate]),
+                           "clk_core", core_edges);
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (core_checking) begin
+            #1;
+            for (int gate = 0; gate < 24; gate = gate + 1)
+                if ($isunknown(macro_clock[gate]))
+                    report($sformatf("macro clock %0d", gate), $sformatf("%b", macro_clock[gate]), "clk_core",
+                           core_edges);
+        end
+    end
+
     // Both resets fall before the first clock edge, so every register holds
     // its unknown start until a reset reaches it. The bus reset clears the
     // slave at once. The core reset reaches the core at edge S + 2 through
@@ -156,12 +256,12 @@ module xprop_tb;
         repeat (CYCLES) @(posedge clk_core);
         #1;
         if (unknowns != 0) begin
-            $display("xprop-check: FAIL, %0d unknown control outputs at %0d clk_core and %0d clk_axi edges",
+            $display("xprop-check: FAIL, %0d unknown control outputs, macro clock enables or gated clocks at %0d clk_core and %0d clk_axi edges",
                      unknowns, core_edges, axi_edges);
-            $error("unknown control outputs after reset");
+            $error("unknown control outputs or macro clocks after reset");
         end else begin
-            $display("xprop-check: PASS, control outputs known at %0d clk_core and %0d clk_axi edges",
-                     core_edges, axi_edges);
+            $display("xprop-check: PASS, control outputs known at %0d clk_core and %0d clk_axi edges, the 24 macro clock enables and gated clocks at %0d",
+                     core_edges, axi_edges, enable_checks);
         end
         $finish;
     end
