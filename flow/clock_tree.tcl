@@ -135,6 +135,41 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock gates' clock pins
+# The builder clusters each gate, which stands at the middle of its
+# registers, with the nearest sinks of the tree, and a leaf that takes
+# several gates spread over a unit has long wires. The clock-pin slew limit
+# holds at the gates too, so a gate whose pin the estimate gives a slow
+# slew gets a buffer of its own beside it. The slews of every gate's pin
+# are printed, so that the bound can be read against the routed slews.
+set gate_feeds 0
+set gate_slews {}
+foreach cell [get_cells -hierarchical *u_cell] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        continue
+    }
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set slew [get_property $pin slew_max]
+    lappend gate_slews $slew
+    if {$slew <= $clock_gate_pin_slew} {
+        continue
+    }
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    lassign [legal_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
+    set name [string map {\\ "" . _ / _ [ _ ] _} [get_full_name $cell]]
+    unset_dont_touch $cell
+    insert_buffer -buffer_cell $clock_gate_feed_cell -load_pins $pin -location [list $x $y] \
+        -buffer_name ${name}_feed -net_name ${name}_clock
+    set_dont_touch $cell
+    incr gate_feeds
+}
+set gate_slews [lsort -real $gate_slews]
+puts [format "clock tree: %d clock gates, clock-pin slew at the slow corner from %.3f to %.3f ns, median %.3f ns; %d over %.2f ns get a buffer beside them" \
+    [llength $gate_slews] [lindex $gate_slews 0] [lindex $gate_slews end] [lindex $gate_slews [expr {[llength $gate_slews] / 2}]] \
+    $gate_feeds $clock_gate_pin_slew]
+estimate_parasitics -placement
+
 # insertion target
 # The builder's depth follows the placement, while the chip clocks the
 # front end by the plan's window of mean insertion. A tree that comes out

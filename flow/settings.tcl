@@ -41,6 +41,10 @@ set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_insertion_target 4.25
 set clock_lift_limit 16
+# A clock gate whose clock pin the placement estimate gives a slower slew
+# than this at the slow corner gets a buffer of its own beside it.
+set clock_gate_pin_slew 0.20
+set clock_gate_feed_cell sky130_fd_sc_hd__clkbuf_4
 
 # spare cells
 # Kits go to the control logic where late fixes land, several round the

@@ -129,6 +129,16 @@ foreach clock {clk_core clk_axi} {
             set passes [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]
                 || [string match *dlclkp* [get_property $lib_cell name]]}]
             set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            # a clock gate's clock pin is judged like a register's, and the walk goes on through it
+            if {[string match *dlclkp* [get_property $lib_cell name]] && [get_property $pin name] eq "CLK"} {
+                set worst_pin [expr {max($worst_pin, $slew)}]
+                if {$slew > $clock_pin_slew} {
+                    if {$corner eq "typ"} {
+                        puts [format "clock report: %s %s %s at %.3f ns" $mode $corner [get_full_name $pin] $slew]
+                    }
+                    incr over
+                }
+            }
             if {!$passes || ![llength $outputs]} {
                 set worst_pin [expr {max($worst_pin, $slew)}]
                 if {$slew > $clock_pin_slew} {
@@ -153,6 +163,87 @@ foreach clock {clk_core clk_axi} {
         puts [format "FAIL clock report: %s %s %s: %d clock pins over %.3f ns" $mode $corner $clock $over $clock_pin_slew]
         set failed 1
     }
+}
+
+# macro clock gates
+# Each macro port's clock passes a gate beside the macro, enabled by the
+# port's select. A line for each gate gives the insertion at the gate and at
+# the macro pin, the worst setup path to its enable with its start, and the
+# worst hold slack at the macro's address, data, mask and select pins of that
+# port. In shift mode the gates are open and their enables untimed.
+set gate_count 0
+set worst_enable ""
+set worst_hold ""
+foreach cell [get_cells -hierarchical *u_cell] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        continue
+    }
+    set gated_net [get_nets -of_objects [get_pins -of_objects $cell -filter "name == GCLK"]]
+    # the gated net may reach the macro through the buffer beside its pin
+    set macro_pin ""
+    set loads [get_pins -of_objects $gated_net -filter "direction == input"]
+    foreach step {1 2 3} {
+        set next {}
+        foreach load $loads {
+            set load_cell [get_cells -of_objects $load]
+            if {[get_property [get_lib_cells -of_objects $load_cell] name] eq $::sram} {
+                set macro_pin $load
+            } elseif {[get_property [get_lib_cells -of_objects $load_cell] is_buffer]} {
+                foreach output [get_pins -of_objects $load_cell -filter "direction == output"] {
+                    lappend next {*}[get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+                }
+            }
+        }
+        set loads $next
+    }
+    if {$macro_pin eq ""} {
+        continue
+    }
+    incr gate_count
+    set macro [get_cells -of_objects $macro_pin]
+    set port [string index [get_property $macro_pin name] end]
+    set gate_name [string map {\\ ""} [get_full_name $cell]]
+    set gate_clock [lindex [insertion [get_pins -of_objects $cell -filter "name == CLK"]] 0]
+    set macro_clock [lindex [insertion [list $macro_pin]] 0]
+    set enable [get_pins -of_objects $cell -filter "name == GATE"]
+    set setup_text "untimed"
+    if {$mode eq "func"} {
+        set path [lindex [find_timing_paths -to $enable -path_delay max] 0]
+        if {$path ne ""} {
+            set slack [get_property $path slack]
+            set start [string map {\\ ""} [get_full_name [get_property $path startpoint]]]
+            set setup_text [format "setup %.3f ns from %s" $slack $start]
+            if {$worst_enable eq "" || $slack < [lindex $worst_enable 0]} {
+                set worst_enable [list $slack $gate_name $start]
+            }
+        }
+    }
+    set names [expr {$port eq "0" ? {csb0 addr0* din0* wmask0*} : {csb1 addr1*}}]
+    set hold ""
+    foreach name $names {
+        foreach pin [get_pins -of_objects $macro -filter "name =~ $name"] {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack < 1e10 && ($hold eq "" || $slack < $hold)} {
+                set hold $slack
+            }
+        }
+    }
+    if {$hold ne "" && ($worst_hold eq "" || $hold < [lindex $worst_hold 0])} {
+        set worst_hold [list $hold [string map {\\ ""} [get_full_name $macro]] $port]
+    }
+    puts [format "clock report: %s %s macro gate %s: clock %.3f ns at the gate, %.3f ns at the macro pin; %s; hold at the port's pins %s" \
+        $mode $corner $gate_name $gate_clock $macro_clock $setup_text [expr {$hold eq "" ? "untimed" : [format "%.3f ns" $hold]}]]
+}
+puts [format "clock report: %s %s: %d macro clock gates" $mode $corner $gate_count]
+if {$worst_enable ne ""} {
+    puts [format "clock report: %s %s: worst macro gate enable %.3f ns at %s from %s" $mode $corner {*}$worst_enable]
+}
+if {$worst_hold ne ""} {
+    puts [format "clock report: %s %s: worst hold at a macro port's pins %.3f ns at %s port %s" $mode $corner {*}$worst_hold]
+}
+if {$gate_count != 24} {
+    puts [format "FAIL clock report: %s %s: %d macro clock gates, 24 expected" $mode $corner $gate_count]
+    set failed 1
 }
 
 report_clock_skew -digits 3
