@@ -20,7 +20,7 @@ global_route -allow_congestion -congestion_iterations 50 \
 estimate_parasitics -global_routing
 report_corners
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -spare_tight_limits
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -36,7 +36,7 @@ repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
 # far ends then break the slew limit.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -spare_tight_limits
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -83,6 +83,12 @@ set port_buffer_cell sky130_fd_sc_hd__buf_2
 
 # repair after the tree
 set hold_margin 0.15
+# Repair on the global routes keeps this share of each slew and
+# capacitance limit in hand for the detours of detailed routing, the
+# antenna repair's second route and the higher slews of sign-off's
+# extraction (about 9% over the flow's on one net of release 1.2).
+set repair_slew_margin 20
+set repair_cap_margin 10
 
 # routing
 # Detailed routing is bounded by its iterations, since the router does not
