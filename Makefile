@@ -164,6 +164,15 @@ $(LAYOUT)/clock_report.log: scripts/clock_report.tcl $(LAYOUT)/final.def constra
 spare-report: scripts/spare_report.py
 	python3 scripts/spare_report.py $(LAYOUT)/final.def | tee $(LAYOUT)/spare_report.log
 
+# power of the last sign-off run of a build by unit and kind, each macro
+# port's duty, and the registers on the free clock
+POWER_RUN ?= build/signoff/tdc_top
+.PHONY: power-report
+power-report: scripts/power_breakdown.py scripts/register_clocks.tcl
+	REGISTER_DEF=$(LAYOUT)/final.def REGISTER_OUT=$(LAYOUT)/register_clocks.tsv openroad -exit scripts/register_clocks.tcl \
+	    > $(LAYOUT)/register_clocks.log 2>&1 || { tail -5 $(LAYOUT)/register_clocks.log; exit 1; }
+	python3 scripts/power_breakdown.py $(POWER_RUN) $(LAYOUT)/register_clocks.tsv | tee $(LAYOUT)/power_report.log
+
 # IR feed points of the sign-off configuration, from the routed grid
 .PHONY: feed-points
 feed-points: $(LAYOUT)/final.def

@@ -6,7 +6,11 @@ Reads the run's instance table (power/instances.tsv), its figures
 (activity/activity.tcl), all under one sign-off folder such as
 build/signoff/tdc_top, and prints reStructuredText tables for the plan.
 
-    scripts/power_breakdown.py build/signoff/tdc_top [--ports]
+    scripts/power_breakdown.py build/signoff/tdc_top [REGISTERS.tsv]
+
+With the table of scripts/register_clocks.tcl for the same layout, it also
+sums the registers' power by whether they run on the free clock, and lists
+the largest free groups.
 """
 import collections
 import csv
@@ -141,6 +145,29 @@ def main():
     out.append("")
     out.append(f"Gating each port by its select: {sum(p[4] for p in ports):.1f} mW now, "
                f"{sum(p[4] for p in ports) - saved:.1f} mW gated, {saved:.1f} mW saved (estimate from duty)")
+    if len(sys.argv) > 2:
+        power = {row["instance"]: float(row["total_w"]) * 1e3 for row in rows}
+        count = collections.Counter()
+        watts = collections.Counter()
+        free_groups = collections.Counter()
+        free_counts = collections.Counter()
+        for line in open(sys.argv[2]):
+            name, _, clock = line.rstrip("\n").split("\t")
+            side = "free" if clock == "free" else "gated"
+            count[side] += 1
+            watts[side] += power.get(name, 0.0)
+            if side == "free":
+                group = re.sub(r"\[\d+\]", "[N]", re.sub(r"\$.*", "", name))
+                group = re.sub(r"(\[N\])+$", "", group)
+                free_groups[group] += power.get(name, 0.0)
+                free_counts[group] += 1
+        out.append("")
+        out.append(f"Registers on the free clock: {count['free']}, {watts['free']:.2f} mW; "
+                   f"behind a clock gate: {count['gated']}, {watts['gated']:.2f} mW")
+        out.append("")
+        out.append("Largest free groups (registers, mW):")
+        for group, mw in free_groups.most_common(12):
+            out.append(f"  {group}: {free_counts[group]}, {mw:.2f}")
     print("\n".join(out))
 
 
