@@ -435,3 +435,48 @@ cases against the first mapping of the change and its routed layout.
      - minor
      - Utilization is restated with the spares (32.8% and 35.6%).
      - floorplan check, utilization row
+
+Review of the power recovery
+----------------------------
+
+Cases worked against the gated macro clocks of release 1.2 and the power
+goals that they serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A power goal set from full-rate duties (every histogram and table
+       port every cycle) would have passed a build whose histogram and FIFO
+       gates never close: about 165 mW for the base and 170 mW for the
+       double-hit revision, from the gated builds' figures with those 16
+       ports at full duty.
+     - medium
+     - The goals rest on the workload run's own duties (28%, 22% and 20%
+       per port, table 0%), which the sign-off power run measures.
+     - power goal of each build; the per-port table of the plan's *Power*
+       section
+   * - P2
+     - The clock report judged the slew at register and macro clock pins
+       only, while a clock gate's clock pin is a clock pin too: 12 gates of
+       the gated base were over the 150 ps limit at the typical corner (up to
+       179 ps), and the release 1.1 layouts were never judged there.
+     - medium
+     - The clock report judges every gate's clock pin, and the tree stage
+       gives a gate with a slow estimated slew a buffer beside it.
+     - clock report of each build (worst clock-pin slew, gates included)
+   * - P3
+     - An unknown select after reset would give a macro an unknown clock
+       through its gate, and a gate left closed in shift would stop a macro
+       port from shifting; neither showed in any check of release 1.1.
+     - medium
+     - The four-state run checks the 24 enables and gated clocks after
+       reset, and the scan run counts every macro clock pin's edges in
+       shift.
+     - ``macro_enable_unreset`` and ``macro_gate_closed_in_shift`` faults

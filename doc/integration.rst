@@ -90,10 +90,75 @@ Power
 The block's grid has met1 rails, met4 straps every 55.2 um and met5 straps
 every 54.4 um. The chip feeds it at the met5 strap ends on the west and east
 edges and the met4 strap ends on the south edge, the points that
-``signoff/tdc_top.toml`` lists. On the sustained workload at tt_025C_1v80 the
-base takes 190.2 mW and the double-hit revision 197.8 mW, and the static IR
-drop at those feed points is at most 0.56% on VDD and 0.53% on VSS, against
-the 3% of each rail that the block may use.
+``signoff/tdc_top.toml`` lists. The power figures and the static IR drop at
+those feed points for release 1.2 are in the README, against the 3% of each
+rail that the block may use.
+
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+From release 1.2 each SRAM port is clocked only in the cycles that select
+it: a clock gate beside the macro passes ``clk_core`` to ``clk0`` when the
+port writes and to ``clk1`` when it reads. In shift mode ``scan_en`` opens
+every gate, so every macro port takes every shift clock, as in release 1.1.
+Nothing changes at the ports or registers. Read data of port 1 now holds its
+value between reads, where the free clock used to disturb it; no logic reads
+it outside the cycle after a read.
+
+The macro's Liberty charges 13.81 pJ at each clock edge of a port, so a
+selected cycle costs 27.6 pJ per port, and a port costs 2.76 mW times its
+duty at 100 MHz, on top of the 5 mW per macro that the limits give for the
+array. The sign-off workload selects the ports as below. It calibrates no
+channel, since ``CAL_LOG2`` resets to 16, so the table's ports stay closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, each group
+     - Duty in the workload run
+     - mW per port in the workload run
+     - Duty at the full hit rate, calibrating (estimate)
+     - mW per port at the full hit rate (estimate)
+   * - histogram write
+     - 28%
+     - 0.78
+     - 100%
+     - 2.76
+   * - histogram read
+     - 22%
+     - 0.62
+     - 100%
+     - 2.76
+   * - FIFO write
+     - 20%
+     - 0.55
+     - 50%
+     - 1.38
+   * - FIFO read
+     - 20%
+     - 0.55
+     - 50%
+     - 1.38
+   * - table read (lookup)
+     - 0%
+     - 0
+     - 100%
+     - 2.76
+   * - table write (engine)
+     - 0%
+     - 0
+     - 25%
+     - 0.69
+
+The full-rate column is an estimate from duty and energy, not a sign-off
+run: a hit every cycle in every group reads and writes the histogram every
+cycle and reads the table for every calibrated hit, while the link's two
+words per cycle shared by four groups hold each FIFO port to about half the
+cycles; the table's write port is taken as a quarter of the cycles while
+channels calibrate. On those duties the 24 ports take about 47 mW, against
+10 mW in the workload run, so the block would take about 37 mW more than the
+workload figure of the README, and more again for the logic's own switching
+at that rate, which no run here measured.
 
 Readout link
 ------------

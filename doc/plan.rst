@@ -101,6 +101,14 @@ of that edge, with the outcomes listed in *Interface of tdc_top*, section
 Shared resources. The FIFO needs no compare, because a slot is read only after
 the edge that wrote it has advanced the write pointer.
 
+Each port's clock passes a ``tdc_clock_gate`` in the SRAM wrapper, enabled
+by the port's select and opened by ``scan_en``, so a port is clocked only in
+the cycles that select it (*Power*). The gate latches its enable while the
+clock is low, so the select must be ready about 0.65 ns before the macro's
+clock pin at ss_100C_1v60 plus the gate's set-up, about 0.9 ns earlier than
+at ``csb``. The worst enable path has over 2 ns to spare (*Power recovery*
+in runs/). The select still reaches ``csb`` too, as the macro wants.
+
 The table is double-buffered, with both halves of a code in one word. A
 channel uses the linear default until its first calibration, so the table
 needs no initialization. The histogram is cleared by a sweep of 512 writes
@@ -159,21 +167,25 @@ Clock tree
 
 ``clk_core`` enters at the south edge, below the gap between groups 1 and 2.
 A root buffer (``clkbuf_16``) stands at the pin and drives the trunk north to
-the first level of a balanced tree. The 152 clock gates are placed at the
+the first level of a balanced tree. The 176 clock gates (152 of registers and 24 of macro ports) are placed at the
 middle of their registers, moved clear of a macro where that middle falls on
-one, and take the ``sdlclkp_4`` size, which repair keeps. The tree below the
+one, and take the ``sdlclkp_4`` size before the tree is built. The 24 macro
+port gates stand beside their macro's clock pin, because the pin is their
+only load. A gate whose clock pin the placement estimate gives a slew over
+0.20 ns at the slow corner gets a ``clkbuf_4`` beside it after the tree is
+built (12 in the base of release 1.2). The tree below the
 root is built by the tree builder, which balances the gated branches against
-the free registers. The SRAMs' clock pins are driven by ``clkbuf_16`` leaves,
-because their pins lie at the end of the wire into the macro. ``clk_axi`` has
+the free registers. Each SRAM clock pin is driven by a ``clkbuf_16`` of its own beside it, after
+the port's gate, because the pin lies at the end of the wire into the macro. ``clk_axi`` has
 its own root buffer at its pin and a tree of five levels for its 84 registers.
 
-The clock-pin limit is 150 ps at tt_025C_1v80 at every register and macro
-clock pin. Slew at ss_100C_1v60 is about 1.5 times that at the typical corner
+The clock-pin limit is 150 ps at tt_025C_1v80 at every register, clock gate
+and macro clock pin. Slew at ss_100C_1v60 is about 1.5 times that at the typical corner
 on this tree (201 ps against 132 ps at the worst pin), so the tree is built to
 0.20 ns at the slow corner, which leaves about 15 ps at the typical corner for
 routing. That proved too little on three leaves that the router took round
 the crowded channels (*Clock tree* in runs/). Every pin of both trees is read by the clock report (``make
-clock_report``), which fails on a register or macro clock pin over the limit.
+clock_report``), which fails on a register, clock gate or macro clock pin over the limit.
 
 The path to a lane input register, near the mean arrival, shows the levels.
 Wire is the half perimeter of the net that the cell drives, and delays come
@@ -525,6 +537,129 @@ are stitched by location after global placement. There are 16 chains: 15 on
 mixes the clocks, and none ends on the first stage of a synchronizer. The
 clock gates take ``scan_en`` on their test enable, so every register shifts
 in shift mode.
+
+Power
+-----
+
+The sign-off power is the average over the whole workload run of the
+testbench at tt_025C_1v80 in func mode, with no window: about 8,700 core
+cycles of the clear sweep, four single-group phases, 1,640 cycles with all
+groups loaded and the drain. No channel calibrates in that run, because
+``CAL_LOG2`` resets to 16 and the table is read only for a calibrated
+channel. The goals are at most 140 mW for the base and its metal revision and
+at most 150 mW for the double-hit revision.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+The tables come from the sign-off power run of release 1.1 (``make signoff``
+on a clean checkout of bc6bae1): its instance table, its power groups and the
+activity it was computed with, summed by ``scripts/power_breakdown.py``. The
+script's whole output for the base is kept in runs/power_breakdown_1_1.txt,
+which it generated.
+
+.. list-table:: Power by kind, release 1.1, mW at tt_025C_1v80
+   :header-rows: 1
+
+   * - Kind
+     - Base
+     - Double-hit revision
+   * - macros, fixed part (5 mW each from the limits)
+     - 60.0
+     - 60.0
+   * - macros, Liberty part (clock energy of 24 ports)
+     - 66.9
+     - 67.0
+   * - registers (12,353 and 13,073)
+     - 27.3
+     - 28.8
+   * - clock tree buffers (lift and macro-pin buffers included)
+     - 19.0
+     - 23.4
+   * - clock gates (152)
+     - 0.5
+     - 0.5
+   * - repair buffers (the 2,136 buffers of the ``fe_*`` inputs take 6.2
+       and 6.9)
+     - 13.8
+     - 16.5
+   * - hold buffers (1,464 and 3,011)
+     - 0.9
+     - 2.7
+   * - logic
+     - 2.3
+     - 2.5
+   * - spare cells
+     - 0.35
+     - 0.38
+   * - total
+     - 191.1
+     - 201.8
+
+By unit, the base's four groups took 20.3 to 20.8 mW each (16.7 of it their
+macros' Liberty part, 3.2 to 3.6 their registers), the merger 6.7 (6.4 of it
+registers that run on the free clock), the 16 lanes 6.8 together, the
+register file 0.46, the AXI slave 0.20 and the coarse counter 0.09. The top
+level's 34.6 mW are the clock tree (13.0 in 749 leaf buffers, 5.5 in the
+levels above, 0.13 in three lift buffers, 0.48 in the 24 macro-pin buffers)
+and the repair and hold buffers.
+
+The macro's Liberty charges 13.81 pJ at every edge of ``clk0`` and of
+``clk1``, selected or not, which is 27.6 pJ per cycle and 2.76 mW per port at
+100 MHz. Both ports of every macro were clocked from the free ``clk_core``,
+so the 24 ports took 66.3 mW. A port is selected while its ``csb`` is low;
+the selected share of each port over the workload run, read from the
+activity of the sign-off run:
+
+.. list-table:: Macro port duty in the workload run, release 1.1 base
+   :header-rows: 1
+
+   * - Port
+     - Group 0
+     - Group 1
+     - Group 2
+     - Group 3
+   * - histogram port 0 (write)
+     - 28.1%
+     - 28.5%
+     - 28.5%
+     - 28.5%
+   * - histogram port 1 (read)
+     - 22.1%
+     - 22.4%
+     - 22.5%
+     - 22.4%
+   * - FIFO port 0 (write)
+     - 19.8%
+     - 20.0%
+     - 20.0%
+     - 20.2%
+   * - FIFO port 1 (read)
+     - 19.8%
+     - 20.0%
+     - 20.0%
+     - 20.2%
+   * - table ports 0 and 1
+     - 0%
+     - 0%
+     - 0%
+     - 0%
+
+Expected figure of each step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Gating each port's clock by its select leaves 2.76 mW times the duty per
+  port: 10.0 mW for the 24 ports, so 56.3 mW less (55.9 in the double-hit
+  revision). The 24 gates cost about 0.1 mW and the macro-pin buffers then
+  run at the port's duty too. Expected: about 135 mW for the base and the
+  metal revision and about 146 mW for the double-hit revision.
+- The fixed 60 mW stays. Registers (27 to 29 mW) and the clock tree (19 to
+  23 mW) are the next largest parts. The hold buffers are under 3 mW even in
+  the double-hit revision, so removing them could not move the figure by
+  more than that. The input buffers of the ``fe_*`` pins stay, since the
+  front end's minimum output delay is unknown and stays at 0 ns.
+
+What was measured after each step is in *Power recovery* in runs/.
 
 Sign-off levels
 ---------------

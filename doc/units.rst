@@ -49,11 +49,13 @@ Wrappers hold every library cell that the RTL names.
      - Ports
      - Contents
    * - ``tdc_sram_512x32``
-     - ``clk``, ``write_en``, ``write_addr[8:0]``, ``write_data[31:0]``,
-       ``write_mask[3:0]``, ``read_en``, ``read_addr[8:0]``,
-       ``read_data[31:0]``
+     - ``clk``, ``scan_en``, ``write_en``, ``write_addr[8:0]``,
+       ``write_data[31:0]``, ``write_mask[3:0]``, ``read_en``,
+       ``read_addr[8:0]``, ``read_data[31:0]``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8`` as ``u_macro``, port 0 writes and
-       port 1 reads
+       port 1 reads; each port's clock passes a ``tdc_clock_gate``
+       (``u_write_gate``, ``u_read_gate``) enabled by that port's select and
+       opened by ``scan_en``
    * - ``tdc_clock_gate``
      - ``clk``, ``enable``, ``scan_en``, ``gated_clk``
      - ``sky130_fd_sc_hd__sdlclkp`` as ``u_cell``

@@ -282,6 +282,11 @@ Records
   insertion target, the mappings of the change and the routing of its nets.
 - *Release 1.1*: ``make signoff`` on a clean checkout, the three builds from
   synthesis to sign-off, views and own checks.
+- *Power recovery*: the macro port gates, the clock-gate pins, the repair
+  margin, the double-hit tree, and the trials with the merger's entries
+  gated.
+- *Release 1.2*: ``make signoff`` on a clean checkout, the three builds from
+  synthesis to sign-off, views and own checks.
 
 Checks seen to fail
 -------------------
@@ -331,6 +336,16 @@ Every check that the project writes was run once on a bad input:
        0.46 um
      - fails on 63 added slew and load violations; fails on a net rerouted
        that the change did not touch
+   * - clock report, clock-gate pins (``make clock_report``)
+     - the gated base of release 1.2 before the gate buffers
+     - fails on 12 clock-gate pins over 150 ps at tt_025C_1v80
+   * - four-state run, macro clock enables (``make xprop-check``)
+     - ``tests/cases/tdc_sram_512x32_enable_unreset.v`` in place of the SRAM
+       wrapper
+     - fails on unknown macro clocks after reset
+   * - scan shift, macro clock pins (``make scan-check``)
+     - the test enable of one macro gate tied low in the routed netlist
+     - fails on a macro clock pin that took 692 of 1,074 edges
 
 From release 1.1 on, the sign-off command plants these bad inputs itself
 (``[[fault]]`` entries in ``signoff/*.faults.toml``, *Own checks of tdc_top*
