@@ -3,51 +3,51 @@ tdc_top,bench_cycles,7661
 tdc_top,bench_group_words_per_cycle,1
 tdc_top,bench_latency_cycles,16
 tdc_top,bench_readout_words_per_cycle,2
-tdc_top,cell_area_um2,646840
+tdc_top,cell_area_um2,647849
 tdc_top,core_area_um2,5.11683e+06
 tdc_top,die_area_um2,5.21901e+06
-tdc_top,excepted_endpoints,19692
+tdc_top,excepted_endpoints,19694
 tdc_top,exceptions,20
-tdc_top,hold_slack_ns,0.11818
+tdc_top,hold_slack_ns,0.098653
 tdc_top,max_delays_ns,10
 tdc_top,period_ns,10
-tdc_top,power_mw,191.101
-tdc_top,setup_slack_ns,0.753233
-tdc_top,synth_cells,40228
-tdc_top,timed_endpoints,70390
-tdc_top,wire_length_um,3.59888e+06
+tdc_top,power_mw,131.36
+tdc_top,setup_slack_ns,0.729567
+tdc_top,synth_cells,40212
+tdc_top,timed_endpoints,70439
+tdc_top,wire_length_um,3.65262e+06
 tdc_top_dh,bench_cycles,7891
 tdc_top_dh,bench_group_words_per_cycle,1
 tdc_top_dh,bench_latency_cycles,16
 tdc_top_dh,bench_readout_words_per_cycle,2
 tdc_top_dh,bench_second_word_latency_cycles,17
-tdc_top_dh,cell_area_um2,714288
+tdc_top_dh,cell_area_um2,712581
 tdc_top_dh,core_area_um2,5.11683e+06
 tdc_top_dh,die_area_um2,5.21901e+06
 tdc_top_dh,excepted_endpoints,20236
 tdc_top_dh,exceptions,20
-tdc_top_dh,hold_slack_ns,0.120263
+tdc_top_dh,hold_slack_ns,0.121832
 tdc_top_dh,max_delays_ns,10
 tdc_top_dh,period_ns,10
-tdc_top_dh,power_mw,201.768
-tdc_top_dh,setup_slack_ns,0.215517
-tdc_top_dh,synth_cells,45523
-tdc_top_dh,timed_endpoints,73814
-tdc_top_dh,wire_length_um,4.22053e+06
+tdc_top_dh,power_mw,136.037
+tdc_top_dh,setup_slack_ns,0.763952
+tdc_top_dh,synth_cells,45511
+tdc_top_dh,timed_endpoints,73862
+tdc_top_dh,wire_length_um,4.20091e+06
 tdc_top_eco,bench_cycles,7661
 tdc_top_eco,bench_group_words_per_cycle,1
 tdc_top_eco,bench_latency_cycles,16
 tdc_top_eco,bench_readout_words_per_cycle,2
-tdc_top_eco,cell_area_um2,646840
+tdc_top_eco,cell_area_um2,647849
 tdc_top_eco,core_area_um2,5.11683e+06
 tdc_top_eco,die_area_um2,5.21901e+06
-tdc_top_eco,excepted_endpoints,19692
+tdc_top_eco,excepted_endpoints,19694
 tdc_top_eco,exceptions,20
-tdc_top_eco,hold_slack_ns,0.118422
+tdc_top_eco,hold_slack_ns,0.098926
 tdc_top_eco,max_delays_ns,10
 tdc_top_eco,period_ns,10
-tdc_top_eco,power_mw,191.12
-tdc_top_eco,setup_slack_ns,0.75218
-tdc_top_eco,synth_cells,40141
-tdc_top_eco,timed_endpoints,70390
-tdc_top_eco,wire_length_um,3.61448e+06
+tdc_top_eco,power_mw,131.379
+tdc_top_eco,setup_slack_ns,0.730116
+tdc_top_eco,synth_cells,40485
+tdc_top_eco,timed_endpoints,70439
+tdc_top_eco,wire_length_um,3.668e+06
