@@ -34,8 +34,9 @@ def kind(name, cell):
         return "spare cells"
     if "dlclkp" in short:
         return "clock gates"
-    if re.match(r"clkbuf_|clk_(core|axi)_(root|lift)|.*_clk[01]_buffer$|gated_clock_buffer", name.split(".")[-1]) or \
-            re.match(r"clk_(core|axi)_(root|lift)", name):
+    # the flow's own clock buffers carry a number after the name it gives
+    if re.match(r"clkbuf_|clk_(core|axi)_(root|lift)|.*_clk[01]_buffer\d*$|.*_feed\d*$|gated_clock_buffer",
+                name.split(".")[-1]):
         return "clock tree buffers"
     if short.startswith(("df", "sdf", "edf", "dl")):
         return "registers"
