@@ -216,7 +216,8 @@ SRAM is an estimate at ss and ff. The block is not signed off: its die is
 Spare cells and metal-only changes
 ----------------------------------
 
-Every build carries 44 kits of spare cells, 1,100 cells in all, so that a
+The base of release 1.2 carries 43 kits of spare cells, 1,075 cells in all
+(the double-hit revision 46 kits), so that a
 late fix can be made in the metal layers of a committed base. A kit holds
 drive-2 gates (``inv_2``, ``nand2_2``, ``nor2_2``, ``nand4_2``,
 ``nor4_2``, ``a22oi_2``, ``o22ai_2``, ``a21oi_2``, ``o21ai_2``,
@@ -236,6 +237,8 @@ other net stays as it was, and an antenna on a routed net takes a spare
 diode. ``make metal-compare`` checks that no cell, pin, grid shape or other
 net moved, and the change's sign-off configuration holds the base layers,
 ports, pins and outline frozen against the base layout. The first change
-(release 1.1) adds ``STATUS[1]`` and reads 0x5444_4311 in ``ID``; it takes
-40 spare gates round the register file, so that kits there have 86 free
-gates left.
+(release 1.1) adds ``STATUS[1]`` and reads 0x5444_4311 in ``ID``. Made
+again on the base of release 1.2 by the same stage, it takes 37 spare gates:
+24 of the 120 free round the register file and 13 drive-4 inverters beside
+the ``CALIBRATED`` registers, so that the kits round the register file have
+96 free gates left.

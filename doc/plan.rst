@@ -106,8 +106,8 @@ by the port's select and opened by ``scan_en``, so a port is clocked only in
 the cycles that select it (*Power*). The gate latches its enable while the
 clock is low, so the select must be ready about 0.65 ns before the macro's
 clock pin at ss_100C_1v60 plus the gate's set-up, about 0.9 ns earlier than
-at ``csb``. The worst enable path has over 2 ns to spare (*Power recovery*
-in runs/). The select still reaches ``csb`` too, as the macro wants.
+at ``csb``. The worst enable path has 1.9 ns or more to spare in each build
+(*Power recovery* in runs/). The select still reaches ``csb`` too, as the macro wants.
 
 The table is double-buffered, with both halves of a code in one word. A
 channel uses the linear default until its first calibration, so the table
@@ -376,9 +376,10 @@ runs/).
      - 0.390 mm2
 
 At commit 22252bb synthesis gives 40,157 cells and 12,349 registers, with
-0.472 mm2 of standard cells. From release 1.1 on, the layout adds 1,100
-spare cells (10,680 um2, 1.85% of the cell area) to the base and 1,175
-(11,408 um2) to the double-hit revision (see Spare cells).
+0.472 mm2 of standard cells. From release 1.1 on, the layout adds spare
+cells: in release 1.2 1,075 (10,438 um2, 1.81% of the cell area) to the base
+and 1,150 (11,166 um2) to the double-hit revision, in release 1.1 1,100 and
+1,175 (see Spare cells).
 
 Sixteen lanes land nearer the estimate of 80,000 cells, so ``ENCODER_LANES``
 is 16 and every channel has its own lane. The design is half the size that
@@ -574,8 +575,8 @@ which it generated.
      - 27.3
      - 28.8
    * - clock tree buffers (lift and macro-pin buffers included)
-     - 19.0
-     - 23.4
+     - 19.5
+     - 23.9
    * - clock gates (152)
      - 0.5
      - 0.5
@@ -587,8 +588,8 @@ which it generated.
      - 0.9
      - 2.7
    * - logic
-     - 2.3
-     - 2.5
+     - 1.8
+     - 2.0
    * - spare cells
      - 0.35
      - 0.38
@@ -600,9 +601,9 @@ By unit, the base's four groups took 20.3 to 20.8 mW each (16.7 of it their
 macros' Liberty part, 3.2 to 3.6 their registers), the merger 6.7 (6.4 of it
 registers that run on the free clock), the 16 lanes 6.8 together, the
 register file 0.46, the AXI slave 0.20 and the coarse counter 0.09. The top
-level's 34.6 mW are the clock tree (13.0 in 749 leaf buffers, 5.5 in the
-levels above, 0.13 in three lift buffers, 0.48 in the 24 macro-pin buffers)
-and the repair and hold buffers.
+level's 34.6 mW are the clock tree (19.5 mW: 13.0 in 749 leaf buffers, 5.5
+in the levels above, 0.13 in three lift buffers, 0.48 in the 24 macro-pin
+buffers) and the repair and hold buffers.
 
 The macro's Liberty charges 13.81 pJ at every edge of ``clk0`` and of
 ``clk1``, selected or not, which is 27.6 pJ per cycle and 2.76 mW per port at
@@ -653,8 +654,8 @@ Expected figure of each step
   revision). The 24 gates cost about 0.1 mW and the macro-pin buffers then
   run at the port's duty too. Expected: about 135 mW for the base and the
   metal revision and about 146 mW for the double-hit revision.
-- The fixed 60 mW stays. Registers (27 to 29 mW) and the clock tree (19 to
-  23 mW) are the next largest parts. The hold buffers are under 3 mW even in
+- The fixed 60 mW stays. Registers (27 to 29 mW) and the clock tree (19.5 to
+  23.9 mW) are the next largest parts. The hold buffers are under 3 mW even in
   the double-hit revision, so removing them could not move the figure by
   more than that. The input buffers of the ``fe_*`` pins stay, since the
   front end's minimum output delay is unknown and stays at 0 ns.
@@ -761,8 +762,10 @@ every 2,000 logic cells in each 400 um tile of the core.
 
 The kits are placed after global placement, at the medians of equal slices
 of each unit's central cells, and legalized with the other cells. In all
-there are 44 kits, 1,100 cells and 10,680 um2, 1.85% of the cell area. They
-count in the size and in the utilization.
+there are 43 kits, 1,075 cells and 10,438 um2 in the base of release 1.2,
+1.81% of the cell area (44 kits and 1,100 cells in release 1.1, whose logic
+filled one more tile to a kit's share), and 46 kits in the double-hit
+revision. They count in the size and in the utilization.
 
 Spare inputs are tied low by the kit's own tie cell, so no input floats and
 the outputs stay constant. The gates and tie nets are kept from sizing and

@@ -366,3 +366,8 @@ of the gate (13,776 router violations, -0.379 ns setup, +0.032 ns hold)
 repeated exactly in both clones and in the work tree. At commit 4be92e5,
 with the derived outline and the double-hit revision's directed cases,
 testbench and latency check added, it passed in 8 minutes 54 seconds.
+At commit 0f24ed5 (release 1.2) it failed at the trial-route gate on
+-0.041 ns of setup at the trial global route, which the pending list now
+gives with its cause; at 872851b, with the metal revision's routing and
+equivalence in it, it passed in 10 minutes 41 seconds, both runs beside the
+release run of ``make signoff``.

@@ -93,6 +93,13 @@ cells that the hold repair named ``hold*``.
      - +0.099
      - 2,103
      - kept; no slew over the limit
+   * -
+     - double-hit
+     - 136.0
+     - +0.764
+     - +0.122
+     - 2,669
+     - kept; the release run gave the same figures
 
 Macro port gates
 ----------------
@@ -107,15 +114,44 @@ ports were expected to take 10.0 mW, about 56 mW less. Measured: 191.1 to
 port, and a tree that came out with two lift buffers where 1.1 had three.
 
 The gates stand beside the macro clock pins, so each enable path gains the
-gate's set-up and the 0.55 ns from the gate to the pin. The worst enable path
-of the base has 2.3 ns of slack at ss_100C_1v60 (``hit5_valid`` of group 1 to
-its table read gate), the double-hit revision's 1.8 ns, and every macro's
-address, data, mask and select pins keep hold (worst 0.157 ns at ff, group
-1's FIFO write port). The hold buffers rose from 1,464 to 1,676. Counted by
+gate's set-up and the 0.55 ns from the gate to the pin. In the release run
+the worst enable path of the base has 2.38 ns of slack at ss_100C_1v60
+(``window_addr[2]`` of group 1 to its table read gate), that of the
+double-hit revision 1.94 ns, and every macro's address, data, mask and
+select pins keep hold (worst 0.165 ns at ff in the base, group 1's FIFO write
+port). The hold buffers rose from 1,464 to 1,676. Counted by
 the register that each last hold buffer drives, the kept layout of release
 1.2 against release 1.1 has 812 against 635 on the lane input registers, 209
 against fewer than 25 on the groups' input buffers, and 150 against 127 at
 the macros' pins, which their gates now clock later.
+
+The worst enable path of each kind of port in the base of the release run
+(``make clock_report``, setup at ss_100C_1v60):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port gate
+     - Worst enable slack
+     - Start of the path
+   * - table read
+     - 2.384 ns
+     - ``window_addr[2]`` of group 1 (the register window's address)
+   * - histogram read
+     - 2.749 ns
+     - ``u_increment.clear_done`` of group 2
+   * - FIFO read
+     - 2.823 ns
+     - ``u_drain.channel[2].read_ptr[6]`` of group 3
+   * - table write
+     - 3.981 ns
+     - ``u_engine.write_addr[8]`` of group 0 (the engine)
+   * - FIFO write
+     - 4.419 ns
+     - ``word_channel[0]`` of group 3
+   * - histogram write
+     - 6.097 ns
+     - ``u_increment.count_valid`` of group 0
 
 Clock-gate pins
 ---------------
@@ -155,9 +191,10 @@ sizing of those levels follows the sinks' spread, which the revision's
 larger input buffers and second encoders changed. With the macro gates in
 place, the release 1.2 builds give the builder 24 more sinks beside the
 macros, and its double-hit tree came out shallower, needing three lift
-buffers like the base. Its mean insertion is 4.48 ns at ss against the
-base's 4.41 ns (4.90 in 1.1), its clock tree takes 20.7 mW against 23.9 mW,
-and its hold buffers fell from 3,011 to 2,673. No flow setting was changed
+buffers like the base. In the release run its mean insertion is 4.48 ns at
+ss against the base's 4.44 ns (4.90 and 4.41 in 1.1, all from the clock
+report), its clock tree buffers take 20.9 mW against 23.9 mW, and its hold
+buffers fell from 3,011 to 2,669. No flow setting was changed
 for this; the builder's outcome on a new placement is not steered, which
 stays among the weaknesses.
 

@@ -12,7 +12,7 @@ which gives two hit words for a snapshot with two edges.
 
 ![Routed tdc_top](doc/layout.png)
 
-The picture shows the routed base of release 1.1 (commit bc6bae1): the
+The picture shows the routed base of release 1.2 (commit 0f24ed5): the
 twelve macros in four group columns, the encoder band along the north edge
 under the front-end pins, and the logic in the gaps and channels between the
 macros.
@@ -23,65 +23,91 @@ macros.
 |---|---|---|
 | 1.0 | commit 4be92e5 (recorded at ba85af5) | base and double-hit revision |
 | 1.1 | commit bc6bae1 | spare cells in both revisions; metal revision of the base with `STATUS[1]` (`ALL_CALIBRATED`) and `ID` 0x5444_4311; the double-hit revision with the same bit and `ID` 0x5444_4312 |
+| 1.2 | commit 0f24ed5 | power recovery: each macro port clocked only when selected, in all three builds; the metal revision made again on the new base; limits split by level, with a power goal for each, and the testbench locked |
 
-Each release builds from its own commit. Release 1.1 moves the base's cells
-(the spares are placed with them), so its base is a new layout, and the
-metal revision is made on that layout.
+Each release builds from its own commit. Release 1.2 changes the RTL of the
+base (a clock gate for each macro port in the SRAM wrapper) and the flow,
+so its base is a new layout, and the metal revision is made again on it by
+the same scripted stage.
 
 ## Targets and results
 
 No build is signed off. `make signoff` on a clean checkout of commit
-bc6bae1, with the locked limits beside it, built the three layouts, ran the
-sign-off command and the project's own checks on each, and built and read back
-the hand-off views of all three (*Release 1.1* in runs/). The base ended
-SIGNOFF OPEN with 30 checks passed, the metal revision SIGNOFF OPEN with 31,
-its frozen base layers, ports, pins, pin order and outline included, and the
-double-hit revision SIGNOFF OPEN with 31, its frozen ports, pins, pin order
-and outline included. All three miss one goal: the die is
-5.219 mm2 against at most 4.6 mm2, because no floorplan in the outline of the
-52% rule routed, and the outline was derived instead from the routing demand
-between the macros (*Floorplan redesign* in runs/). Every own check passed on
-each build. All figures below come from that run; later commits change
-documents only.
+0f24ed5, with the locked limits beside it, built the three layouts, ran
+the sign-off command and the project's own checks on each, and built and
+read back the hand-off views of all three (*Release 1.2* in runs/). The base
+ended SIGNOFF OPEN with 30 checks passed, the metal revision SIGNOFF
+OPEN with 31, its frozen base layers, ports, pins, pin order and
+outline included, and the double-hit revision SIGNOFF OPEN with 31,
+its frozen ports, pins, pin order and outline included. The power goals are
+met in all three. All three miss one goal: the die is 5.219 mm2 against at
+most 4.6 mm2, because no floorplan in the outline of the 52% rule routed, and
+the outline was derived instead from the routing demand between the macros
+(*Floorplan redesign* in runs/). Every own check that `make signoff` runs
+passed on each build. All
+figures below come from that run; later commits change documents and the
+list of open items only.
 
 | Target | Required | Base | Metal revision | Double-hit revision | Source |
 |---|---|---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 100 MHz | +0.753 ns | +0.752 ns | +0.216 ns | sign-off |
-| hold, every corner | 0 ns | +0.118 ns at ff_n40C_1v95 | +0.118 ns | +0.120 ns | sign-off |
-| clock-pin slew at tt_025C_1v80 | 150 ps | 138 ps | 138 ps | 140 ps | sign-off |
-| port registers round the mean arrival | 0.5 ns | 0.116 ns at ss | 0.116 ns | 0.230 ns | sign-off |
-| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.41, 2.47, 1.63 ns | 4.41, 2.47, 1.63 ns | 4.90, 2.71, 1.78 ns | clock report |
+| power on the workload, tt_025C_1v80 | at most 140 mW, 140 mW, 150 mW | 131.4 mW (191.1 in 1.1) | 131.4 mW (191.1 in 1.1) | 136.0 mW (201.8 in 1.1) | sign-off |
+| core clock, setup at ss_100C_1v60 | 100 MHz | +0.730 ns | +0.730 ns | +0.764 ns | sign-off |
+| hold, every corner | 0 ns | +0.099 ns at ff_n40C_1v95 | +0.099 ns | +0.122 ns | sign-off |
+| clock-pin slew at tt_025C_1v80 | 150 ps | 136 ps | 136 ps | 130 ps | sign-off |
+| clock-gate and macro clock-pin slew at tt_025C_1v80 | 150 ps | at most 137 ps | the base's | at most 137 ps | clock report |
+| port registers round the mean arrival | 0.5 ns | 0.248 ns at ss | 0.249 ns | 0.276 ns | sign-off |
+| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.44, 2.49, 1.66 ns | 4.45, 2.50, 1.66 ns | 4.49, 2.50, 1.65 ns | sign-off (mean of the port registers' arrivals) |
 | routing on met1 to met4 | no violation | 0 | 0 | 0 | sign-off |
 | DRC with metal density, LVS, antennas | clean | clean | clean | clean | sign-off |
 | slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | sign-off |
-| static IR drop at the feed points | 3% per rail | 0.53% VDD, 0.52% VSS | 0.53%, 0.52% | 0.58%, 0.53% | sign-off |
+| static IR drop at the feed points | 3% per rail | 0.40% VDD, 0.37% VSS | 0.40%, 0.37% | 0.43%, 0.39% | sign-off |
 | die area | at most 4.6 mm2 | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | sign-off |
-| utilization at the start of placement, spares included | 52%, 56% after the drop | 32.8% (missed) | the base's | 35.6% (missed) | floorplan check |
+| utilization of the placed design, spares included, buffers left out | 52%, 56% after the drop | 33.9% (missed) | the base's | 37.0% (missed) | floorplan check |
 | outline | about 2:1, long side north | core 3,177.7 x 1,610.2 um (1.97) | the base's, frozen | the base's, frozen | floorplan check, sign-off |
-| metal-only change | no cell added, removed or moved; rerouted nets equal changed nets | | 0 added, 0 removed, 0 moved; 107 nets rerouted, 107 changed; 39 spare gates | | sign-off (frozen, goals), compare script |
+| metal-only change | no cell added, removed or moved; rerouted nets equal changed nets | | 0 added, 0 removed, 0 moved; 107 nets rerouted, 107 changed; 37 spare gates | | sign-off (frozen, goals), compare script |
 | latency, snapshot pin to FIFO write | 12 cycles | 9 | 9 | 9 and 10 (both words) | latency checks |
 | readout words per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | testbench workload |
 | group words per cycle | at least 0.99 | 1.000 | 1.000 | 1.000 | testbench workload |
 | line and branch coverage | 90% each | 99.2%, 98.8% | 99.2%, 98.8% | 99.5%, 99.1% | sign-off |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off |
-| size | about 80,000 cells (planned) | 40,228 cells | 40,141 synthesized from the patched RTL, layout as the base | 45,523 cells | synthesis |
-| spare cells | | 1,100 cells, 10,680 um2 (1.85%) | 1,017 of them free, 39 used | 1,175 cells, 11,408 um2 (1.81%) | floorplan check |
-| power on the workload, tt_025C_1v80 | | 191.1 mW | 191.1 mW | 201.8 mW | sign-off |
+| size | about 80,000 cells (planned) | 40,212 cells | 40,485 synthesized from the patched RTL, layout as the base | 45,511 cells | synthesis |
+| spare cells | | 1,075 cells, 10,438 um2 (1.81%) | 37 of the base's 1,075 used | 1,150 cells, 11,166 um2 (1.77%) | floorplan check |
 
 Figures that rest on the SRAM's timing or power are estimates, since its
-Liberty is typical only: setup, hold, insertion, power and IR drop.
+Liberty is typical only: setup, hold, insertion, power and IR drop. The
+power figure is the average over the testbench's workload run, in which no
+channel calibrates, so the table's ports stay closed; *Integration notes* in
+doc/ estimate the macro ports at the full hit rate with calibrating channels.
+
+### Power before and after
+
+| Part of the power, mW at tt_025C_1v80 | Base 1.1 | Base 1.2 | Double-hit 1.1 | Double-hit 1.2 |
+|---|---|---|---|---|
+| macros, fixed 5 mW each (limits) | 60.0 | 60.0 | 60.0 | 60.0 |
+| macros, Liberty (clock energy of 24 ports) | 66.9 | 10.3 | 67.0 | 10.7 |
+| clock network | 20.0 | 20.7 | 24.4 | 21.5 |
+| registers | 27.7 | 27.5 | 29.1 | 29.1 |
+| logic and buffers | 16.5 | 12.8 | 21.3 | 14.8 |
+| total | 191.1 | 131.4 | 201.8 | 136.0 |
+
+The rows are the sign-off power run's own groups (macro, clock, sequential,
+combinational); *Power* in the plan breaks release 1.1 down by unit and
+kind, and *Power recovery* in runs/ gives each step with its power, setup,
+hold and hold-buffer count.
 
 ## State
 
 Closed: the specification (*Interface of tdc_top* in doc/, with the metal
 and double-hit revisions in sections of their own), the reference model and
-testbench of all three builds, the RTL with 16 encoder lanes, constraints for
-func and shift, the floorplan from its channel budget, the designed clock tree
-with its insertion target, spare cells, the flow to a routed layout and GDS
-with no router violation, the metal-only change on the routed base,
-equivalence of each routed netlist with its RTL, crossings, scan chains,
-four-state and latency checks, IR drop, the hand-off views of all three
-builds, and the own checks' bad inputs planted by the sign-off command.
+testbench of all three builds (locked from release 1.2), the RTL with 16
+encoder lanes and a clock gate for each macro port, constraints for func and
+shift, the floorplan from its channel budget, the designed clock tree with
+its insertion target, spare cells, the flow to a routed layout and GDS with
+no router violation, the metal-only change on the routed base, equivalence
+of each routed netlist with its RTL, crossings, scan chains, four-state and
+latency checks, IR drop, the power goals of all three builds, the hand-off
+views of all three builds, and the own checks' bad inputs planted by the
+sign-off command.
 
 Open, as listed in tb/pending:
 
@@ -90,17 +116,30 @@ Open, as listed in tb/pending:
   11% to 19% of the die over capacity at global route, because the macros
   take 76% of that core and block met1 to met4. The outline is the smallest
   that the channel budget shows to route.
-- For the same reason utilization is 32.8% (spares included) against 52% in
-  the base and 35.6% against 56% in the double-hit revision.
-- The trial global route of the base still reports congested gcell edges,
-  which detailed routing absorbs.
+- For the same reason utilization is 33.9% (placed, spares included)
+  against 52% in the base and 37.0% against 56% in the double-hit revision.
+- The trial global route of the base reports 1,412 congested gcell edges and
+  -0.041 ns of setup with ideal clocks, on a lane 10 encoder path whose
+  register the placement put behind 0.14 pF of wire. Detailed routing
+  absorbs the congestion, and the repairs after the tree close the path
+  (+0.730 ns at sign-off). CI's trial-route gate passes on these rows only.
 
 Weaknesses that no limit fails:
 
+- The power figure rests on a workload that calibrates no channel, so the
+  table's ports, which a calibrating channel reads for every hit, never
+  open in it, and the histogram and FIFO ports open for 20% to 28% of the
+  cycles. At the full hit rate with calibrating channels the macro ports
+  alone would take about 37 mW more, an estimate from duty and energy that
+  no run measured (*Integration notes* in doc/).
+- 5,015 of the base's 12,439 registers still run on the free clock and take
+  24.2 of its 27.5 mW of register power. Gating the merger's entries saved
+  6.8 mW in a trial but brought the double-hit revision's setup to
+  +0.009 ns, and was left out (*Power recovery* in runs/).
 - The lane input registers are clocked at the mean arrival, so hold buffers
-  remain, most of them on the `fe_*` inputs: 1,464 in the base and 3,011 in
-  the double-hit revision, whose tree is 0.5 ns later (*Clock tree* in
-  runs/).
+  remain: 2,103 in the base, the largest share of them (812) on the lane
+  input registers behind the `fe_*` inputs, and 2,669 in the double-hit
+  revision.
 - The SRAMs' address and mask pins are held to 0.15 ns by the flow's run-time
   copy of the macro's Liberty and by the flow gate, since an SDC read by
   OpenSTA cannot put a slew limit on single pins. Sign-off holds them only to
@@ -108,19 +147,24 @@ Weaknesses that no limit fails:
 - Two mutants survive in each build: the answer data of a register write
   and a bit of `SKIP_COUNT` that is forced only where it is already 1. Both
   are equivalent at the pins by reasoning, not by proof (*Mutants* in tb/).
-  No drawn mutant fell in the new `ALL_CALIBRATED` logic; six hand-made
-  changes of it were each caught (*Metal revision* in tb/).
+  A mutant of a macro gate's enable alone would change power and not
+  function; none was drawn. No drawn mutant fell in the `ALL_CALIBRATED`
+  logic; six hand-made changes of it were each caught (*Metal revision* in
+  tb/).
 - The clock tree reaches the plan's insertion window only through the clock
-  buffers that the flow adds after the root buffer, because the builder's
-  depth follows the placement. The double-hit revision's tree sits near the
-  top of the window (*Release 1.1* in runs/).
-- The double-hit revision's setup margin fell from +0.711 ns in release 1.0
-  to +0.216 ns, on a group 3 path that ends in a hold buffer, with its tree
-  0.5 ns later than the base's.
+  buffers that the flow adds after the root buffer, and the builder's depth
+  follows the placement: the double-hit revision's tree came out 0.5 ns
+  deeper than the base's in release 1.1 and 0.05 ns deeper in release 1.2,
+  with no setting changed for it (*Power recovery* in runs/).
+- Clock gates whose clock pin the placement estimate gives a slow slew get a
+  buffer beside them after the tree is built (12 in the base, 39 in the
+  double-hit revision), so their branches come later than the builder
+  balanced them.
 - A used spare flop is a plain flop and leaves an unscanned register. Spare
-  reach is uneven: 90% of the cells of groups 0 and 3 lie within about
-  480 um of a spare gate, against 65 um at the register file
-  (`make spare-report`).
+  reach is uneven: 90% of the cells of groups 0 and 3 lie within 455 and
+  356 um of a spare gate in the base of release 1.2, against 103 um at the
+  register file, whose kits the metal revision draws on (`make
+  spare-report`).
 - The read-back of the timing models checks that every path of a small top
   is timed, not its slack, which is negative at the block's own budgets
   there (-2.46 ns setup at ss) since the top's clock is ideal.
@@ -129,10 +173,11 @@ Weaknesses that no limit fails:
   markers on the changed nets are judged there; the spliced layout is judged
   by the router's own check and by sign-off.
 
-The RTL of the base is frozen. The metal revision and the double-hit revision
-are patches in eco/ that make applies to copies of the RTL, model and
-testbench; the metal revision's gates are a list in eco/ that the flow's ECO
-stages map onto the spares of the routed base.
+The RTL of the base is frozen apart from the macro clock gates of release
+1.2, whose reason is the power breakdown in the plan. The metal revision and
+the double-hit revision are patches in eco/ that make applies to copies of
+the RTL, model and testbench; the metal revision's gates are a list in eco/
+that the flow's ECO stages map onto the spares of the routed base.
 
 ## Hand-off views
 
@@ -181,11 +226,11 @@ the project's sign-off. Results go under build/.
 |---|---|
 | doc/ | specification and plan, units, integration notes, design review |
 | rtl/ | RTL, one module per file |
-| model/, tb/ | reference model and testbench |
+| model/, tb/ | reference model and testbench (locked), the list of open items (tb/pending) |
 | eco/ | the metal and double-hit revisions: patches, the metal change's gates, make rules |
 | constraints/ | SDC for func and shift |
 | flow/, scripts/ | layout stages, the metal-only change's stages, views and own layout checks |
 | tests/ | own checks: scan shift, four-state run, latency; bad inputs in tests/cases/ and tests/faults/ |
 | tools/ | make include and scripts that name the tools |
-| signoff/ | sign-off configurations of the three builds, their planted faults, locked limits, pending list |
+| signoff/ | sign-off configurations of the three builds, their planted faults, locked limits by level |
 | runs/ | table of runs and run records |
