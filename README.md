@@ -208,6 +208,7 @@ how a metal-only change is made and checked.
     make eq             # equivalence of the routed netlist with the RTL
     make views          # hand-off views; make views-check reads them back
     make spare-report   # free spare gates within reach of each unit
+    make power-report   # a sign-off power run by unit and kind, port duty, free-clocked registers
     make metal-layout   # the metal revision on the routed base
     make metal-compare  # what the metal-only change moved
     make metal-eq       # its equivalence with the patched RTL
