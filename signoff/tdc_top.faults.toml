@@ -41,6 +41,13 @@ build = "cp tests/cases/tdc_sram_512x32_enable_unreset.v rtl/tdc_sram_512x32.v"
 command = "make xprop-check XPROP_NETLIST="
 says = "xprop-check: macro clock"
 
+# macro port clocks on the workload run
+[[fault]]
+name = "gate_enable_tied_high"
+build = "cp tests/cases/tdc_sram_512x32_gate_open.v rtl/tdc_sram_512x32.v"
+command = "make gate-check GATE_DESIGN=design.json"
+says = "gate-check: FAIL, 12 of 24 pins"
+
 # floorplan check on the placed design
 # The make targets of the layout checks would remake the layout in the copy,
 # so their scripts run directly, with the variables of the Makefile rules.
