@@ -39,7 +39,9 @@ set_keep_hierarchy -all -across
 read_verilog -top tdc_top [lsort [glob $rtl_dir/*.v]]
 link_design tdc_top
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The 125 MHz grade reads its own func SDC, which sources the base's.
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # instantiated clock gates
 set_dont_touch [get_cells -hierarchical *u_cell]

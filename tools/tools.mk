@@ -1,10 +1,11 @@
 SYNTHESIS := gatesyn
 LAYOUT_TOOL := laypnr -threads 8 -exit
 
-# synthesis of the RTL folder $(1) into $(2)/tdc_top.v
+# synthesis of the RTL folder $(1) into $(2)/tdc_top.v, with the func SDC
+# $(3) where one is given
 define synthesize
 	@mkdir -p $(2)
-	SYNTH_RTL_DIR=$(1) SYNTH_OUT_DIR=$(2) $(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	SYNTH_RTL_DIR=$(1) SYNTH_OUT_DIR=$(2) SYNTH_SDC=$(or $(3),constraints/func.sdc) $(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	@grep 'FLOW-040' $(2)/synth.log
 endef
 
@@ -31,6 +32,6 @@ $(VIEWS)/tdc_top_%.lib $(VIEWS)/tdc_top_%.spef: flow/timing_view.tcl $(LAYOUT)/m
 	VIEW_CORNER=$* $(LAYOUT_TOOL) -log $(LAYOUT)/view_$*.log flow/timing_view.tcl > /dev/null 2>&1 || { grep -i 'error' $(LAYOUT)/view_$*.log | tail -5; exit 1; }
 	@grep '^timing view' $(LAYOUT)/view_$*.log
 
-$(VIEWS)/tdc_top_%.sdc: flow/mode_sdc.tcl constraints/%.sdc $(LAYOUT)/final.def $(KIT)
+$(VIEWS)/tdc_top_%.sdc: flow/mode_sdc.tcl constraints/%.sdc $(FUNC_SDC) $(LAYOUT)/final.def $(KIT)
 	@mkdir -p $(VIEWS)
 	VIEW_MODE=$* $(LAYOUT_TOOL) -log $(LAYOUT)/view_$*.log flow/mode_sdc.tcl > /dev/null 2>&1 || { grep -i 'error' $(LAYOUT)/view_$*.log | tail -5; exit 1; }
