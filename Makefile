@@ -9,6 +9,11 @@ export LAYOUT_DIR := $(LAYOUT)
 export NETLIST
 export BASE_DEF
 export TARGET_UTILIZATION
+# The 125 MHz grade names its own func SDC and settings (eco/fast.mk).
+FUNC_SDC ?= constraints/func.sdc
+FLOW_GRADE ?=
+export FUNC_SDC
+export FLOW_GRADE
 VIEWS := $(LAYOUT)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 STAGES := 1_floorplan 2_scan_swap 3_tapcell 4_pdn 5_global_place 6_scan_stitch 7_repair 8_detail_place 9_global_route \
@@ -50,7 +55,8 @@ build/kit/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib Makefile
 
 # stage inputs
 KIT := build/kit/$(SRAM).lef build/kit/$(SRAM).lib
-FLOW := flow/settings.tcl constraints/func.sdc $(wildcard tools/layout_hooks.tcl)
+FLOW := flow/settings.tcl $(sort constraints/func.sdc $(FUNC_SDC)) $(if $(FLOW_GRADE),flow/settings_$(FLOW_GRADE).tcl) \
+    $(wildcard tools/layout_hooks.tcl)
 INPUTS_synth := tools/synth.tcl constraints/func.sdc $(RTL) $(KIT)
 INPUTS_1_floorplan := flow/floorplan.tcl $(NETLIST) $(FLOW) $(KIT)
 INPUTS_2_scan_swap := flow/scan_swap.tcl $(LAYOUT)/1_floorplan.def $(FLOW)
@@ -133,9 +139,9 @@ $(VIEWS)/tdc_top.lef: $(LAYOUT)/abstract.lef
 	awk '/^  OBS/ { obs = 1 } obs && /LAYER met5 ;/ { skip = 1; next } \
 	    skip && /RECT/ { next } { skip = 0; print } /^  END$$/ { obs = 0 }' $< > $@
 
-$(LAYOUT)/model_func.sdc: constraints/func.sdc
+$(LAYOUT)/model_func.sdc: $(FUNC_SDC) constraints/func.sdc
 	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+	{ grep '^set ::clk_core_period' $(FUNC_SDC) || true; sed '/set_driving_cell/d' constraints/func.sdc; } > $@
 
 # read-back of the views
 # The abstract and each timing model are placed as a macro in a small top,
@@ -152,7 +158,7 @@ $(LAYOUT)/views_check.log: views scripts/check_macro_views.tcl scripts/check_par
 	@mv $@.tmp $@
 
 # clock insertion and skew at each corner and mode
-$(LAYOUT)/clock_report.log: scripts/clock_report.tcl $(LAYOUT)/final.def constraints/func.sdc constraints/shift.sdc $(KIT)
+$(LAYOUT)/clock_report.log: scripts/clock_report.tcl $(LAYOUT)/final.def $(FUNC_SDC) constraints/func.sdc constraints/shift.sdc $(KIT)
 	@rm -f $@.tmp
 	@for corner in slow typ fast; do for mode in func shift; do \
 	    CLOCK_DEF=$(LAYOUT)/final.def CLOCK_CORNER=$$corner CLOCK_MODE=$$mode openroad -exit scripts/clock_report.tcl >> $@.tmp 2>&1 || status=1; \
@@ -228,3 +234,4 @@ signoff: $(LAYOUT)/final.gds
 
 include eco/drop.mk
 include eco/metal.mk
+include eco/fast.mk

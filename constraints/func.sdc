@@ -1,7 +1,12 @@
 set_units -time ns -capacitance pF
 
 # clocks
-create_clock -name clk_core -period 10.0 [get_ports clk_core]
+# The 125 MHz grade sets ::clk_core_period to 8.0 before reading this file.
+set core_period 10.0
+if {[info exists ::clk_core_period]} {
+    set core_period $::clk_core_period
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.3 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -54,7 +59,7 @@ set_output_delay {*}$axi_edge -min 0.0 $axi_outputs
 
 # scan ports
 # Chains 0 to 14 run on clk_core and chain 15 on clk_axi. The budget is a
-# quarter of the period each way, as in shift mode.
+# quarter of the 100 MHz period each way, in the 125 MHz grade too.
 set core_scan_in [get_ports {scan_in[14:0]}]
 set core_scan_out [get_ports {scan_out[14:0]}]
 set_input_delay {*}$core_edge -max 2.5 $core_scan_in
@@ -69,7 +74,7 @@ set_output_delay {*}$axi_edge -min 0.0 [get_ports {scan_out[15]}]
 # resets
 # rst_core_n and rst_axi_n are asynchronous. They reach their synchronizers
 # (and in test mode every register), so they are bounded by one core period.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
 # asynchronous reset inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
 # The slave's core_release clears the core's reset synchronizer, and the
@@ -77,9 +82,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
 # are bounded like the pins.
 set core_release [get_cells {u_axi.core_release*}]
 set core_reset [get_cells {u_core_reset.second_stage*}]
-set_max_delay 10.0 -ignore_clock_latency -from $core_release -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $core_release -to [get_clocks clk_core]
 set_false_path -hold -from $core_release -to [get_clocks clk_core]
-set_max_delay 10.0 -ignore_clock_latency -from $core_reset -to [get_clocks clk_axi]
+set_max_delay $core_period -ignore_clock_latency -from $core_reset -to [get_clocks clk_axi]
 set_false_path -hold -from $core_reset -to [get_clocks clk_axi]
 
 # clock domain crossings
@@ -89,10 +94,10 @@ set_false_path -hold -from $core_reset -to [get_clocks clk_axi]
 set axi_request [get_cells {u_axi.request*}]
 set core_answer [get_cells {u_regfile.ack*}]
 # request level and request data into the core
-set_max_delay 10.0 -ignore_clock_latency -from $axi_request -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $axi_request -to [get_clocks clk_core]
 # request registers have no hold relation to clk_core
 set_false_path -hold -from $axi_request -to [get_clocks clk_core]
 # acknowledge level and answer data into the axi side
-set_max_delay 10.0 -ignore_clock_latency -from $core_answer -to [get_clocks clk_axi]
+set_max_delay $core_period -ignore_clock_latency -from $core_answer -to [get_clocks clk_axi]
 # answer registers have no hold relation to clk_axi
 set_false_path -hold -from $core_answer -to [get_clocks clk_axi]

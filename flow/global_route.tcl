@@ -18,7 +18,7 @@ save_stage 9_global_route
 # functional timing
 # Reported with the test pins held low, as sign-off times the func mode.
 set ::scan_pins_free 0
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -fields {fanout slew cap} -digits 3 > $layout_dir/9_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $layout_dir/9_hold.rpt

@@ -10,5 +10,10 @@ read_db $layout_dir/final.odb
 # The port delays refer to a register at the mean clock arrival, which the
 # written file names, so the sign-off's SDC procedures are not needed to read it.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# The 125 MHz grade has a func SDC of its own.
+set sdc_file constraints/$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+    set sdc_file $::env(FUNC_SDC)
+}
+read_sdc $sdc_file
 write_sdc -digits 4 $layout_dir/views/tdc_top_$mode.sdc

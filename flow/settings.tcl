@@ -4,6 +4,10 @@ set sram sky130_sram_2kbyte_1rw1r_32x512_8
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 file mkdir $layout_dir
 
+# constraints
+# The 125 MHz grade has a func SDC of its own.
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+
 # timing corners
 # Setup is repaired at the slow corner and hold at the fast one. The SRAM
 # has a typical view only, which serves both, in a run-time copy without the
@@ -138,9 +142,9 @@ proc is_buffer {master_name} {
 }
 
 proc read_constraints {} {
-    global platform
+    global platform func_sdc
     set ::scan_pins_free 1
-    read_sdc constraints/func.sdc
+    read_sdc $func_sdc
     source $platform/setRC.tcl
     if {[file exists tools/layout_hooks.tcl]} {
         source tools/layout_hooks.tcl
@@ -166,4 +170,11 @@ proc save_stage {name} {
     global layout_dir
     write_db $layout_dir/$name.odb
     write_def $layout_dir/$name.def
+}
+
+# speed grade
+# A grade's own settings for placement, tree and repair follow the base's
+# and replace them.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source flow/settings_$::env(FLOW_GRADE).tcl
 }

@@ -31,7 +31,12 @@ read_liberty build/kit/$sram.lib
 read_def $def_file
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# The 125 MHz grade has a func SDC of its own.
+set sdc_file constraints/$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+    set sdc_file $::env(FUNC_SDC)
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # parasitics
