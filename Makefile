@@ -16,8 +16,12 @@ export FUNC_SDC
 export FLOW_GRADE
 VIEWS := $(LAYOUT)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# A build with TIMING_ECO set repairs the last setup misses on the routed
+# layout in a stage of its own.
+TIMING_ECO ?=
 STAGES := 1_floorplan 2_scan_swap 3_tapcell 4_pdn 5_global_place 6_scan_stitch 7_repair 8_detail_place 9_global_route \
-	10_clock_tree 11_tree_repair 12_route_guides 13_detail_route 14_antennas 15_fill
+	10_clock_tree 11_tree_repair 12_route_guides 13_detail_route 14_antennas 15_fill $(if $(TIMING_ECO),16_timing_eco)
+export LAST_STAGE := $(lastword $(STAGES))
 
 .PHONY: synth floorplan place grt cts route final gds views views-check clock_report check picture clean FORCE
 
@@ -73,7 +77,8 @@ INPUTS_12_route_guides := flow/route_guides.tcl $(LAYOUT)/11_tree_repair.def $(F
 INPUTS_13_detail_route := flow/detail_route.tcl $(LAYOUT)/12_route_guides.def $(FLOW)
 INPUTS_14_antennas := flow/antennas.tcl $(LAYOUT)/13_detail_route.def $(FLOW)
 INPUTS_15_fill := flow/fill.tcl $(LAYOUT)/14_antennas.def $(FLOW)
-INPUTS_final := flow/final.tcl $(LAYOUT)/15_fill.def $(FLOW)
+INPUTS_16_timing_eco := flow/timing_eco.tcl $(LAYOUT)/15_fill.def $(FLOW)
+INPUTS_final := flow/final.tcl $(LAYOUT)/$(LAST_STAGE).def $(FLOW)
 
 # content stamps
 # Each stamp holds the sums of its stage's inputs and is rewritten only when
@@ -217,19 +222,20 @@ eq: $(EQ_DIR)/pass
 gate: $(LAYOUT)/9_global_route.def $(LAYOUT)/final.def
 	python3 scripts/flow_gate.py
 
-ci: bench grt check early final layout eq gate scan-check xprop-check latency-check drop-check drop-bench drop-latency \
-	metal-ci metal-compare metal-eq
+ci: bench grt check early final layout eq gate scan-check xprop-check latency-check gate-check drop-check drop-bench \
+	drop-latency metal-ci metal-compare metal-eq fast-ci
 
 # full sign-off and the own checks, outside CI
 .PHONY: signoff
-# The base, its metal revision and the double-hit revision each get the
-# sign-off command and the own checks. The own checks and views come first,
-# since the faults that sign-off plants act on their inputs.
+# The base, its metal revision, the double-hit revision and the 125 MHz
+# grade each get the sign-off command and the own checks. The own checks and
+# views come first, since the faults that sign-off plants act on their inputs.
 signoff: $(LAYOUT)/final.gds
-	$(MAKE) -k clock_report check scan-check xprop-check latency-check views views-check; status=$$?; \
+	$(MAKE) -k clock_report check scan-check xprop-check latency-check gate-check views views-check; status=$$?; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) signoff-metal || status=1; \
 	$(MAKE) signoff-drop || status=1; \
+	$(MAKE) signoff-fast || status=1; \
 	exit $$status
 
 include eco/drop.mk

@@ -110,5 +110,5 @@ drop-latency: $(DROP)/rtl/patched $(DROP)/tests/patched
 .PHONY: signoff-drop
 signoff-drop: drop-layout $(DROP)/tb/patched
 	signoff run signoff/tdc_top_dh.toml --out build/signoff/tdc_top_dh; status=$$?; \
-	$(MAKE) -k drop-check drop-bench drop-latency || status=1; \
+	$(MAKE) -k drop-check drop-bench drop-latency gate-check GATE_DESIGN=eco/design.json || status=1; \
 	exit $$status

@@ -112,7 +112,7 @@ metal-eq: $(METAL)/rtl/patched
 # checks are the base's.
 signoff-metal: metal-layout metal-synth $(METAL)/tb/patched
 	signoff run signoff/tdc_top_eco.toml --out build/signoff/tdc_top_eco; status=$$?; \
-	$(MAKE) -k metal-compare metal-eq metal-views metal-bench || status=1; \
+	$(MAKE) -k metal-compare metal-eq metal-views metal-bench gate-check GATE_DESIGN=eco/metal_design.json || status=1; \
 	$(MAKE) -k scan-check latency-check xprop-check CHECK_NETLIST=$(METAL)/layout/final.def || status=1; \
 	exit $$status
 

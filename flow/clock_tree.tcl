@@ -58,6 +58,76 @@ foreach cell [get_cells -hierarchical *u_cell] {
 detailed_placement
 estimate_parasitics -placement
 
+# macro clock pins
+# The SRAMs' clock pins lie at the far end of the wire into the macro, and a
+# leaf in the crowded channels may stand far from them. Each pin gets a
+# buffer of its own beside it, clear of the halo.
+proc buffer_macro_clock_pins {} {
+    global dbu clock_root_cell
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {![[[$db_pin getInst] getMaster] isBlock]} {
+            continue
+        }
+        set box [$db_pin getBBox]
+        lassign [legal_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
+        set name [string map {\\ "" . _ / _ [ _ ] _} [get_full_name $pin]]
+        insert_buffer -buffer_cell $clock_root_cell -load_pins $pin -location [list $x $y] \
+            -buffer_name ${name}_buffer -net_name ${name}_clock
+        incr count
+    }
+    puts "clock tree: $count macro clock pins with a buffer beside them"
+}
+
+# clock gates' clock pins
+# The builder clusters each gate, which stands at the middle of its
+# registers, with the nearest sinks of the tree, and a leaf that takes
+# several gates spread over a unit has long wires. The clock-pin slew limit
+# holds at the gates too, so a gate whose pin is slower than the bound gets
+# a buffer of its own beside it, every gate when the bound is negative. The
+# slews of every gate's pin are printed, so that the bound can be read
+# against the routed slews.
+proc feed_clock_gates {bound} {
+    global dbu clock_gate_feed_cell
+    set count 0
+    set slews {}
+    foreach cell [get_cells -hierarchical *u_cell] {
+        if {![string match sky130_fd_sc_hd__sdlclkp_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+            continue
+        }
+        set pin [get_pins -of_objects $cell -filter "name == CLK"]
+        set slew [get_property $pin slew_max]
+        lappend slews $slew
+        if {$bound >= 0 && $slew <= $bound} {
+            continue
+        }
+        set box [[sta::sta_to_db_inst $cell] getBBox]
+        lassign [legal_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
+        set name [string map {\\ "" . _ / _ [ _ ] _} [get_full_name $cell]]
+        unset_dont_touch $cell
+        insert_buffer -buffer_cell $clock_gate_feed_cell -load_pins $pin -location [list $x $y] \
+            -buffer_name ${name}_feed -net_name ${name}_clock
+        set_dont_touch $cell
+        incr count
+    }
+    set slews [lsort -real $slews]
+    puts [format "clock tree: %d clock gates, clock-pin slew at the slow corner from %.3f to %.3f ns, median %.3f ns; %d get a buffer beside them" \
+        [llength $slews] [lindex $slews 0] [lindex $slews end] [lindex $slews [expr {[llength $slews] / 2}]] $count]
+}
+
+# clock buffers ahead of the tree
+# The grade builds its tree with the macro pin buffers and a feed buffer
+# beside every gate in place, so that the builder balances their branches.
+if {$clock_buffers_before_tree} {
+    buffer_macro_clock_pins
+    feed_clock_gates -1
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # root buffer at each clock pin
 proc root_buffer {clock} {
     global block dbu clock_root_cell
@@ -80,25 +150,36 @@ root_buffer clk_axi
 # is for the slow corner and leaves room under the limit at the typical one.
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 
-# macro clock pins
-# The SRAMs' clock pins lie at the far end of the wire into the macro, and a
-# leaf in the crowded channels may stand far from them. Each pin gets a
-# buffer of its own beside it, clear of the halo.
-set macro_pin_count 0
-foreach pin [all_registers -clock_pins] {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {![[[$db_pin getInst] getMaster] isBlock]} {
-        continue
-    }
-    set box [$db_pin getBBox]
-    lassign [legal_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
-    set name [string map {\\ "" . _ / _ [ _ ] _} [get_full_name $pin]]
-    insert_buffer -buffer_cell $clock_root_cell -load_pins $pin -location [list $x $y] \
-        -buffer_name ${name}_buffer -net_name ${name}_clock
-    incr macro_pin_count
+if {!$clock_buffers_before_tree} {
+    buffer_macro_clock_pins
 }
-puts "clock tree: $macro_pin_count macro clock pins with a buffer beside them"
+
+# late registers
+# Their clock pins on each leaf net move behind a buffer of their own, one
+# buffer later than the rest of the leaf.
+set late_pins {}
+foreach pattern $clock_late_registers {
+    foreach cell [get_cells -quiet $pattern] {
+        lappend late_pins {*}[get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    }
+}
+set late_nets {}
+foreach pin $late_pins {
+    dict lappend late_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pins} $late_nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    lassign [legal_point [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] x y
+    insert_buffer -buffer_cell $clock_late_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name late_clock_buffer -net_name late_clock
+}
+puts "clock tree: [llength $late_pins] late registers behind [dict size $late_nets] buffers"
 
 # small gated clocks
 # A gate with few registers can be left driving them straight, which leaves
@@ -113,6 +194,7 @@ foreach cell [get_cells -hierarchical *u_cell] {
     if {[llength [lsearch -all -inline [lmap pin $loads {get_property $pin is_register_clock}] 0]]} {
         continue
     }
+    unset_dont_touch $cell
     insert_buffer -buffer_cell $clock_root_cell -net [get_nets -of_objects $gated_pin] \
         -buffer_name gated_clock_buffer -net_name gated_clock
     incr count
@@ -135,39 +217,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# clock gates' clock pins
-# The builder clusters each gate, which stands at the middle of its
-# registers, with the nearest sinks of the tree, and a leaf that takes
-# several gates spread over a unit has long wires. The clock-pin slew limit
-# holds at the gates too, so a gate whose pin the estimate gives a slow
-# slew gets a buffer of its own beside it. The slews of every gate's pin
-# are printed, so that the bound can be read against the routed slews.
-set gate_feeds 0
-set gate_slews {}
-foreach cell [get_cells -hierarchical *u_cell] {
-    if {![string match sky130_fd_sc_hd__sdlclkp_* [get_property [get_lib_cells -of_objects $cell] name]]} {
-        continue
-    }
-    set pin [get_pins -of_objects $cell -filter "name == CLK"]
-    set slew [get_property $pin slew_max]
-    lappend gate_slews $slew
-    if {$slew <= $clock_gate_pin_slew} {
-        continue
-    }
-    set box [[sta::sta_to_db_inst $cell] getBBox]
-    lassign [legal_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
-    set name [string map {\\ "" . _ / _ [ _ ] _} [get_full_name $cell]]
-    unset_dont_touch $cell
-    insert_buffer -buffer_cell $clock_gate_feed_cell -load_pins $pin -location [list $x $y] \
-        -buffer_name ${name}_feed -net_name ${name}_clock
-    set_dont_touch $cell
-    incr gate_feeds
-}
-set gate_slews [lsort -real $gate_slews]
-puts [format "clock tree: %d clock gates, clock-pin slew at the slow corner from %.3f to %.3f ns, median %.3f ns; %d over %.2f ns get a buffer beside them" \
-    [llength $gate_slews] [lindex $gate_slews 0] [lindex $gate_slews end] [lindex $gate_slews [expr {[llength $gate_slews] / 2}]] \
-    $gate_feeds $clock_gate_pin_slew]
+# slow clock-gate pins
+feed_clock_gates $clock_gate_pin_slew
 estimate_parasitics -placement
 
 # insertion target

@@ -11,7 +11,7 @@ if {[info exists ::env(FINAL_DEF)]} {
     set_dont_use $dont_use_cells
     read_constraints
 } else {
-    open_stage 15_fill
+    open_stage [expr {[info exists ::env(LAST_STAGE)] ? $::env(LAST_STAGE) : "15_fill"}]
 }
 
 # final views

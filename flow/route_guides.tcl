@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 report_corners
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -spare_tight_limits
-repair_timing -setup
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

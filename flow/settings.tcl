@@ -44,11 +44,17 @@ set min_clock_layer met3
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_insertion_target 4.25
+# Registers that take a late input port are clocked through one more
+# buffer than their leaf gives them.
+set clock_late_registers {}
+set clock_late_cell sky130_fd_sc_hd__clkbuf_4
 set clock_lift_limit 16
 # A clock gate whose clock pin the placement estimate gives a slower slew
 # than this at the slow corner gets a buffer of its own beside it.
 set clock_gate_pin_slew 0.20
 set clock_gate_feed_cell sky130_fd_sc_hd__clkbuf_4
+# Macro pin buffers and gate feeds go in after the tree, or ahead of it.
+set clock_buffers_before_tree 0
 
 # spare cells
 # Kits go to the control logic where late fixes land, several round the
@@ -87,12 +93,20 @@ set port_buffer_cell sky130_fd_sc_hd__buf_2
 
 # repair after the tree
 set hold_margin 0.15
+# Setup is repaired to this margin after the tree, since extraction of the
+# routed layout reads the longest paths slower than the estimates that
+# repair works from.
+set setup_margin 0.0
 # Repair on the global routes keeps this share of each slew and
 # capacitance limit in hand for the detours of detailed routing, the
 # antenna repair's second route and the higher slews of sign-off's
 # extraction (about 9% over the flow's on one net of release 1.2).
 set repair_slew_margin 20
 set repair_cap_margin 10
+
+# timing repair on the routed layout
+# Hold is repaired there only where it misses, by this margin.
+set eco_hold_margin 0.02
 
 # routing
 # Detailed routing is bounded by its iterations, since the router does not
@@ -156,6 +170,15 @@ proc open_stage {name} {
     read_db $layout_dir/$name.odb
     set_dont_use $dont_use_cells
     read_constraints
+}
+
+proc repair_setup {} {
+    global setup_margin
+    if {$setup_margin > 0} {
+        repair_timing -setup -setup_margin $setup_margin
+    } else {
+        repair_timing -setup
+    }
 }
 
 proc report_corners {} {

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 repair_design
 
 # setup at the slow corner, hold at the fast one
-repair_timing -setup
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -33,6 +33,8 @@ if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
     read_spef $::env(TIMING_SPEF)
 } else {
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $corner_rc $corner].calibre
+    write_spef ${out_prefix}.spef
+    read_spef ${out_prefix}.spef
 }
 
 puts [format "grade timing %s %s: setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns" $mode $corner \
