@@ -68,11 +68,10 @@ fast-ci: $(FAST)/rtl/patched
 	signoff run signoff/tdc_top_fast.toml --early $(FAST)/layout/8_detail_place.def --out build/signoff/tdc_top_fast_early
 
 # sign-off of the grade, with its own configuration and checks
-# The grade has the base's RTL, so the RTL runs of the latency and four-state
-# checks are the base's.
+# The RTL runs of the latency and four-state checks take the grade's copy.
 signoff-fast: $(FAST)/synth/tdc_top.v build/layout/final.def
 	$(MAKE) -k $(FAST_LAYOUT) gds check clock_report views views-check; status=$$?; \
 	signoff run signoff/tdc_top_fast.toml --out build/signoff/tdc_top_fast || status=1; \
-	$(MAKE) -k scan-check latency-check xprop-check CHECK_NETLIST=$(FAST)/layout/final.def || status=1; \
+	$(MAKE) -k scan-check latency-check xprop-check CHECK_NETLIST=$(FAST)/layout/final.def CHECK_RTL=$(FAST)/rtl || status=1; \
 	$(MAKE) -k gate-check GATE_DESIGN=eco/fast_design.json fast-eq || status=1; \
 	exit $$status

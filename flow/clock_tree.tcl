@@ -154,33 +154,6 @@ if {!$clock_buffers_before_tree} {
     buffer_macro_clock_pins
 }
 
-# late registers
-# Their clock pins on each leaf net move behind a buffer of their own, one
-# buffer later than the rest of the leaf.
-set late_pins {}
-foreach pattern $clock_late_registers {
-    foreach cell [get_cells -quiet $pattern] {
-        lappend late_pins {*}[get_pins -quiet -of_objects $cell -filter "name == CLK"]
-    }
-}
-set late_nets {}
-foreach pin $late_pins {
-    dict lappend late_nets [get_full_name [get_nets -of_objects $pin]] $pin
-}
-dict for {net pins} $late_nets {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-        set box [[sta::sta_to_db_pin $pin] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    }
-    lassign [legal_point [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] x y
-    insert_buffer -buffer_cell $clock_late_cell -load_pins $pins -location [list $x $y] \
-        -buffer_name late_clock_buffer -net_name late_clock
-}
-puts "clock tree: [llength $late_pins] late registers behind [dict size $late_nets] buffers"
-
 # small gated clocks
 # A gate with few registers can be left driving them straight, which leaves
 # its net without a tree. Each such net gets one buffer.

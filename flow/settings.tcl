@@ -44,10 +44,6 @@ set min_clock_layer met3
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_insertion_target 4.25
-# Registers that take a late input port are clocked through one more
-# buffer than their leaf gives them.
-set clock_late_registers {}
-set clock_late_cell sky130_fd_sc_hd__clkbuf_4
 set clock_lift_limit 16
 # A clock gate whose clock pin the placement estimate gives a slower slew
 # than this at the slow corner gets a buffer of its own beside it.

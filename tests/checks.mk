@@ -1,6 +1,9 @@
 # own checks on the netlist or DEF in CHECK_NETLIST, the routed one by default
 CHECK_NETLIST ?= build/layout/final.def
 SCAN_NETLIST ?= $(CHECK_NETLIST)
+# RTL folder of the latency and four-state runs, a patched copy for a grade
+CHECK_RTL ?= rtl
+export CHECK_RTL
 LATENCY_NETLIST ?= $(CHECK_NETLIST)
 LATENCY_BOUND ?= 12
 

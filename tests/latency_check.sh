@@ -25,9 +25,9 @@ fi
 status=0
 for design in $designs; do
     if [ "$design" = rtl ]; then
-        sources="$(grep '^rtl/' tb/files.f)"
+        sources="$(grep '^rtl/' tb/files.f | sed "s#^rtl/#${CHECK_RTL:-rtl}/#")"
         options="-DUNIT_DELAY="
-        label="RTL"
+        label="RTL in ${CHECK_RTL:-rtl}"
     else
         sources=$netlist
         options="-DNETLIST -DUNIT_DELAY=#1"

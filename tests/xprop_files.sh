@@ -14,14 +14,16 @@ fail() {
     exit 1
 }
 
+# The RTL comes from CHECK_RTL, a patched copy for a revision or grade.
 # A case file replaces the RTL file of the module that it declares.
-rtl=$(grep '^rtl/' tb/files.f)
+folder=${CHECK_RTL:-rtl}
+rtl=$(grep '^rtl/' tb/files.f | sed "s#^rtl/#$folder/#")
 for case_file in $cases; do
     [ -f "$case_file" ] || fail "no case file $case_file"
     module=$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' "$case_file" | head -1)
-    echo "$rtl" | grep -qx "rtl/$module.v" || fail "$case_file replaces no RTL file"
-    rtl=$(echo "$rtl" | sed "s#^rtl/$module.v\$#$case_file#")
-    echo "xprop-check: rtl/$module.v replaced by $case_file"
+    echo "$rtl" | grep -qx "$folder/$module.v" || fail "$case_file replaces no RTL file"
+    rtl=$(echo "$rtl" | sed "s#^$folder/$module.v\$#$case_file#")
+    echo "xprop-check: $folder/$module.v replaced by $case_file"
 done
 
 models="tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
