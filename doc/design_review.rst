@@ -480,3 +480,65 @@ goals that they serve.
        reset, and the scan run counts every macro clock pin's edges in
        shift.
      - ``macro_enable_unreset`` and ``macro_gate_closed_in_shift`` faults
+
+Review of the speed grade
+-------------------------
+
+Cases worked against the plan of the 125 MHz grade of release 1.3 before
+its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan's reset text named an asynchronously asserting core-reset
+       flag in the AXI slave. A slave that took such a flag straight into
+       its accept logic would meet a metastable input at every core reset,
+       and the shorter core period would make that more likely.
+     - low
+     - None in the design, which takes ``rst_core_n`` through
+       ``u_core_pin_sync`` and the core's reset state through
+       ``u_core_state_sync``, and stops taking accesses before
+       ``core_release`` resets the core. The plan's text now names these.
+     - sign-off crossings check of every build; ``+test=reset``,
+       ``reset_transfer`` and ``reset_assert`` (resets in mid-traffic and at
+       every ``clk_axi`` offset round an access), run at 8.0 ns for the grade
+   * - S2
+     - An ungated port costs about 3.45 mW at 125 MHz, so a build whose four
+       histogram write gates never close gives about 159.2 mW against the
+       grade's 160 mW (139.3 mW against the base's 140 mW). The power goals
+       pass it.
+     - medium
+     - An own check counts the rising edges at each of the 24 macro clock
+       pins on each build's workload run and fails a pin with more edges
+       than cycles in which the macro samples its select low.
+     - ``make gate-check`` on all four builds in ``make signoff``; the
+       ``gate_enable_tied_high`` fault of each configuration
+   * - S3
+     - A second register in the first-edge encoder would move every hit one
+       cycle against the clear sweep and the FIFO's freed slot. The locked
+       model then counts or drops a different hit on a design that is
+       correct at its own latency.
+     - medium
+     - Every stage keeps its base cycle and the spare cycles of the latency
+       bound stay unused. The grade's one RTL change, the skid word's load in
+       the merger, moves no logic across a register and changes only the
+       content of the skid register while it is empty.
+     - the locked testbench at 8.0 ns on the grade's RTL and netlists;
+       latency check (9 cycles, as the base)
+   * - S4
+     - A grade floorplan at another density would move the north pins by up
+       to 29 um while keeping them on the north edge, which the floorplan
+       check passes.
+     - medium
+     - The grade runs the base's floorplan scripts, and its sign-off
+       configuration holds ports, pins, pin order and outline to the base's
+       routed layout.
+     - the [frozen] table of ``signoff/tdc_top_fast.toml``; the
+       ``base_macro_moved`` fault of the grade

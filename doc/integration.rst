@@ -21,21 +21,22 @@ resets, ``scan_en``, ``test_mode`` and the scan ports are on the south edge at
 fixed places: ``clk_core`` at the middle, the AXI ports, ``clk_axi``, the
 resets, the test pins and chain 15 on either side of it at a pitch of 4.6 um
 in name order, and each core chain's ``scan_in`` and ``scan_out`` under the
-fifteenth of the core that its flops fill. Both revisions keep the same pins,
-pin order and outline, which their sign-off checks.
+fifteenth of the core that its flops fill. Both revisions and the 125 MHz
+grade keep the same pins, pin order and outline, which their sign-off checks.
 
 Clocks
 ------
 
-``clk_core`` (100 MHz) and ``clk_axi`` (50 MHz) are asynchronous. In scan
+``clk_core`` (100 MHz, 125 MHz in the grade) and ``clk_axi`` (50 MHz) are
+asynchronous. In scan
 shift the tester drives both at 25 MHz with ``scan_en`` and ``test_mode``
 high.
 
 The port budgets count from the mean arrival of ``clk_core`` at the block's
 registers, not from the clock pin. The chip must therefore clock the front end
 and the serializer in step with that arrival. Both revisions hold the mean
-insertion delay of ``clk_core`` inside this window, which is the latency to
-give the block's clock in chip-level timing.
+insertion delay of ``clk_core`` inside this window, and so does the grade,
+which is the latency to give the block's clock in chip-level timing.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +243,55 @@ again on the base of release 1.2 by the same stage, it takes 37 spare gates:
 24 of the 120 free round the register file and 13 drive-4 inverters beside
 the ``CALIBRATED`` registers, so that the kits round the register file have
 96 free gates left.
+
+125 MHz grade
+-------------
+
+``tdc_top_fast`` is the base's function at a ``clk_core`` of 125 MHz, in the
+same outline with the same pins, pin order and macro placement, so either
+grade fits the same place on the chip. Its RTL differs from the base's only
+in when the merger loads its skid word, which nothing at the ports can see,
+and its registers and ``ID`` are the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Base
+     - 125 MHz grade
+   * - ``clk_core`` in func
+     - 100 MHz
+     - 125 MHz
+   * - port budgets (``fe_*``, ``ro_*``, ``s_axi_*``)
+     - 3.5, 5.0 and 9.0 ns from the mean arrival
+     - the same
+   * - mean insertion window of ``clk_core``
+     - 4.1 to 5.0 ns at ss, 2.3 to 2.8 at tt, 1.5 to 1.8 at ff
+     - the same
+   * - reset pins and register handshake
+     - bounded by 10 ns
+     - bounded by 8.0 ns
+   * - sign-off configuration
+     - ``signoff/tdc_top.toml``
+     - ``signoff/tdc_top_fast.toml``
+   * - layout and views
+     - ``build/layout``, ``build/layout/views``
+     - ``build/fast/layout``, ``build/fast/layout/views``
+   * - func constraints
+     - ``constraints/func.sdc``
+     - ``constraints/func_fast.sdc`` (the base's file at 8.0 ns)
+
+The views of both grades name the cell ``tdc_top``, with the same pins and
+file names, so a chip takes the views of one grade only, and its timing
+model and SDC must come from the same folder as its GDS. The base's views
+are not valid at 125 MHz, because its paths were repaired for 10 ns only.
+The grade runs at 100 MHz too, with more slack than the base.
+
+At 125 MHz the grade takes 147.8 mW on the sign-off workload at
+tt_025C_1v80 against its goal of 160 mW (the base 131.4 mW at 100 MHz):
+72.6 mW in the macros, 25.9 mW in the clock network, 34.3 mW in the
+registers and 14.9 mW in the logic, in the sign-off power run of the
+work tree before release 1.3. The macro ports cost 27.6 pJ per selected
+cycle at either clock, so the full-rate estimate of *Gated macro clocks*
+grows with the clock to about 46 mW more than the workload figure, again
+an estimate that no run measured.

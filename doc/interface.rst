@@ -629,3 +629,45 @@ first calibration.
      - both words on the table that the first word sampled
    * - count reaching 2^n at the first word
      - the second word not counted
+
+125 MHz grade
+-------------
+
+``tdc_top_fast`` runs ``clk_core`` at up to 125 MHz (T = 8.0 ns) and is the
+base in every other respect: the same ports, registers, reset values and
+``ID`` (0x5444_4301), and the same behaviour at every port in every cycle.
+Everything above that counts in ``clk_core`` cycles or in units of T holds
+as written, so at 125 MHz the following take these values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 100 MHz
+     - 125 MHz
+   * - unit of ``fine`` (T/4096)
+     - 2.44 ps
+     - 1.95 ps
+   * - span of the coarse count (16384 T)
+     - 163.84 us
+     - 131.072 us
+   * - latency of an uncontended hit, E0 to FIFO write (9 cycles)
+     - 90 ns
+     - 72 ns
+   * - bound at the pins (12 cycles)
+     - 120 ns
+     - 96 ns
+   * - link, two words per cycle
+     - 200 Mwords/s
+     - 250 Mwords/s
+   * - histogram clear after ``rst_core_n`` (512 cycles)
+     - 5.12 us
+     - 4.096 us
+
+The port timing is given in nanoseconds and does not change with the grade:
+the front-end inputs arrive at most 3.5 ns after the reference edge, the
+link's inputs and outputs are valid 5.0 ns after it, and AXI4-Lite keeps
+its 9.0 ns at 50 MHz. The reset pins and the register handshake are bounded
+by one core period, 8.0 ns. ``rst_core_n`` must still be held low for at
+least 120 ns. Software cannot tell the grades apart by ``ID``, since the
+registers are the base's.

@@ -158,8 +158,10 @@ come straight from their pins.
 Only three signals cross between the clocks. The register request and its
 held fields go from ``clk_axi`` to ``clk_core``, the acknowledge and its held
 answer go back, and each reset reaches the other domain through a two-flop
-synchronizer (``rst_core_n`` as the slave's ``core_down``, ``rst_axi_n`` as
-the register file's ``axi_down``). The held fields are sampled only while the
+synchronizer. The slave takes ``rst_core_n`` as ``core_allowed`` and the
+core's own reset state as ``core_running``, and stops taking accesses before
+its ``core_release`` puts the core in reset. The register file takes
+``rst_axi_n`` as ``axi_up``. The held fields are sampled only while the
 synchronized request or acknowledge is high, and they do not change then.
 
 Clock tree
@@ -850,3 +852,76 @@ the reference, and a frozen table against the base layout.
 The first such change adds ``STATUS[1]`` and sets ``ID`` to 0x5444_4311
 (*Interface of tdc_top*, Metal revision). The double-hit revision takes the
 same change in its RTL and reads 0x5444_4312.
+
+Speed grade
+-----------
+
+``tdc_top_fast`` is the base clocked at 125 MHz. Its RTL is the base's, so
+every port sees the base's behaviour cycle for cycle, and it is laid out
+from the base's floorplan scripts in the base outline, with the base's pins,
+pin order and macro placement. Only the period of ``clk_core`` in func
+changes, to 8.0 ns, with the bounds on the reset pins and the register
+handshake's crossings, which are one core period.
+
+What the neighbours fix stays in nanoseconds, referenced to the mean
+arrival of ``clk_core`` at the port registers: 3.5 ns after the edge at the
+front-end inputs, 5.0 ns each way on the link and 9.0 ns each way on
+AXI4-Lite at 50 MHz. These are the other blocks' own clock-to-output and
+set-up times, which a faster ``clk_core`` does not change. Uncertainty,
+on-chip variation, corners, the insertion window, the clock-pin slew limit,
+the latency bound of 12 cycles, the words per cycle and the IR budget are the
+base's, and shift mode stays at 40 ns on both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at ss_100C_1v60
+     - 100 MHz
+     - 125 MHz
+   * - ``fe_*`` pin to lane input register
+     - 10 - 3.5 - 0.3 = 6.2 ns
+     - 8.0 - 3.5 - 0.3 = 4.2 ns
+   * - SRAM read data to the register at the macro (half cycle)
+     - about 4.1 ns for wire, skew and set-up
+     - about 3.1 ns
+   * - select to a macro clock gate's enable (latched while the clock is low)
+     - +2.38 ns at worst in release 1.2
+     - about +0.4 ns
+   * - ``ro_ready`` to the merger's load enables
+     - 10 - 5.0 - 0.3 = 4.7 ns
+     - 8.0 - 5.0 - 0.3 = 2.7 ns
+   * - histogram increment with forwarding and write-back
+     - one cycle, with about 800 um of write-back wire
+     - one cycle
+   * - reset pins and register handshake
+     - 10 ns
+     - 8.0 ns
+   * - AXI4-Lite inputs and outputs
+     - 20 - 9.0 - 0.6 = 10.4 ns
+     - 10.4 ns
+
+The ``ro_ready`` budget is the tightest, since a scan flop takes about
+0.65 ns of set-up at ss_100C_1v60 and the capture clock loses about 0.45 ns
+to on-chip variation against the port's reference, which leaves about 1.6
+ns for the pin's buffer, the load enables and their fan-out. In the base
+``ro_ready`` reaches 135 registers: the output word, its keep and valid, and
+the skid register. The grade's merger takes the skid word in every cycle in
+which the skid register is empty, whether or not ``ro_ready`` is high, since
+the word is read only while ``skid_valid`` is set. ``ro_ready`` then reaches
+68 registers, one buffer level fewer. Nothing changes at the ports or in any
+register that logic reads, and the change is the patch
+``eco/fast_skid_load.patch`` on a copy of the base's RTL.
+
+Timed with the grade's constraints, the routed base of release 1.2 missed
+setup at ss_100C_1v60 by 0.864 ns on 922 endpoints (*Speed grade* in runs/).
+Logic depth of up to 30 cells on the group, engine and merger paths, the
+on-chip variation of a tree about 4 ns deep, and the ``ro_ready`` budget
+accounted for nearly all of it. The grade is therefore synthesized against
+8.0 ns, repaired with its own settings, and given a last repair on the
+routed layout. The ``ro_ready`` patch is the only change of the RTL.
+
+The power goal keeps the base's energy per cycle. The macros' fixed 60 mW
+does not follow the clock, and the rest of the base's goal does, so the
+grade may take 60 + (140 - 60) x 1.25 = 160 mW. The release 1.2 base scaled
+the same way comes to 60 + (131.4 - 60) x 1.25 = 149 mW, before the extra
+cells of the faster repair.

@@ -287,6 +287,9 @@ Records
   gated.
 - *Release 1.2*: ``make signoff`` on a clean checkout, the three builds from
   synthesis to sign-off, views and own checks.
+- *Speed grade*: the base of release 1.2 timed at 8.0 ns with its failing
+  endpoints by cause, the runs that closed the 125 MHz grade, and the trace
+  of the trial route's congestion in release 1.2.
 
 Checks seen to fail
 -------------------
@@ -346,6 +349,10 @@ Every check that the project writes was run once on a bad input:
    * - scan shift, macro clock pins (``make scan-check``)
      - the test enable of one macro gate tied low in the routed netlist
      - fails on a macro clock pin that took 692 of 1,074 edges
+   * - macro port clocks on the workload run (``make gate-check``)
+     - ``tests/cases/tdc_sram_512x32_gate_open.v``, the write gates' enable
+       tied high
+     - fails on the 12 write ports, each with an edge in every cycle
 
 From release 1.1 on, the sign-off command plants these bad inputs itself
 (``[[fault]]`` entries in ``signoff/*.faults.toml``, *Own checks of tdc_top*
@@ -371,3 +378,8 @@ At commit 0f24ed5 (release 1.2) it failed at the trial-route gate on
 gives with its cause; at 872851b, with the metal revision's routing and
 equivalence in it, it passed in 10 minutes 41 seconds, both runs beside the
 release run of ``make signoff``.
+
+At commit 86ee13e, with the 125 MHz grade's layout, equivalence, bench and
+early sign-off added, it passed in 19 minutes 52 seconds beside a full
+sign-off run of the grade, and the grade's routed DEF equalled the work
+tree's.
