@@ -920,6 +920,14 @@ accounted for nearly all of it. The grade is therefore synthesized against
 8.0 ns, repaired with its own settings, and given a last repair on the
 routed layout. The ``ro_ready`` patch is the only change of the RTL.
 
+The grade's tree is built with a feed buffer (``clkbuf_4``) beside every
+clock gate and a ``clkbuf_16`` beside every macro clock pin already in place,
+so the builder balances their branches with the rest. In the base these
+buffers come after the tree, the gate feeds only where a gate's clock pin is
+slow, and their branches are later than the builder balanced them. The
+grade's gate clock pins come out at 57 to 76 ps at ss_100C_1v60 by the
+placement estimate, and no buffer is added after the tree.
+
 The power goal keeps the base's energy per cycle. The macros' fixed 60 mW
 does not follow the clock, and the rest of the base's goal does, so the
 grade may take 60 + (140 - 60) x 1.25 = 160 mW. The release 1.2 base scaled

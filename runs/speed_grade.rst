@@ -194,7 +194,8 @@ sign-off run of the last row alone.
      - 1,352
      - 621
      - kept: ``ro_ready`` reaches 68 registers, with margin, and no clock
-       is skewed on purpose
+       is skewed on purpose; the repair stage on the routed layout found no
+       setup miss to mend
 
 Run J also had the fewest congested edges at the trial global route of
 any run (621, against 894 for run A). Its trial setup with ideal clocks is
