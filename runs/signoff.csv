@@ -51,3 +51,20 @@ tdc_top_eco,setup_slack_ns,0.730116
 tdc_top_eco,synth_cells,40485
 tdc_top_eco,timed_endpoints,70439
 tdc_top_eco,wire_length_um,3.668e+06
+tdc_top_fast,bench_cycles,7615
+tdc_top_fast,bench_group_words_per_cycle,1
+tdc_top_fast,bench_latency_cycles,16
+tdc_top_fast,bench_readout_words_per_cycle,2
+tdc_top_fast,cell_area_um2,658065
+tdc_top_fast,core_area_um2,5.11683e+06
+tdc_top_fast,die_area_um2,5.21901e+06
+tdc_top_fast,excepted_endpoints,19692
+tdc_top_fast,exceptions,20
+tdc_top_fast,hold_slack_ns,0.108558
+tdc_top_fast,max_delays_ns,18
+tdc_top_fast,period_ns,8
+tdc_top_fast,power_mw,147.808
+tdc_top_fast,setup_slack_ns,0.146793
+tdc_top_fast,synth_cells,41000
+tdc_top_fast,timed_endpoints,70438
+tdc_top_fast,wire_length_um,3.71847e+06
