@@ -222,7 +222,7 @@ eq: $(EQ_DIR)/pass
 gate: $(LAYOUT)/9_global_route.def $(LAYOUT)/final.def
 	python3 scripts/flow_gate.py
 
-ci: bench grt check early final layout eq gate scan-check xprop-check latency-check gate-check drop-check drop-bench \
+ci: bench grt check early final layout eq gate scan-check xprop-check latency-check gate-check engine-check drop-check drop-bench \
 	drop-latency metal-ci metal-compare metal-eq fast-ci
 
 # full sign-off and the own checks, outside CI
@@ -231,7 +231,7 @@ ci: bench grt check early final layout eq gate scan-check xprop-check latency-ch
 # grade each get the sign-off command and the own checks. The own checks and
 # views come first, since the faults that sign-off plants act on their inputs.
 signoff: $(LAYOUT)/final.gds
-	$(MAKE) -k clock_report check scan-check xprop-check latency-check gate-check views views-check; status=$$?; \
+	$(MAKE) -k clock_report check scan-check xprop-check latency-check gate-check engine-check views views-check; status=$$?; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) signoff-metal || status=1; \
 	$(MAKE) signoff-drop || status=1; \

@@ -48,6 +48,13 @@ build = "cp tests/cases/tdc_sram_512x32_gate_open.v rtl/tdc_sram_512x32.v"
 command = "make gate-check GATE_DESIGN=design.json"
 says = "gate-check: FAIL, 12 of 24 pins"
 
+# the calibration engine's wait for the histogram's read slot
+[[fault]]
+name = "engine_wait_short"
+build = "cp tests/cases/tdc_cal_engine_age_stuck.v rtl/tdc_cal_engine.v"
+command = "make engine-check"
+says = "engine-check: bin 1 issued 4 cycles after bin 0"
+
 # floorplan check on the placed design
 # The make targets of the layout checks would remake the layout in the copy,
 # so their scripts run directly, with the variables of the Makefile rules.

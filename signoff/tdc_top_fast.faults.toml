@@ -20,3 +20,11 @@ name = "gate_enable_tied_high"
 build = "cp tests/cases/tdc_sram_512x32_gate_open.v rtl/tdc_sram_512x32.v"
 command = "make gate-check GATE_DESIGN=eco/fast_design.json"
 says = "gate-check: FAIL, 12 of 24 pins"
+
+# the calibration engine's wait for the histogram's read slot, on the
+# grade's copy
+[[fault]]
+name = "engine_wait_short"
+build = "cp tests/cases/tdc_cal_engine_age_stuck.v rtl/tdc_cal_engine.v"
+command = "make fast-rtl engine-check CHECK_RTL=build/fast/rtl"
+says = "engine-check: bin 1 issued 4 cycles after bin 0"

@@ -7,7 +7,7 @@ export CHECK_RTL
 LATENCY_NETLIST ?= $(CHECK_NETLIST)
 LATENCY_BOUND ?= 12
 
-.PHONY: scan-check latency-check gate-check
+.PHONY: scan-check latency-check gate-check engine-check
 
 scan-check:
 	@tests/scan_check.sh $(SCAN_NETLIST) build/tests/scan
@@ -25,5 +25,19 @@ gate-check:
 	    [ -z "$$copies" ] || $(MAKE) -s --no-print-directory $$copies || \
 	    { echo "gate-check: FAIL, no patched copies for $(GATE_DESIGN)"; exit 1; }
 	@tests/gate_check.py $(GATE_DESIGN) $(GATE_DIR)
+
+# the calibration engine's claim of the histogram's read slot, on the RTL in
+# CHECK_RTL or on the engine in ENGINE_RTL
+ENGINE_RTL ?= $(CHECK_RTL)/tdc_cal_engine.v
+ENGINE_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+engine-check:
+	@mkdir -p build/tests/engine
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(CHECK_RTL)/tdc_clock_gate.v $(ENGINE_RTL) tests/engine_tb.sv \
+	    "-v $(ENGINE_CELLS)/primitives.v" "-v $(ENGINE_CELLS)/sky130_fd_sc_hd.v" > build/tests/engine/engine.f
+	@tools/simulate.sh build/tests/engine/engine.log 120 engine_tb build/tests/engine/engine.f; code=$$?; \
+	    grep '^engine-check' build/tests/engine/engine.log | head -8; \
+	    if [ $$code -ne 0 ] || ! grep -q '^engine-check: PASS' build/tests/engine/engine.log; then \
+	        echo "engine-check: FAIL (simulator exit $$code)"; exit 1; fi
 
 include tools/checks.mk
