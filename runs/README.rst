@@ -353,6 +353,10 @@ Every check that the project writes was run once on a bad input:
      - ``tests/cases/tdc_sram_512x32_gate_open.v``, the write gates' enable
        tied high
      - fails on the 12 write ports, each with an edge in every cycle
+   * - calibration engine's slot wait (``make engine-check``)
+     - ``tests/cases/tdc_cal_engine_age_stuck.v``, bit 1 of the wait count
+       stuck at 1
+     - fails on bins issued 4 cycles apart with the slot busy, against 8
 
 From release 1.1 on, the sign-off command plants these bad inputs itself
 (``[[fault]]`` entries in ``signoff/*.faults.toml``, *Own checks of tdc_top*
