@@ -886,7 +886,7 @@ base's, and shift mode stays at 40 ns on both clocks.
      - about 3.1 ns
    * - select to a macro clock gate's enable (latched while the clock is low)
      - +2.38 ns at worst in release 1.2
-     - about +0.4 ns
+     - about +0.4 ns from the base's paths; +0.745 ns in the grade's layout
    * - ``ro_ready`` to the merger's load enables
      - 10 - 5.0 - 0.3 = 4.7 ns
      - 8.0 - 5.0 - 0.3 = 2.7 ns
