@@ -287,6 +287,9 @@ Records
   gated.
 - *Release 1.2*: ``make signoff`` on a clean checkout, the three builds from
   synthesis to sign-off, views and own checks.
+- *Release 1.3*: ``make signoff`` on a clean checkout, the four builds from
+  synthesis to sign-off, views and own checks, the three of release 1.2
+  unchanged.
 - *Speed grade*: the base of release 1.2 timed at 8.0 ns with its failing
   endpoints by cause, the runs that closed the 125 MHz grade, and the trace
   of the trial route's congestion in release 1.2.
@@ -387,3 +390,6 @@ At commit 86ee13e, with the 125 MHz grade's layout, equivalence, bench and
 early sign-off added, it passed in 19 minutes 52 seconds beside a full
 sign-off run of the grade, and the grade's routed DEF equalled the work
 tree's.
+
+At commit 4a2092c (release 1.3) it passed in 17 minutes 31 seconds beside
+the release run of ``make signoff``.

@@ -273,3 +273,10 @@ draw (run J) reads 621 edges with the flow's settings, and the pending row
 of the base now names the cause. None of these draws went past the trial
 route, and the placer's stopping rule was read from its log, not from its
 documentation.
+
+Layout
+------
+
+``runs/speed_grade_layout.png`` shows the routed grade, drawn from its final
+DEF by ``make build/fast/layout/final.png LAYOUT=build/fast/layout``
+(``scripts/layout_image.tcl``). The DEF is that of the release run of 1.3.

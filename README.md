@@ -5,14 +5,16 @@ of the detector readout chip. It encodes each channel's 128-tap thermometer
 snapshot, calibrates the fine time by code density, writes 32-bit hit words
 into four group FIFOs and drains them onto a 64-bit valid/ready link, with
 AXI4-Lite for configuration and status. It is one flat level in sky130hd at
-100 MHz, with twelve 512x32 SRAM macros. Three builds are delivered in one
+100 MHz, with twelve 512x32 SRAM macros. Four builds are delivered in one
 outline with identical pins: the base, its metal revision, which adds
-`STATUS[1]` by a change of metal layers alone, and the double-hit revision,
-which gives two hit words for a snapshot with two edges.
+`STATUS[1]` by a change of metal layers alone, the double-hit revision,
+which gives two hit words for a snapshot with two edges, and the 125 MHz
+grade of the base (`tdc_top_fast`).
 
 ![Routed tdc_top](doc/layout.png)
 
-The picture shows the routed base of release 1.2 (commit 0f24ed5): the
+The picture shows the routed base of releases 1.2 and 1.3 (commit 0f24ed5;
+release 1.3 rebuilds the same DEF): the
 twelve macros in four group columns, the encoder band along the north edge
 under the front-end pins, and the logic in the gaps and channels between the
 macros.
@@ -24,54 +26,60 @@ macros.
 | 1.0 | commit 4be92e5 (recorded at ba85af5) | base and double-hit revision |
 | 1.1 | commit bc6bae1 | spare cells in both revisions; metal revision of the base with `STATUS[1]` (`ALL_CALIBRATED`) and `ID` 0x5444_4311; the double-hit revision with the same bit and `ID` 0x5444_4312 |
 | 1.2 | commit 0f24ed5 | power recovery: each macro port clocked only when selected, in all three builds; the metal revision made again on the new base; limits split by level, with a power goal for each, and the testbench locked |
+| 1.3 | commit 4a2092c | the 125 MHz grade `tdc_top_fast` of the base in the base outline, its own level and limits; the gating check on every build; the three builds of 1.2 unchanged |
 
 Each release builds from its own commit. Release 1.2 changes the RTL of the
 base (a clock gate for each macro port in the SRAM wrapper) and the flow,
 so its base is a new layout, and the metal revision is made again on it by
-the same scripted stage.
+the same scripted stage. Release 1.3 adds the grade and leaves the three
+builds of release 1.2 as they were: their routed DEFs equal those of the
+release run of 1.2 byte for byte.
 
 ## Targets and results
 
 No build is signed off. `make signoff` on a clean checkout of commit
-0f24ed5, with the locked limits beside it, built the three layouts, ran
-the sign-off command and the project's own checks on each, and built and
-read back the hand-off views of all three (*Release 1.2* in runs/). The base
-ended SIGNOFF OPEN with 30 checks passed, the metal revision SIGNOFF
-OPEN with 31, its frozen base layers, ports, pins, pin order and
-outline included, and the double-hit revision SIGNOFF OPEN with 31,
-its frozen ports, pins, pin order and outline included. The power goals are
-met in all three. All three miss one goal: the die is 5.219 mm2 against at
-most 4.6 mm2, because no floorplan in the outline of the 52% rule routed, and
-the outline was derived instead from the routing demand between the macros
-(*Floorplan redesign* in runs/). Every own check that `make signoff` runs
-passed on each build. All
-figures below come from that run; later commits change documents and the
-list of open items only.
+4a2092c, with the locked limits beside it, built the four layouts, ran the
+sign-off command and the project's own checks on each, and built and read
+back the hand-off views of all four (*Release 1.3* in runs/). The base ended
+SIGNOFF OPEN with 30 checks passed, the metal revision SIGNOFF OPEN with 31,
+the double-hit revision SIGNOFF OPEN with 31 and the 125 MHz grade SIGNOFF
+OPEN with 31, the frozen ports, pins, pin order and outline of the last
+three included. The
+power goals are met in all four. All four miss one goal: the die is
+5.219 mm2 against at most 4.6 mm2, because no floorplan in the outline of
+the 52% rule routed, and the outline was derived instead from the routing
+demand between the macros (*Floorplan redesign* in runs/). Every own check
+that `make signoff` runs passed on each build. The routed DEFs of the base,
+the metal revision and the double-hit revision equal those of release 1.2,
+and so do their figures. All figures below come from that run. Later
+commits add the engine check (`make engine-check`), which was run on the
+same RTL, and change documents.
 
-| Target | Required | Base | Metal revision | Double-hit revision | Source |
-|---|---|---|---|---|---|
-| power on the workload, tt_025C_1v80 | at most 140 mW, 140 mW, 150 mW | 131.4 mW (191.1 in 1.1) | 131.4 mW (191.1 in 1.1) | 136.0 mW (201.8 in 1.1) | sign-off |
-| core clock, setup at ss_100C_1v60 | 100 MHz | +0.730 ns | +0.730 ns | +0.764 ns | sign-off |
-| hold, every corner | 0 ns | +0.099 ns at ff_n40C_1v95 | +0.099 ns | +0.122 ns | sign-off |
-| clock-pin slew at tt_025C_1v80 | 150 ps | 136 ps | 136 ps | 130 ps | sign-off |
-| clock-gate and macro clock-pin slew at tt_025C_1v80 | 150 ps | at most 137 ps | the base's | at most 137 ps | clock report |
-| port registers round the mean arrival | 0.5 ns | 0.248 ns at ss | 0.249 ns | 0.276 ns | sign-off |
-| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.44, 2.49, 1.66 ns | 4.45, 2.50, 1.66 ns | 4.49, 2.50, 1.65 ns | sign-off (mean of the port registers' arrivals) |
-| routing on met1 to met4 | no violation | 0 | 0 | 0 | sign-off |
-| DRC with metal density, LVS, antennas | clean | clean | clean | clean | sign-off |
-| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | sign-off |
-| static IR drop at the feed points | 3% per rail | 0.40% VDD, 0.37% VSS | 0.40%, 0.37% | 0.43%, 0.39% | sign-off |
-| die area | at most 4.6 mm2 | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | sign-off |
-| utilization of the placed design, spares included, buffers left out | 52%, 56% after the drop | 33.9% (missed) | the base's | 37.0% (missed) | floorplan check |
-| outline | about 2:1, long side north | core 3,177.7 x 1,610.2 um (1.97) | the base's, frozen | the base's, frozen | floorplan check, sign-off |
-| metal-only change | no cell added, removed or moved; rerouted nets equal changed nets | | 0 added, 0 removed, 0 moved; 107 nets rerouted, 107 changed; 37 spare gates | | sign-off (frozen, goals), compare script |
-| latency, snapshot pin to FIFO write | 12 cycles | 9 | 9 | 9 and 10 (both words) | latency checks |
-| readout words per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | testbench workload |
-| group words per cycle | at least 0.99 | 1.000 | 1.000 | 1.000 | testbench workload |
-| line and branch coverage | 90% each | 99.2%, 98.8% | 99.2%, 98.8% | 99.5%, 99.1% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off |
-| size | about 80,000 cells (planned) | 40,212 cells | 40,485 synthesized from the patched RTL, layout as the base | 45,511 cells | synthesis |
-| spare cells | | 1,075 cells, 10,438 um2 (1.81%) | 37 of the base's 1,075 used | 1,150 cells, 11,166 um2 (1.77%) | floorplan check |
+| Target | Required | Base | Metal revision | Double-hit revision | 125 MHz grade | Source |
+|---|---|---|---|---|---|---|
+| power on the workload, tt_025C_1v80 | at most 140, 140, 150 and 160 mW | 131.4 mW (191.1 in 1.1) | 131.4 mW | 136.0 mW (201.8 in 1.1) | 147.8 mW | sign-off |
+| core clock, setup at ss_100C_1v60 | 100 MHz, 125 MHz for the grade | +0.730 ns | +0.730 ns | +0.764 ns | +0.147 ns at 8.0 ns | sign-off |
+| hold, every corner | 0 ns | +0.099 ns at ff_n40C_1v95 | +0.099 ns | +0.122 ns | +0.109 ns | sign-off |
+| clock-pin slew at tt_025C_1v80 | 150 ps | 136 ps | 136 ps | 130 ps | 126 ps | sign-off |
+| clock-gate and macro clock-pin slew at tt_025C_1v80 | 150 ps | at most 137 ps | the base's | at most 137 ps | at most 126 ps | clock report |
+| port registers round the mean arrival | 0.5 ns | 0.248 ns at ss | 0.249 ns | 0.276 ns | 0.209 ns | sign-off |
+| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.44, 2.49, 1.66 ns | 4.45, 2.50, 1.66 ns | 4.49, 2.50, 1.65 ns | 4.37, 2.45, 1.63 ns | sign-off (mean of the port registers' arrivals) |
+| routing on met1 to met4 | no violation | 0 | 0 | 0 | 0 | sign-off |
+| DRC with metal density, LVS, antennas | clean | clean | clean | clean | clean | sign-off |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | sign-off |
+| static IR drop at the feed points | 3% per rail | 0.40% VDD, 0.37% VSS | 0.40%, 0.37% | 0.43%, 0.39% | 0.48%, 0.43% | sign-off |
+| die area | at most 4.6 mm2 | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | sign-off |
+| utilization of the placed design, spares included, buffers left out | 52%, 56% after the drop | 33.9% (missed) | the base's | 37.0% (missed) | 34.1% (missed) | floorplan check |
+| outline | about 2:1, long side north | core 3,177.7 x 1,610.2 um (1.97) | the base's, frozen | the base's, frozen | the base's, frozen | floorplan check, sign-off |
+| metal-only change | no cell added, removed or moved; rerouted nets equal changed nets | | 0 added, 0 removed, 0 moved; 107 nets rerouted, 107 changed; 37 spare gates | | | sign-off (frozen, goals), compare script |
+| latency, snapshot pin to FIFO write | 12 cycles | 9 | 9 | 9 and 10 (both words) | 9 | latency checks |
+| macro port clock edges on the workload | at most the selected cycles, each of 24 pins | equal on every pin | equal | equal | equal | gating check |
+| readout words per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload |
+| group words per cycle | at least 0.99 | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload |
+| line and branch coverage | 90% each | 99.2%, 98.8% | 99.2%, 98.8% | 99.5%, 99.1% | 99.2%, 98.8% | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | sign-off |
+| size | about 80,000 cells (planned) | 40,212 cells | 40,485 synthesized from the patched RTL, layout as the base | 45,511 cells | 41,000 cells | synthesis |
+| spare cells | | 1,075 cells, 10,438 um2 (1.81%) | 37 of the base's 1,075 used | 1,150 cells, 11,166 um2 (1.77%) | 1,125 cells, 10,923 um2 (1.88%) | floorplan check |
 
 Figures that rest on the SRAM's timing or power are estimates, since its
 Liberty is typical only: setup, hold, insertion, power and IR drop. The
@@ -81,48 +89,55 @@ doc/ estimate the macro ports at the full hit rate with calibrating channels.
 
 ### Power before and after
 
-| Part of the power, mW at tt_025C_1v80 | Base 1.1 | Base 1.2 | Double-hit 1.1 | Double-hit 1.2 |
-|---|---|---|---|---|
-| macros, fixed 5 mW each (limits) | 60.0 | 60.0 | 60.0 | 60.0 |
-| macros, Liberty (clock energy of 24 ports) | 66.9 | 10.3 | 67.0 | 10.7 |
-| clock network | 20.0 | 20.7 | 24.4 | 21.5 |
-| registers | 27.7 | 27.5 | 29.1 | 29.1 |
-| logic and buffers | 16.5 | 12.8 | 21.3 | 14.8 |
-| total | 191.1 | 131.4 | 201.8 | 136.0 |
+| Part of the power, mW at tt_025C_1v80 | Base 1.1 | Base 1.2 | Double-hit 1.1 | Double-hit 1.2 | 125 MHz grade 1.3 |
+|---|---|---|---|---|---|
+| macros, fixed 5 mW each (limits) | 60.0 | 60.0 | 60.0 | 60.0 | 60.0 |
+| macros, Liberty (clock energy of 24 ports) | 66.9 | 10.3 | 67.0 | 10.7 | 12.6 |
+| clock network | 20.0 | 20.7 | 24.4 | 21.5 | 25.9 |
+| registers | 27.7 | 27.5 | 29.1 | 29.1 | 34.3 |
+| logic and buffers | 16.5 | 12.8 | 21.3 | 14.8 | 14.9 |
+| total | 191.1 | 131.4 | 201.8 | 136.0 | 147.8 |
 
 The rows are the sign-off power run's own groups (macro, clock, sequential,
 combinational); *Power* in the plan breaks release 1.1 down by unit and
 kind, and *Power recovery* in runs/ gives each step with its power, setup,
-hold and hold-buffer count.
+hold and hold-buffer count. The grade's parts follow its clock: 1.25 times
+the base's would give 12.9, 25.9, 34.4 and 16.0 mW. Its power goal of
+160 mW keeps the base's energy per cycle (*Speed grade* in the plan).
 
 ## State
 
 Closed: the specification (*Interface of tdc_top* in doc/, with the metal
-and double-hit revisions in sections of their own), the reference model and
-testbench of all three builds (locked from release 1.2), the RTL with 16
-encoder lanes and a clock gate for each macro port, constraints for func and
-shift, the floorplan from its channel budget, the designed clock tree with
-its insertion target, spare cells, the flow to a routed layout and GDS with
-no router violation, the metal-only change on the routed base, equivalence
-of each routed netlist with its RTL, crossings, scan chains, four-state and
-latency checks, IR drop, the power goals of all three builds, the hand-off
-views of all three builds, and the own checks' bad inputs planted by the
-sign-off command.
+and double-hit revisions and the 125 MHz grade in sections of their own),
+the reference model and testbench of all builds (locked from release 1.2),
+the RTL with 16 encoder lanes and a clock gate for each macro port,
+constraints for func and shift, the floorplan from its channel budget, the
+designed clock tree with its insertion target, spare cells, the flow to a
+routed layout and GDS with no router violation, the metal-only change on the
+routed base, the 125 MHz grade with its setup met at 8.0 ns, equivalence of
+each routed netlist with its RTL, crossings, scan chains, four-state,
+latency and gating checks, IR drop, the power goals of all four builds, the
+hand-off views of all four builds, and the own checks' bad inputs planted by
+the sign-off command.
 
 Open, as listed in tb/pending:
 
-- The die is 5.219 mm2 against the goal of at most 4.6 mm2, in all three
+- The die is 5.219 mm2 against the goal of at most 4.6 mm2, in all four
   builds. Three floorplans in the 4.57 mm2 outline of the 52% rule left
   11% to 19% of the die over capacity at global route, because the macros
   take 76% of that core and block met1 to met4. The outline is the smallest
   that the channel budget shows to route.
 - For the same reason utilization is 33.9% (placed, spares included)
-  against 52% in the base and 37.0% against 56% in the double-hit revision.
+  against 52% in the base, 34.1% in the grade and 37.0% against 56% in the
+  double-hit revision.
 - The trial global route of the base reports 1,412 congested gcell edges and
   -0.041 ns of setup with ideal clocks, on a lane 10 encoder path whose
   register the placement put behind 0.14 pF of wire. Detailed routing
   absorbs the congestion, and the repairs after the tree close the path
   (+0.730 ns at sign-off). CI's trial-route gate passes on these rows only.
+  The rise from 646 edges in release 1.1 is a draw of global placement that
+  stopped its routability loop early, not the macro port gates (*Speed
+  grade* in runs/); the grade's draw reads 621 edges.
 
 Weaknesses that no limit fails:
 
@@ -131,15 +146,16 @@ Weaknesses that no limit fails:
   open in it, and the histogram and FIFO ports open for 20% to 28% of the
   cycles. At the full hit rate with calibrating channels the macro ports
   alone would take about 37 mW more, an estimate from duty and energy that
-  no run measured (*Integration notes* in doc/).
+  no run measured, and about 46 mW more at 125 MHz (*Integration notes* in
+  doc/).
 - 5,015 of the base's 12,439 registers still run on the free clock and take
   24.2 of its 27.5 mW of register power. Gating the merger's entries saved
   6.8 mW in a trial but brought the double-hit revision's setup to
   +0.009 ns, and was left out (*Power recovery* in runs/).
 - The lane input registers are clocked at the mean arrival, so hold buffers
   remain: 2,103 in the base, the largest share of them (812) on the lane
-  input registers behind the `fe_*` inputs, and 2,669 in the double-hit
-  revision.
+  input registers behind the `fe_*` inputs, 2,669 in the double-hit
+  revision and 1,352 in the grade.
 - The SRAMs' address and mask pins are held to 0.15 ns by the flow's run-time
   copy of the macro's Liberty and by the flow gate, since an SDC read by
   OpenSTA cannot put a slew limit on single pins. Sign-off holds them only to
@@ -150,7 +166,15 @@ Weaknesses that no limit fails:
   A mutant of a macro gate's enable alone would change power and not
   function; none was drawn. No drawn mutant fell in the `ALL_CALIBRATED`
   logic; six hand-made changes of it were each caught (*Metal revision* in
-  tb/).
+  tb/). The grade's draw differs from the base's where its patch changed
+  the merger's text, and one control mutant survives there: bit 1 of the
+  calibration engine's wait count (`age`) stuck at 1, which makes the
+  engine claim the histogram's read slot after three waits in place of
+  seven. The locked testbench does not see it at 8.0 ns, so it stays a
+  survivor in the sign-off count. An own check of the engine alone
+  (`make engine-check`, added after the release run and run on the same
+  RTL) catches it; whether it changes anything at the pins in the
+  testbench's runs was neither proved nor shown.
 - The clock tree reaches the plan's insertion window only through the clock
   buffers that the flow adds after the root buffer, and the builder's depth
   follows the placement: the double-hit revision's tree came out 0.5 ns
@@ -159,7 +183,14 @@ Weaknesses that no limit fails:
 - Clock gates whose clock pin the placement estimate gives a slow slew get a
   buffer beside them after the tree is built (12 in the base, 39 in the
   double-hit revision), so their branches come later than the builder
-  balanced them.
+  balanced them. The grade places a feed buffer beside every gate and the
+  macro pin buffers before the tree, which the builder then balances; the
+  released builds keep their trees.
+- The grade meets setup by 0.147 ns at ss_100C_1v60. Its repair stage on
+  the routed layout found nothing to mend in this layout, but an earlier
+  draw needed it to close (*Speed grade* in runs/), and the trial route
+  reads -0.145 ns with ideal clocks. The gating check runs on the RTL of
+  each build, not on its netlists, whose equivalence with the RTL is proved.
 - A used spare flop is a plain flop and leaves an unscanned register. Spare
   reach is uneven: 90% of the cells of groups 0 and 3 lie within 455 and
   356 um of a spare gate in the base of release 1.2, against 103 um at the
@@ -174,17 +205,22 @@ Weaknesses that no limit fails:
   by the router's own check and by sign-off.
 
 The RTL of the base is frozen apart from the macro clock gates of release
-1.2, whose reason is the power breakdown in the plan. The metal revision and
-the double-hit revision are patches in eco/ that make applies to copies of
-the RTL, model and testbench; the metal revision's gates are a list in eco/
-that the flow's ECO stages map onto the spares of the routed base.
+1.2, whose reason is the power breakdown in the plan. The metal revision,
+the double-hit revision and the 125 MHz grade are patches in eco/ that make
+applies to copies of the RTL (and of the model and testbench for the
+revisions); the metal revision's gates are a list in eco/ that the flow's
+ECO stages map onto the spares of the routed base. The grade's one patch
+lets the merger's skid word load whenever the skid register is empty, so
+that `ro_ready` reaches 68 registers in place of 135 (*Speed grade* in the
+plan).
 
 ## Hand-off views
 
 `make views` writes the views of the base into build/layout/views, `make
-metal-views` those of the metal revision into build/metal/layout/views, and
+metal-views` those of the metal revision into build/metal/layout/views,
 `make drop-layout` those of the double-hit revision into
-build/drop/layout/views, each with its read-back. *Integration notes* in doc/
+build/drop/layout/views and `make fast-layout` those of the 125 MHz grade
+into build/fast/layout/views, each with its read-back. *Integration notes* in doc/
 say what each was made from and how to use it, where the spare cells are, and
 how a metal-only change is made and checked.
 
@@ -213,7 +249,11 @@ how a metal-only change is made and checked.
     make metal-compare  # what the metal-only change moved
     make metal-eq       # its equivalence with the patched RTL
     make drop-layout    # the double-hit revision in the base outline
-    make signoff        # all three builds: sign-off command and own checks
+    make fast-layout    # the 125 MHz grade in the base outline, with its views
+    make fast-eq        # its equivalence with the grade's RTL
+    make grade-timing   # a routed layout against the grade's constraints, failing paths by cause
+    make gate-check     # macro port clock edges against their selects on the workload run
+    make signoff        # all four builds: sign-off command and own checks
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
 tools named in *Tools* in tools/ (synthesis, layout, simulation and
@@ -228,10 +268,10 @@ the project's sign-off. Results go under build/.
 | doc/ | specification and plan, units, integration notes, design review |
 | rtl/ | RTL, one module per file |
 | model/, tb/ | reference model and testbench (locked), the list of open items (tb/pending) |
-| eco/ | the metal and double-hit revisions: patches, the metal change's gates, make rules |
-| constraints/ | SDC for func and shift |
+| eco/ | the metal and double-hit revisions and the 125 MHz grade: patches, the metal change's gates, make rules |
+| constraints/ | SDC for func and shift, and the grade's func SDC |
 | flow/, scripts/ | layout stages, the metal-only change's stages, views and own layout checks |
-| tests/ | own checks: scan shift, four-state run, latency; bad inputs in tests/cases/ and tests/faults/ |
+| tests/ | own checks: scan shift, four-state run, latency, macro port clocks; bad inputs in tests/cases/ and tests/faults/ |
 | tools/ | make include and scripts that name the tools |
-| signoff/ | sign-off configurations of the three builds, their planted faults, locked limits by level |
+| signoff/ | sign-off configurations of the four builds, their planted faults, locked limits by level |
 | runs/ | table of runs and run records |
