@@ -392,4 +392,5 @@ sign-off run of the grade, and the grade's routed DEF equalled the work
 tree's.
 
 At commit 4a2092c (release 1.3) it passed in 17 minutes 31 seconds beside
-the release run of ``make signoff``.
+the release run of ``make signoff``, and at 6228839, with the engine check
+added, in 15 minutes 14 seconds alone.
