@@ -9,6 +9,14 @@ define synthesize
 	@grep 'FLOW-040' $(2)/synth.log
 endef
 
+# synthesis of the module $(1) of the files $(3) into the flat netlist $(2),
+# one unit of a change on a routed layout
+define synthesize_unit
+	@mkdir -p $(dir $(2))
+	UNIT_TOP=$(1) UNIT_OUT=$(2) UNIT_FILES="$(3)" $(SYNTHESIS) tools/synth_unit.tcl > $(2:.v=.log) 2>&1 || { tail -20 $(2:.v=.log); exit 1; }
+	@grep 'FLOW-040' $(2:.v=.log)
+endef
+
 build/synth/tdc_top.v: $(STAMP)/synth.md5
 	$(call synthesize,rtl,build/synth)
 
