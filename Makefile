@@ -249,3 +249,4 @@ include eco/pair.mk
 include tests/engine_ports.mk
 include tests/power.mk
 include eco/pair_bench.mk
+include eco/deadtime.mk

@@ -240,7 +240,8 @@ window end with SLVERR, and read data is 0 with SLVERR.
      - ``ID``
      - RO
      - 0x5444_4301
-     - block identifier (see Metal revision for the later values)
+     - block identifier (each later revision gives its value in its own
+       section)
    * - 0x0004
      - ``CHANNEL_ENABLE``
      - RW
@@ -258,6 +259,12 @@ window end with SLVERR, and read data is 0 with SLVERR.
      - [0] ``CLEAR_DONE``, [31:16] ``CALIBRATED`` per channel; [1]
        ``ALL_CALIBRATED`` in the metal and double-hit revisions (see Metal
        revision)
+   * - 0x0010
+     - ``DEAD_TIME``
+     - RW
+     - 0
+     - [3:0] ``DEAD_CYCLES`` d, in the dead-time revision only (see
+       Dead-time revision)
    * - 0x1000 + 0x40 c
      - ``CH_STATUS``
      - RO
@@ -291,6 +298,12 @@ window end with SLVERR, and read data is 0 with SLVERR.
      - RC
      - 0
      - [15:0] histogram increments skipped, saturates
+   * - 0x1018 + 0x40 c
+     - ``DEAD_COUNT``
+     - RC
+     - 0
+     - [15:0] strobes ignored in the dead window, saturates, in the
+       dead-time revision only
    * - 0x8000 to 0xFFFC
      - memory window
      - RO
@@ -787,3 +800,155 @@ cycles at a uniform time in steps of T/1280 with channel 1 3 ns later,
 calibrates both channels at n = 16 and reads their tables back. Each channel
 lost about 35,100 hits at the lane on its way to 65,536 counted ones, and
 1.63 ns is the largest bias of either table, against bins of 78 ps.
+
+Dead-time revision
+------------------
+
+``tdc_top_deadtime`` is the metal revision with a programmable dead time per
+channel. A detector can follow a real hit with afterpulses a few cycles later,
+and the revision lets each channel ignore its strobes for a set number of
+cycles after every strobe that it takes. It has the base's ports, pipeline,
+latency bound and throughput, and everything above holds for it, including
+``ALL_CALIBRATED`` in bit 1 of ``STATUS`` (see Metal revision), except what
+this section changes. ``ID`` reads 0x5444_4314, so bits 3:0 give revision 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0010
+     - ``DEAD_TIME``
+     - RW
+     - 0
+     - [3:0] ``DEAD_CYCLES`` d, 0 to 15, written by byte 0
+   * - 0x1018 + 0x40 c
+     - ``DEAD_COUNT``
+     - RC
+     - 0
+     - [15:0] strobes of channel c ignored in its dead window, saturates at
+       65,535
+
+Dead window
+~~~~~~~~~~~
+
+A strobe is taken when its channel is enabled in ``CHANNEL_ENABLE`` and is
+not in its dead window. A strobe taken for the sample at edge n starts the
+channel's window, which covers the sampling edges n + 1 to n + d. A strobe of
+the channel at any of those edges is ignored, and the first strobe after them
+is taken and starts the next window. The window counts edges whether or not
+the channel strobes, so a channel that strobes at every edge has every
+(d + 1)th strobe taken, and one that strobes every s edges has its taken
+strobes s (floor(d / s) + 1) edges apart. With d at 0 no strobe is ignored,
+and the revision behaves at every port as the metal revision, apart from
+``ID`` and the two registers of the table above.
+
+An ignored strobe gives no snapshot, hit word or histogram increment. It
+counts in neither ``NO_EDGE_COUNT`` nor ``LOST_COUNT``, sets no lost flag and
+does not lengthen the window. It adds one to the channel's ``DEAD_COUNT``.
+
+A window starts at every taken strobe, whatever becomes of its snapshot: a
+hit word, no edge (counted in ``NO_EDGE_COUNT``), or a hit lost at a full
+input buffer or a full FIFO (see Hit word). The windows therefore follow the
+strobes at the pins and not the words on the link. They run in the clear
+sweep as at any other time.
+
+A strobe of a channel whose ``CHANNEL_ENABLE`` bit is clear is neither taken
+nor ignored. It starts no window and does not count in ``DEAD_COUNT``, even
+inside a window that is still running. Such a window goes on counting edges
+while the channel is disabled. Strobes that the core does not take at all (in
+reset, or presented after edge 0) are treated in the same way.
+
+The window adds no pipeline stage, so the latency of a taken hit is that of
+the base.
+
+Register writes and counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Windows that start from one ``clk_core`` edge on have the length of a new
+``DEAD_TIME`` value, and that edge lies between the acceptance of the write
+and its response. A window that runs at that edge keeps the length that it
+started with.
+
+``DEAD_COUNT`` reads like the other counters. A read does not change it, and
+any write to it clears it, whatever the data and strobes. An ignored strobe
+at the edge of the clear is kept, so the count then reads 1. At 65,535 the
+count holds until it is cleared.
+
+A core reset clears ``DEAD_TIME`` to 0, every window and every
+``DEAD_COUNT``, so the first strobe that can be taken after it (at edge 1)
+is taken. ``rst_axi_n`` alone changes none of them, and the windows run on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome in the dead-time revision
+   * - taken strobe lost at a full input buffer
+     - window started, ``LOST_COUNT`` plus one, no increment
+   * - taken strobe lost at a full FIFO
+     - window started, ``LOST_COUNT`` plus one, increment counted
+   * - strobe in a window with the channel disabled
+     - nothing counted, the window runs on
+   * - write of ``DEAD_TIME`` while a window runs
+     - the running window keeps its length
+   * - write to ``DEAD_COUNT`` and an ignored strobe at one edge
+     - the count reads 1
+   * - core reset while a window runs
+     - window, count and ``DEAD_TIME`` cleared, the strobe at edge 1 taken
+   * - ``rst_axi_n`` while windows run
+     - no change
+
+Afterpulses and calibration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Windows are whole cycles counted from sampling edges, while an afterpulse
+follows its hit by a fixed delay. An afterpulse δ after a hit that came τ
+before its sampling edge (0 ≤ τ < T) is sampled ceil((δ - τ) / T) edges
+after the hit's own. It is ignored at every phase when δ is at most d T, and
+taken at every phase when δ is more than (d + 1) T. Between the two it is
+ignored only when its hit came more than δ - d T before the edge, that is in
+part of the period.
+
+Code density assumes hits spread evenly over the period, so afterpulses taken
+in part of the period bias the calibrated centers. In the case below d is 2
+and one hit in five has an afterpulse 2.5 periods later. The afterpulses of
+hits in the half period just before the sampling edge are taken and land in
+the other half, which then holds 1.2/2.2 (54.5%) of the histogram. Code 64,
+at mid-period, is placed at 0.459 T instead of its linear 0.504 T, a bias of
+-0.045 T (-450 ps at 100 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Afterpulses
+     - Code 64, linear default
+     - Code 64, calibrated (expected)
+     - Code 64, calibrated (measured)
+   * - 3
+     - one hit in three, 1 to 3 periods later
+     - 0.504 T
+     - 0.504 T
+     - 0.505 T (+0.001 T)
+   * - 2
+     - one hit in five, 2.5 periods later
+     - 0.504 T
+     - 0.459 T (-0.045 T)
+     - 0.457 T (-0.047 T)
+
+Centers are given as time before the sampling edge. The measured figures
+come from the testbench's ``dead_calibrate`` run on the RTL, which takes the
+delay line as linear over one period and fires two channels of each group at
+a uniform time in steps of T/1280. A channel's hits are 5 to 9 cycles apart
+in the first row and 8 to 12 in the second, so that no hit falls in a window.
+The run calibrates the channels at n = 10 (first row) and n = 12 (second
+row) and reads code 64 back. Each figure is the mean of the eight channels,
+whose own centers spread by about ±0.02 T at n = 10 and ±0.01 T at n = 12.
+
+The dead time must therefore be set so that d T is at least the longest
+afterpulse delay of the detector. A real hit that follows a taken strobe
+within d periods is ignored as well, so d should not be set longer than that.
