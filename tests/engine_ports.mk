@@ -16,9 +16,12 @@ COMPARE_RTL ?= $(CHECK_RTL)
 
 .PHONY: engine-ports-check engine-ports-compare
 
-# file list of the bench and the design, in the order of tb/files.f
+# file list of the bench and the design, in the order of tb/files.f, with
+# the modules that a revision adds ahead
 define engine_ports_files
 	{ printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(2) tests/engine_ports_tb.sv; \
+	  grep '^rtl/' tb/files.f | sed 's#^rtl/##' | sed 's#.*#$(CHECK_RTL)/&#' | sort > $(1).listed; \
+	  ls $(CHECK_RTL)/*.v | sort | comm -23 - $(1).listed; \
 	  grep '^rtl/' tb/files.f | sed 's#^rtl/#$(CHECK_RTL)/#; s#^$(CHECK_RTL)/tdc_cal_engine\.v$$#$(ENGINE_RTL)#'; \
 	  echo tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v; \
 	  echo "-v $(ENGINE_PORTS_CELLS)/primitives.v"; \
@@ -48,7 +51,7 @@ engine-ports-check:
 engine-ports-compare:
 	@mkdir -p $(ENGINE_PORTS_DIR)
 	@modules=$$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' $(COMPARE_RTL)/*.v | paste -sd'|'); \
-	    grep '^rtl/' tb/files.f | sed 's#^rtl/#$(COMPARE_RTL)/#' | xargs cat | \
+	    cat $(COMPARE_RTL)/*.v | \
 	    sed -E "s/\b($$modules)\b/\1_reference/g" > $(ENGINE_PORTS_DIR)/reference.v
 	@$(call engine_ports_files,$(ENGINE_PORTS_DIR)/compare.f,-DCOMPARE $(ENGINE_PORTS_DIR)/reference.v)
 	$(call engine_ports_run,compare,engine-ports-compare)

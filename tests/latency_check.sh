@@ -26,6 +26,11 @@ status=0
 for design in $designs; do
     if [ "$design" = rtl ]; then
         sources="$(grep '^rtl/' tb/files.f | sed "s#^rtl/#${CHECK_RTL:-rtl}/#")"
+        # modules that a revision adds
+        for file in "${CHECK_RTL:-rtl}"/*.v; do
+            echo "$sources" | grep -qxF "$file" || sources="$file
+$sources"
+        done
         options="-DUNIT_DELAY="
         label="RTL in ${CHECK_RTL:-rtl}"
     else

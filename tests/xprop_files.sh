@@ -18,6 +18,11 @@ fail() {
 # A case file replaces the RTL file of the module that it declares.
 folder=${CHECK_RTL:-rtl}
 rtl=$(grep '^rtl/' tb/files.f | sed "s#^rtl/#$folder/#")
+# modules that a revision adds
+for file in "$folder"/*.v; do
+    echo "$rtl" | grep -qxF "$file" || rtl="$file
+$rtl"
+done
 for case_file in $cases; do
     [ -f "$case_file" ] || fail "no case file $case_file"
     module=$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' "$case_file" | head -1)
