@@ -224,19 +224,20 @@ gate: $(LAYOUT)/9_global_route.def $(LAYOUT)/final.def
 	python3 scripts/flow_gate.py
 
 ci: bench grt check early final layout eq gate scan-check xprop-check latency-check gate-check engine-check engine-ports-check drop-check drop-bench \
-	drop-latency metal-ci metal-compare metal-eq fast-ci pair-ci
+	drop-latency metal-ci metal-compare metal-eq deadtime-ci fast-ci pair-ci
 
 # full sign-off and the own checks, outside CI
 .PHONY: signoff
-# The base, its metal revision, the double-hit revision, the 125 MHz grade
-# and the paired-lane derivative each get the sign-off command and the own
-# checks. The own checks and views come first, since the faults that
-# sign-off plants act on their inputs.
+# The base, its metal revision, the dead-time revision, the double-hit
+# revision, the 125 MHz grade and the paired-lane derivative each get the
+# sign-off command and the own checks. The own checks and views come first,
+# since the faults that sign-off plants act on their inputs.
 signoff: $(LAYOUT)/final.gds
 	$(MAKE) -k clock_report check scan-check xprop-check latency-check gate-check engine-check engine-ports-check views views-check; status=$$?; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) full-rate-power || status=1; \
 	$(MAKE) signoff-metal || status=1; \
+	$(MAKE) signoff-deadtime || status=1; \
 	$(MAKE) signoff-drop || status=1; \
 	$(MAKE) signoff-fast || status=1; \
 	$(MAKE) signoff-pair || status=1; \

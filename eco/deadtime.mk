@@ -137,3 +137,7 @@ signoff-deadtime: deadtime-layout $(DEAD)/synth/tdc_top.v $(DEAD)/tb/patched
 	$(MAKE) -k scan-check latency-check xprop-check engine-check engine-ports-check CHECK_NETLIST=$(DEAD)/layout/final.def CHECK_RTL=$(DEAD)/rtl || status=1; \
 	$(MAKE) -k check LAYOUT=$(DEAD)/layout || status=1; \
 	exit $$status
+
+# the run record's picture of where the change's cells went
+runs/deadtime_cells.png: $(DEAD)/layout/final.def scripts/eco_cells_map.py
+	python3 scripts/eco_cells_map.py $< $(DEAD)/layout/eco_start.txt $@

@@ -199,12 +199,26 @@ diff -ruN a/rtl/tdc_group.v b/rtl/tdc_group.v
      // answer
      wire window_timeout = window_pending & ~window_issue & (window_wait == 4'd15);
      wire answer = read_stage | window_data_stage | window_timeout;
-@@ -631,7 +660,7 @@
-         else if (window_timeout)
+@@ -623,15 +652,19 @@
+         .gated_clk (answer_clk)
+     );
+ 
++    // A read of index 6 is the only access under way, so its count joins
++    // whichever word the answer takes.
++    wire [31:0] dead_answer = {16'd0, dead_read ? dead_word : 16'd0};
++
+     always @(posedge answer_clk or negedge rst_n) begin
+         if (!rst_n)
              reg_rdata <= 32'd0;
+         else if (window_data_stage)
+-            reg_rdata <= window_word;
++            reg_rdata <= window_word | dead_answer;
+         else if (window_timeout)
+-            reg_rdata <= 32'd0;
++            reg_rdata <= dead_answer;
          else
 -            reg_rdata <= channel_words[32*read_channel +: 32];
-+            reg_rdata <= channel_words[32*read_channel +: 32] | {16'd0, dead_read ? dead_word : 16'd0};
++            reg_rdata <= channel_words[32*read_channel +: 32] | dead_answer;
      end
  
  endmodule

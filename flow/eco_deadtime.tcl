@@ -280,18 +280,51 @@ foreach inst [dict values $start_insts] {
 # The new cells spread from their anchors by a global placement of their
 # own, in which every start cell is fixed, so that they settle where the
 # rows and the routing have room.
+# Clock nets into clock gates and macros carry the pins nearest the slew
+# limit.
+proc sensitive_clock {net} {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([$inst findITerm GATE] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK")} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The lanes' cells stay at their anchors, beside the lane's captured flag,
+# whose leaf their flops join.
+set held_units {}
+foreach inst $new_insts {
+    if {[string match {lanes\\\[*} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend held_units $inst
+    }
+}
 set eco_density 0.5
 global_placement -skip_initial_place -routability_driven -density $eco_density
+foreach inst $held_units {
+    $inst setPlacementStatus PLACED
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
 # clock leaves
-# A leaf is the net at an existing flop's clock pin. Each new flop goes on
-# the nearest leaf whose tree reaches clk_core through buffers and
-# inverters only, never a gated one, and a leaf takes at most
-# eco_leaf_loads new flops.
-set eco_leaf_loads 4
+# The new flops hang on leaf buffers of their own, each a copy of an
+# existing leaf buffer of the ungated clk_core (one that reaches it through
+# buffers and inverters only), on that buffer's input net and placed beside
+# it, so that no existing leaf gains loads, which broke the clock-pin slew,
+# and the new flops arrive with that leaf's. A lane's window flops are port
+# registers, and copy the leaf of the lane's captured flag, one copy a
+# lane. The counters of the groups and the register file are
+# split into clusters of at most eco_leaf_loads, each on a copy of the
+# leaf buffer nearest to it. Each copied leaf's parent net gains one load
+# and almost no wire.
+set eco_leaf_loads 12
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -347,47 +380,117 @@ proc clock_port {net} {
     }
     return ""
 }
-set leaves {}
+set leaf_buffers {}
 foreach inst [dict values $start_insts] {
-    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} {
+    if {[$inst findITerm CLK] eq "NULL"} {
         continue
     }
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL" || [free_root $net] ne "clk_core"} {
         continue
     }
-    dict lappend leaves [$net getName] [center_of $inst]
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm X] ne "NULL"} {
+        dict set leaf_buffers [[$driver getInst] getName] [$driver getInst]
+    }
 }
-puts "eco: [dict size $leaves] free clk_core leaves"
-set leaf_added {}
-foreach flop $new_flops {
-    set point [center_of $flop]
-    set best ""
-    foreach name [dict keys $leaves] {
-        if {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $eco_leaf_loads} {
-            continue
-        }
-        set gap 1e9
-        foreach sink [dict get $leaves $name] {
-            set gap [expr {min($gap, [distance $sink $point])}]
-        }
-        if {$best eq "" || $gap < [lindex $best 1]} {
-            set best [list $name $gap]
+
+# The counters copy no leaf whose parent net also feeds clock gates, whose
+# clock pins lie near the slew limit.
+proc feeds_gates {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] findITerm GATE] ne "NULL"} {
+            return 1
         }
     }
-    lassign $best name gap
-    set net [$block findNet $name]
-    [$flop findITerm CLK] disconnect
-    [$flop findITerm CLK] connect $net
-    mark $net
-    dict incr leaf_added $name
+    return 0
 }
+set counter_leaves {}
+dict for {name buffer} $leaf_buffers {
+    set parent [[$buffer findITerm A] getNet]
+    set gates 0
+    foreach iterm [$parent getITerms] {
+        set output [[$iterm getInst] findITerm X]
+        if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL" && [feeds_gates [$output getNet]]} {
+            set gates 1
+        }
+    }
+    if {!$gates} {
+        dict set counter_leaves $name $buffer
+    }
+}
+puts "eco: [dict size $leaf_buffers] free clk_core leaf buffers, [dict size $counter_leaves] away from clock gates"
+
+set unit_flops {}
+foreach flop $new_flops {
+    regexp {^(groups\[\d\]|lanes\[\d+\]|u_regfile)} [plain_name $flop] -> unit
+    dict lappend unit_flops $unit $flop
+}
+set clusters {}
 set file [open $layout_dir/eco_leaves.txt w]
-foreach name [lsort [dict keys $leaf_added]] {
-    puts $file "$name [dict get $leaf_added $name]"
+dict for {unit flops} $unit_flops {
+    if {[regexp {^lanes} $unit]} {
+        set net [pin_net [register "$unit.u_lane.captured"] CLK]
+        set sibling [[driver_of $net] getInst]
+        if {[free_root $net] ne "clk_core" || [$sibling findITerm X] eq "NULL"} {
+            error "eco: the captured flag of $unit is not on a free leaf buffer"
+        }
+        lappend clusters [list $unit $flops $sibling]
+        continue
+    }
+    set count [expr {int(ceil([llength $flops] / double($eco_leaf_loads)))}]
+    # clusters by position, in slices along the unit's longer side
+    set xs [lmap flop $flops { lindex [center_of $flop] 0 }]
+    set ys [lmap flop $flops { lindex [center_of $flop] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap flop $flops { list $flop [lindex [center_of $flop] $axis] }]]
+    set size [expr {int(ceil([llength $flops] / double($count)))}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        lappend clusters [list $unit [lmap entry [lrange $sorted $first [expr {$first + $size - 1}]] { lindex $entry 0 }] ""]
+    }
+}
+set leaf_index 0
+set parents {}
+foreach cluster $clusters {
+    lassign $cluster unit flops sibling
+    set point [mean_point [lmap flop $flops { center_of $flop }]]
+    if {$sibling eq ""} {
+        set best ""
+        foreach buffer [dict values $counter_leaves] {
+            set gap [distance [center_of $buffer] $point]
+            if {$best eq "" || $gap < [lindex $best 1]} {
+                set best [list $buffer $gap]
+            }
+        }
+        lassign $best sibling gap
+    } else {
+        set gap [distance [center_of $sibling] $point]
+    }
+    set input [[$sibling findITerm A] getNet]
+    set name eco_clock_leaf_$leaf_index
+    set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
+    lassign [$sibling getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    dict set new_names $name 1
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach flop $flops {
+        [$flop findITerm CLK] connect $output
+    }
+    mark $input
+    mark $output
+    dict incr parents [$input getName]
+    puts $file [format "%s %s %s %d %.1f" $name [[$sibling getMaster] getName] [$sibling getName] [llength $flops] $gap]
+    incr leaf_index
 }
 close $file
-puts "eco: [dict size $leaf_added] leaves gain loads"
+puts "eco: $leaf_index new leaf buffers on [dict size $parents] parent nets"
+detailed_placement
+check_placement -verbose
 
 # reset and scan enable
 # Only flops whose reset and scan enable come from the same roots, with
@@ -469,18 +572,26 @@ foreach flop $new_flops {
 # chain that ends nearest, with every chain's length kept within the
 # start's spread, and each chain's new flops are appended in the order of
 # a nearest-neighbour walk from its end.
+# The pin that moves to a chain's new end is the input of the buffer
+# nearest the last flop from which the way to scan_out serves the chain
+# alone, so that loads of the flop's output through a shared buffer stay.
 proc chain_end {port} {
     global block
     set net [[$block findBTerm $port] getNet]
     set load ""
+    set shared 0
     while {1} {
         set driver [driver_of $net]
         set inst [$driver getInst]
         if {[$inst findITerm SCD] ne "NULL"} {
             return [list $inst $load]
         }
-        set load [$inst findITerm A]
-        set net [$load getNet]
+        set input [$inst findITerm A]
+        if {!$shared} {
+            set load $input
+            set shared [expr {[llength [[$input getNet] getITerms]] > 2}]
+        }
+        set net [$input getNet]
     }
 }
 proc chain_length {port} {
@@ -670,25 +781,88 @@ puts "eco: [llength $new_insts] cells added, [dict size $changed] changed nets"
 write_def $layout_dir/eco_connect.def
 
 # routing of the changed nets
-# The router may take many passes round the crowded group channels.
+# The router may take many passes round the crowded group channels. Clock
+# nets into clock gates and macros keep their wires as fixed ones, since a
+# detour of one broke the slew limit, unless the change touched them or a
+# wire of theirs on the lower three layers passes within 2 um of a new
+# cell, whose pins it could shut in.
 set eco_detail_iterations 40
+set reach [expr {2 * $dbu}]
+set new_boxes {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [plain_name $inst]] && ![is_fill $inst]} {
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / (20 * $dbu)}]
+        dict lappend new_boxes $row [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+}
+proc near_new_cell {net} {
+    global new_boxes dbu
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni {li1 met1 met2}} {
+            continue
+        }
+        set low [expr {([$shape yMin] - 2 * $dbu) / (20 * $dbu) - 1}]
+        set high [expr {([$shape yMax] + 2 * $dbu) / (20 * $dbu) + 1}]
+        for {set row $low} {$row <= $high} {incr row} {
+            if {![dict exists $new_boxes $row]} {
+                continue
+            }
+            foreach box [dict get $new_boxes $row] {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set fixed_clocks {}
+set near_clocks 0
+foreach net [$block getNets] {
+    if {[dict exists $changed [$net getName]] || ![sensitive_clock $net]} {
+        continue
+    }
+    if {[near_new_cell $net]} {
+        incr near_clocks
+        continue
+    }
+    $net setWireType FIXED
+    lappend fixed_clocks $net
+}
+puts "eco: [llength $fixed_clocks] clock nets into gates and macros keep their wires, $near_clocks pass new cells"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -end_incremental
 detailed_route -droute_end_iter $eco_detail_iterations \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $layout_dir/eco_route_drc.rpt -verbose 1
-set violations [check_antennas -report_file $layout_dir/eco_antennas_before.rpt]
-puts "eco route: $violations antenna violations after detailed routing"
-if {$violations > 0} {
+
+# antennas, in up to three rounds of diodes and routing
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $layout_dir/eco_antennas.rpt]
+    puts "eco route: $violations antenna violations after round $round of routing"
+    if {$violations == 0} {
+        break
+    }
     repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
     check_placement -verbose
     detailed_route -droute_end_iter $eco_detail_iterations \
         -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
         -output_drc $layout_dir/eco_route_drc.rpt -verbose 1
-    set violations [check_antennas -report_file $layout_dir/eco_antennas.rpt]
-    puts "eco route: $violations antenna violations after repair"
 }
+set violations [check_antennas -report_file $layout_dir/eco_antennas.rpt]
+puts "eco route: $violations antenna violations"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+
+foreach net $fixed_clocks {
+    $net setWireType ROUTED
+}
 
 # fill back
 # Fill that no new cell overlaps returns under its own name. The rest of

@@ -107,9 +107,21 @@ global_route -end_incremental
 detailed_route -droute_end_iter $route_iterations \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $layout_dir/eco_repair_drc.rpt -verbose 1
+# antennas, in up to three rounds of diodes and routing
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $layout_dir/eco_repair_antennas.rpt]
+    puts "eco repair: $violations antenna violations after round $round of routing"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+    check_placement -verbose
+    detailed_route -droute_end_iter $route_iterations \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $layout_dir/eco_repair_drc.rpt -verbose 1
+}
 set violations [check_antennas -report_file $layout_dir/eco_repair_antennas.rpt]
 puts "eco repair: $violations antenna violations"
-
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement -prefix ECO_REPAIR_FILL_ $fill_cells
 global_connect

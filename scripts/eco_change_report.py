@@ -69,7 +69,8 @@ def main():
     for row in sorted(chains, key=lambda row: int(row[0])):
         print(f"  chain {row[0]:>2}: {row[1]} -> {row[2]} (+{row[3]})")
     leaves = [line.split() for line in open(f"{change_dir}/eco_leaves.txt").read().splitlines() if line.strip()]
-    print(f"clock leaves     {len(leaves)} gain {sum(int(row[1]) for row in leaves)} loads, at most {max(int(row[1]) for row in leaves)} each")
+    print(f"clock leaves     {len(leaves)} new leaf buffers take {sum(int(row[3]) for row in leaves)} flops "
+          f"(at most {max(int(row[3]) for row in leaves)} each), copies of {len(set(row[2] for row in leaves))} leaf buffers")
 
     failures = []
     if removed:
