@@ -608,3 +608,73 @@ before its layout.
        edge is placed at 5.36 ns (plan's estimate 5.38 ns), a bias of
        1.63 ns against bins of 78 ps.
      - ``make pair-d5`` (the correlated case on the RTL, in about 11 s)
+
+Review of the dead-time revision
+--------------------------------
+
+Cases worked against the plan of the dead-time revision of release 1.5
+before its RTL and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan said that whole-cycle windows leave code density unbiased.
+       With d at 2 and an afterpulse after one hit in five at 2.5 periods,
+       the afterpulse is ignored when its hit lies in one half of the
+       period and taken in the other, so that half holds 54.5% of the
+       histogram and a center near mid-period moves by about 0.045 T.
+     - serious
+     - Claim removed. The specification (*Dead-time revision*) states that
+       delays up to d periods are removed at every phase, delays above
+       d + 1 periods pass at every phase, and delays between bias the
+       centers, with the measured case: code 64 at 0.457 T against 0.504 T
+       linear (-0.047 T, plan 0.045 T). It tells the user to set d T at
+       least to the longest afterpulse delay.
+     - ``+test=dead_calibrate`` (afterpulses within d T, centers as the
+       model's, +0.001 T; at d + 0.5 periods, ``FIGURE afterpulse_bias_T``)
+   * - E2
+     - A difference between a fresh synthesis of the patched RTL and the
+       metal revision's routed netlist would remove the tree, the repair
+       and hold buffers and the spare cells of ``STATUS[1]``, and the
+       [frozen] table would reject it.
+     - serious
+     - The change is an explicit script (``flow/eco_deadtime.tcl``): the new
+       logic is synthesized as three units of its own with fixed instance
+       prefixes, the rewritten cones keep their cells and gain one gate at
+       the clock gate's enable or the register's data pin, everything is
+       joined by name, and the result is proved equal to the patched RTL.
+     - ``make deadtime-eq``; sign-off's equiv, rtl and frozen checks;
+       ``make deadtime-compare`` (no start cell removed, resized or moved)
+       and its ``start_cell_moved`` fault
+   * - E3
+     - A window counter hung on the nearest leaf, the lane's capture clock
+       gate, loads d at a taken strobe and then gets no edge while the gate
+       is shut, so with d above 0 the channel stays dead until reset. Every
+       test at d = 0 passes. Loads added to a leaf also move the port
+       registers on it.
+     - serious
+     - Each new flop is clocked as its RTL says, on the ungated clk_core.
+       The flops hang on leaf buffers of their own, each a copy of an
+       ungated leaf buffer on that buffer's input net: a lane's window
+       flops copy the leaf of the lane's captured flag, with the lane's
+       other port registers, and no existing leaf gains loads, since
+       four more loads a leaf broke the clock-pin slew at 1,289 pins.
+     - ``+test=dead_windows`` and ``+test=dead_limits`` with d at 1, 2 and
+       15 on the RTL and both netlists; the ``window_on_gated_clock``
+       fault fails the routed netlist's bench; sign-off's clocks check
+   * - E4
+     - ``DEAD_COUNT`` was called RC and said to be cleared by a write. Read
+       as clear-on-read, RTL and testbench written apart would disagree on
+       a second read.
+     - minor
+     - The specification names the access by its meaning, as for the other
+       counters: read-only, cleared by any write, and an ignored strobe at
+       the edge of the clear is kept.
+     - ``+test=dead_limits`` (read twice, cleared in traffic, saturated)

@@ -430,3 +430,49 @@ across two lanes, which the base does.
 the base's (the cell is ``tdc_top``), so a chip takes the views of one build
 only. Its power on the sign-off workload and at the full hit rate is given in
 *Full hit rate* above and in the README.
+
+Dead-time revision
+------------------
+
+``tdc_top_deadtime`` is the metal revision with a dead time per channel, for
+detectors that follow a hit with afterpulses. It drops into the base's place
+unchanged: the same outline, ports, pins and pin order, macros, clocks, port
+budgets and latency bound, and every cell of the metal revision in its
+place. ``ID`` reads 0x5444_4314, and ``STATUS[1]`` is the metal revision's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Use
+   * - ``DEAD_TIME``
+     - 0x0010, RW, reset 0
+     - [3:0] d: after each strobe that a channel takes, its strobes at the
+       next d sampling edges are ignored
+   * - ``DEAD_COUNT``
+     - 0x1018 + 0x40 c, read-only, cleared by any write
+     - [15:0] ignored strobes of channel c, saturating
+
+With d at 0 the revision behaves at the ports as the metal revision apart
+from ``ID`` and these two registers. A window starts at every strobe that a
+channel takes, whether its snapshot then gives a hit, no edge or a lost hit,
+and a disabled channel's strobes neither start one nor count. A write of
+``DEAD_TIME`` applies to windows that start after it, and a core reset
+clears the register, the windows and the counts; ``rst_axi_n`` alone leaves
+them.
+
+Windows are whole clock cycles. An afterpulse up to d periods after its hit
+is removed at every phase and one more than d + 1 periods after passes at
+every phase, but one between the two passes in part of the period only and
+biases the calibration: with d at 2 and one hit in five followed 2.5
+periods later, a center near mid-period moves by 0.047 T (470 ps at
+100 MHz). d T must therefore be at least the longest afterpulse delay of the
+detector, and no longer than the shortest spacing of real hits that must be
+kept (interface specification, *Dead-time revision*).
+
+``make deadtime-views`` writes the revision's views into
+``build/deadtime/layout/views`` with their read-back, with the base's file
+names (the cell is ``tdc_top``). The revision's clock insertion, port
+budgets and timing models are within the base's windows, so a chip that
+takes the base's views takes the revision's in their place.

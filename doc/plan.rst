@@ -1063,3 +1063,83 @@ the tree with a margin of 0.2 ns, which gives +1.063 ns in the flow and
 
 The power goal is the base's 140 mW, since the derivative takes the base's
 place in the chip's power plan.
+
+Dead-time revision
+------------------
+
+``tdc_top_deadtime`` is the metal revision with a dead time per channel
+(``DEAD_TIME``, ``DEAD_COUNT``, ``ID`` 0x5444_4314; interface specification,
+*Dead-time revision*), made as a change of all layers on the metal
+revision's routed layout as make rebuilds it. It keeps the base's outline,
+pins, pin order, macros, every start cell in its place and the clock tree,
+and its limits are the base's (100 MHz, 140 mW). Its RTL is the base's with
+``eco/all_calibrated.patch`` and ``eco/deadtime.patch`` applied to a copy.
+
+RTL
+~~~
+
+Each lane ANDs its strobe with its enable into the enable of its capture
+clock gate on the 3.5 ns input budget. The revision adds a window per
+channel (``tdc_dead_window``): a 4-bit count of the edges left and a dead
+flag of its own, so that the taken strobe (strobe, enable and not dead)
+gains one gate on its way to the gate and no stage, and the latency stays
+nine cycles. An ignored strobe leaves the lane as a registered pulse and is
+counted by the channel's ``tdc_dead_counter`` in its group. A read of index
+6 takes the addressed count at the step that takes the channel words and
+joins it to the answer, so the groups' read multiplexers are not rebuilt.
+``DEAD_TIME`` sits in the register file, and its four bits reach the
+sixteen lanes as ordinary timed paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Metal revision
+     - Dead-time revision
+   * - cells after synthesis (full netlist)
+     - 40,485
+     - 42,626
+   * - registers
+     - 12,353
+     - 12,777 (sixteen windows of 6, four groups of 81, 4 in the register
+       file)
+
+Change on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh synthesis of the patched RTL cannot be compared with the routed
+netlist, which holds scan flops, the tree, repair and hold buffers and the
+spare cells, so the change is a script of its own
+(``flow/eco_deadtime.tcl``, then ``flow/eco_deadtime_repair.tcl``):
+
+#. The new logic is synthesized as three units (``eco/deadtime_units.v``):
+   a lane's window with its taken gate, a group's four counters with their
+   clear and read, and the register file's ``DEAD_TIME`` with its read and
+   the new ``ID`` bits. Each is mapped for 4 ns, since its gates are placed
+   apart among the start cells, and enters under its RTL's instance prefix,
+   with its flops as scan flops.
+#. The units are joined by name: a lane's strobe-and-enable net feeds its
+   unit, whose taken output takes every load of that net; the group units
+   take the request registers and join the low half of the answer
+   register's data and the read error's; the register file's unit joins
+   four bits of ``ack_rdata`` and ``ack_error``. No start cell is removed.
+#. Fill leaves the rows and every start cell is locked. The lanes' units
+   are legalized beside the lane's captured flag, and the other units are
+   spread by a global placement of their own at a density of 0.5, so that
+   they settle where rows and routing have room.
+#. Each new flop hangs on a leaf buffer of its own, a copy of an ungated
+   clk_core leaf buffer on that buffer's input net, placed beside it. A
+   lane's window flops copy the leaf of the lane's captured flag, and the
+   counters copy the nearest leaf whose parent feeds no clock gate, in
+   clusters of at most 16. Reset and scan enable come from the start flop
+   nearest to each unit.
+#. The new flops are appended to the clk_core chains that end nearest,
+   balanced so that the fifteen chains hold 845 or 846 flops (813 to 818
+   before).
+#. Slew, capacitance, setup and hold are repaired with every start cell
+   and every start net that the change leaves alone held, the changed nets
+   are routed incrementally with antenna diodes, and a second stage
+   repairs them again on extracted wires.
+
+The run record (*Dead-time revision* in runs/) gives the attempts that led
+here and the figures of the change.

@@ -331,6 +331,9 @@ Records
 - *Release 1.4*: ``make signoff`` on a clean checkout, the five builds from
   synthesis to sign-off, views and own checks, the four of release 1.3
   unchanged.
+- *Dead-time revision*: the routing of the change on the metal revision's
+  layout, the faults found on the way, the clock leaves of the new flops,
+  and the figures and picture of the kept change.
 
 Checks seen to fail
 -------------------
@@ -456,3 +459,6 @@ sign-off run of the derivative, and at 92611e4 (release 1.4) in 20 minutes
 4 seconds beside the release run of ``make signoff``.
 At 9e2847a, with documents only changed since, it passed in 17 minutes 38
 seconds alone.
+
+At commit 6d74791, the lock of release 1.5 copied in, it passed in 16
+minutes 58 seconds.

@@ -16,6 +16,24 @@ tdc_top,setup_slack_ns,0.729567
 tdc_top,synth_cells,40212
 tdc_top,timed_endpoints,70439
 tdc_top,wire_length_um,3.65262e+06
+tdc_top_deadtime,bench_afterpulse_bias_T,-0.047
+tdc_top_deadtime,bench_cycles,7661
+tdc_top_deadtime,bench_group_words_per_cycle,1
+tdc_top_deadtime,bench_latency_cycles,16
+tdc_top_deadtime,bench_readout_words_per_cycle,2
+tdc_top_deadtime,cell_area_um2,672549
+tdc_top_deadtime,core_area_um2,5.11683e+06
+tdc_top_deadtime,die_area_um2,5.21901e+06
+tdc_top_deadtime,excepted_endpoints,20542
+tdc_top_deadtime,exceptions,20
+tdc_top_deadtime,hold_slack_ns,0.107176
+tdc_top_deadtime,max_delays_ns,10
+tdc_top_deadtime,period_ns,10
+tdc_top_deadtime,power_mw,134.628
+tdc_top_deadtime,setup_slack_ns,0.335309
+tdc_top_deadtime,synth_cells,42614
+tdc_top_deadtime,timed_endpoints,72983
+tdc_top_deadtime,wire_length_um,3.89223e+06
 tdc_top_dh,bench_cycles,7891
 tdc_top_dh,bench_group_words_per_cycle,1
 tdc_top_dh,bench_latency_cycles,16

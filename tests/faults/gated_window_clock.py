@@ -16,7 +16,7 @@ count = 0
 def move(match):
     global count
     count += 1
-    return re.sub(r"\.CLK\([^()]+?\s*\)", f".CLK({gated} )", match.group(0), count=1)
+    return re.sub(r"\.CLK\([^()]+?\s*\)", lambda pin: f".CLK({gated} )", match.group(0), count=1)
 
 
 text = re.sub(r"sky130_fd_sc_hd__sdfrtp_\d+ \\lanes\[0\]\.u_lane\.windows\[0\]\.u_window\.\S+\s*\(.*?\);", move, text, flags=re.S)

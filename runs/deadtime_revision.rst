@@ -1,0 +1,146 @@
+Dead-time revision
+==================
+
+Release 1.5 makes the dead-time revision as a change of all layers on the
+metal revision's routed layout (``make deadtime-layout``; *Dead-time
+revision* in the plan). All runs below were made in one working tree on the
+full design, from the metal revision's layout as make rebuilds it, with the
+layout tool at eight threads. Each stage runs in under ten minutes, most in
+three to five.
+
+Routing the change
+------------------
+
+The metal revision's stage routes the changed nets around every other net
+held as fixed wiring. With this change's 3,121 nets to route, the global
+router stopped at once: 296 nets had to cross an edge that held 236 free
+tracks beside the histogram memories of groups 0 and 1, and 3% of the die
+asked for more than detailed routing can fill, up to 385% near (1670, 304)
+um. The changed start nets (reset and scan enable buffers, leaves and data
+pins) lose all their wiring and had only the gaps that the others left.
+
+The change is therefore routed incrementally: the global router follows the
+edits from the start of the session, and the detailed router routes the
+nets without wires and may move others to make room. With the units
+legalized round anchor points (a group's unit beside the 64 channel-word
+flops that it joined), the incremental global route left an overflow of
+14,483 and detailed routing ended with 41,088 violations; joined at the 16
+answer bits instead, 18,025 and 74,236, up to 1,000% near (814, 455) um.
+The units' cells sat in a pile in the group channels, which carry the
+lanes' wiring to the groups.
+
+A global placement of the new cells alone, with every start cell fixed,
+spread them where the rows had room (density 0.6): the overflow fell to
+1,914 and detailed routing ended clean. At 0.6 a later netlist left 41
+violations in group 1's channel, and 0.5 with up to 40 passes of the router
+ends clean. The lanes' cells stay legalized beside the lane's captured
+flag, since their flops are port registers.
+
+Faults found on the way
+-----------------------
+
+- The routed netlist's bench failed on channels 4 to 7: the chain end of
+  chain 5 was cut at the input of an inverter pair that also drove
+  ``groups[1].u_group.reg_rdata[0]``'s other loads. The change now moves
+  the input of the buffer nearest the last flop from which the way to
+  ``scan_out`` serves the chain alone.
+- The first extracted layout missed setup by 0.370 ns from
+  ``lanes[10]``'s ignored pulse to ``groups[2]``'s counter bit 9: an
+  18-gate ripple of drive-1 gates spread by the placement. The units are
+  now mapped for 4 ns and a second stage repairs the changed nets on
+  extracted wires.
+- Equivalence was undecided with the count ORed into the answer register
+  behind the window read's priority, since only the sequence of accesses
+  keeps the two apart. The RTL now ORs the count into every answer, which
+  is the same at the ports, and the proof is combinational.
+
+Clock leaves
+------------
+
+The plan put each new flop on the nearest existing leaf. Each step below was
+judged by the own clock report at tt_025C_1v80 (limit 150 ps at clock pins)
+on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves
+     - Pins over 150 ps
+     - Worst
+   * - existing leaves, up to 4 new loads each (121 leaves)
+     - 1,289
+     - 271 ps
+   * - a copy of the nearest leaf buffer per cluster of 16, placed among
+       the cluster
+     - 26
+     - 231 ps
+   * - the same, placed beside the copied buffer
+     - 12
+     - 225 ps
+   * - lanes on the leaf of their captured flag, counters on copies
+     - 100
+     - 212 ps
+   * - lanes on a copy of that leaf, counters on copies
+     - 2
+     - 157 ps
+   * - counters on copies of leaves whose parents feed no clock gate
+     - 1
+     - 151 ps
+   * - the same in clusters of 8, then 12, with the clock wires into
+       gates and macros kept fixed where no new cell passes
+     - 1
+     - 171 ps, then 152 ps
+
+The remaining pin is the clock pin of ``groups[1]``'s table write gate. Its
+leaf, ``clknet_leaf_44``, passes new cells in group 1's channel, so its
+wires cannot be held without shutting their pins in (89 pins had no access
+with every clock net held), and the router takes it round the new wiring in
+every variant. Sign-off's clock check, on its own extraction, found 11 pins
+between 150.2 and 151.6 ps on a counters' leaf in the 16-load run
+(``dt_try3``); its verdict on the kept layout is in the release record.
+
+Kept layout
+-----------
+
+Figures of the layout that the release builds, from
+``make deadtime-compare`` and the stages' logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Metal revision
+     - Dead-time revision
+   * - cells added, removed, resized, moved
+     -
+     - 2,305 (424 flops, 45 leaf buffers), 0, 0, 0
+   * - nets rerouted
+     -
+     - 3,549 of 54,743, and 2,286 new nets
+   * - clk_core scan chains (15)
+     - 813 to 818 flops
+     - 845 to 846 flops
+   * - leaves that gained loads
+     -
+     - none; 45 new leaf buffers copy 34 leaf buffers on 27 parent nets,
+       at most 12 flops each
+   * - setup at ss_100C_1v60, after placement and repair (estimate)
+     -
+     - -3.33 ns before repair, +1.15 ns after
+   * - setup and hold on extracted wires, before the second repair
+     -
+     - -0.26 ns (TNS -0.51 ns), +0.12 ns
+   * - router violations and antenna violations
+     - 0, 0
+     - 0, 0
+   * - fill cells lifted and restored
+     -
+     - 100,560 lifted, 97,604 restored, 2,956 dropped
+
+.. image:: deadtime_cells.png
+
+The new cells: window units of the lanes (red), ``DEAD_COUNT`` units of the
+groups (blue), the ``DEAD_TIME`` unit of the register file (green), new leaf
+buffers (black) and the buffers and diodes of repair (orange), over the
+macros (grey) and the start cells (light grey). Made by
+``make runs/deadtime_cells.png`` from the kept layout.
