@@ -1131,15 +1131,17 @@ spare cells, so the change is a script of its own
    clk_core leaf buffer on that buffer's input net, placed beside it. A
    lane's window flops copy the leaf of the lane's captured flag, and the
    counters copy the nearest leaf whose parent feeds no clock gate, in
-   clusters of at most 16. Reset and scan enable come from the start flop
+   clusters of at most 12. Reset and scan enable come from the start flop
    nearest to each unit.
 #. The new flops are appended to the clk_core chains that end nearest,
    balanced so that the fifteen chains hold 845 or 846 flops (813 to 818
    before).
 #. Slew, capacitance, setup and hold are repaired with every start cell
-   and every start net that the change leaves alone held, the changed nets
-   are routed incrementally with antenna diodes, and a second stage
-   repairs them again on extracted wires.
+   and every start net that the change leaves alone held, and the changed
+   nets are routed incrementally with antenna diodes. The clock wires into
+   clock gates and macros, whose pins lie nearest the slew limit, are held
+   where no new cell passes them. A second stage repairs the changed nets
+   again on extracted wires.
 
 The run record (*Dead-time revision* in runs/) gives the attempts that led
 here and the figures of the change.

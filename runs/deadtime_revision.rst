@@ -95,9 +95,11 @@ The remaining pin is the clock pin of ``groups[1]``'s table write gate. Its
 leaf, ``clknet_leaf_44``, passes new cells in group 1's channel, so its
 wires cannot be held without shutting their pins in (89 pins had no access
 with every clock net held), and the router takes it round the new wiring in
-every variant. Sign-off's clock check, on its own extraction, found 11 pins
-between 150.2 and 151.6 ps on a counters' leaf in the 16-load run
-(``dt_try3``); its verdict on the kept layout is in the release record.
+every variant; in the kept layout it is 433 um of wire against the metal
+revision's 398 um. Sign-off's clock check, on its own extraction, found 11
+pins between 150.2 and 151.6 ps on a counters' leaf in the run with
+clusters of 16, and passes on the kept layout (worst 139.7 ps), where the
+own report's 152 ps at the gate stays as a listed miss.
 
 Kept layout
 -----------
