@@ -331,6 +331,9 @@ Records
 - *Release 1.4*: ``make signoff`` on a clean checkout, the five builds from
   synthesis to sign-off, views and own checks, the four of release 1.3
   unchanged.
+- *Release 1.5*: ``make signoff`` on a clean checkout, the six builds from
+  synthesis to sign-off, views and own checks, the five of release 1.4
+  unchanged.
 - *Dead-time revision*: the routing of the change on the metal revision's
   layout, the faults found on the way, the clock leaves of the new flops,
   and the figures and picture of the kept change.
@@ -462,3 +465,7 @@ seconds alone.
 
 At commit 6d74791, the lock of release 1.5 copied in, it passed in 16
 minutes 58 seconds.
+At 7cde8d8 (release 1.5), with the dead-time revision's bench, change
+stages, equivalence and early sign-off added, it passed in 26 minutes 30
+seconds beside the release run of ``make signoff``, and at 41b8a73 in 30
+minutes 46 seconds beside the same run's last hour.

@@ -5,14 +5,17 @@ of the detector readout chip. It encodes each channel's 128-tap thermometer
 snapshot, calibrates the fine time by code density, writes 32-bit hit words
 into four group FIFOs and drains them onto a 64-bit valid/ready link, with
 AXI4-Lite for configuration and status. It is one flat level in sky130hd at
-100 MHz, with twelve 512x32 SRAM macros. Four builds are delivered in one
+100 MHz, with twelve 512x32 SRAM macros. Five builds are delivered in one
 outline with identical pins: the base, its metal revision, which adds
-`STATUS[1]` by a change of metal layers alone, the double-hit revision,
-which gives two hit words for a snapshot with two edges, and the 125 MHz
-grade of the base (`tdc_top_fast`). A fifth, the paired-lane derivative
-(`tdc_top_pair`), has eight encoder lanes, each shared by a mirrored
-channel pair, for detectors whose channels stay under half the base's peak
-rate, in a smaller outline of its own with the same pins in the same order.
+`STATUS[1]` by a change of metal layers alone, the dead-time revision
+(`tdc_top_deadtime`), which adds a programmable dead time per channel to
+the metal revision by a change of all layers on its routed layout, the
+double-hit revision, which gives two hit words for a snapshot with two
+edges, and the 125 MHz grade of the base (`tdc_top_fast`). A sixth, the
+paired-lane derivative (`tdc_top_pair`), has eight encoder lanes, each
+shared by a mirrored channel pair, for detectors whose channels stay under
+half the base's peak rate, in a smaller outline of its own with the same
+pins in the same order.
 
 ![Routed tdc_top](doc/layout.png)
 
@@ -37,6 +40,7 @@ base's four columns and a lower band for its eight lanes.
 | 1.2 | commit 0f24ed5 | power recovery: each macro port clocked only when selected, in all three builds; the metal revision made again on the new base; limits split by level, with a power goal for each, and the testbench locked |
 | 1.3 | commit 4a2092c | the 125 MHz grade `tdc_top_fast` of the base in the base outline, its own level and limits; the gating check on every build; the three builds of 1.2 unchanged |
 | 1.4 | commit 92611e4 | the paired-lane derivative `tdc_top_pair` in its own outline, its own level and limits; the engine checks at the ports and the power and drop at the full hit rate; the four builds of 1.3 unchanged |
+| 1.5 | commit 7cde8d8 | the dead-time revision `tdc_top_deadtime` (`DEAD_TIME`, `DEAD_COUNT`, `ID` 0x5444_4314) as a change of all layers on the metal revision's routed layout, its own level and limits; testbench checks that catch the calibration engine's surviving mutants; the derivative's die-area goal at 4.43 mm2; the five builds of 1.4 unchanged |
 
 Each release builds from its own commit. Release 1.2 changes the RTL of the
 base (a clock gate for each macro port in the SRAM wrapper) and the flow,
@@ -44,56 +48,68 @@ so its base is a new layout, and the metal revision is made again on it by
 the same scripted stage. Release 1.3 adds the grade and leaves the three
 builds of release 1.2 as they were: their routed DEFs equal those of the
 release run of 1.2 byte for byte. Release 1.4 adds the derivative and leaves
-the four builds of release 1.3 as they were, with the same routed DEFs.
+the four builds of release 1.3 as they were, with the same routed DEFs. Release 1.5 adds the dead-time revision, made by a
+scripted stage on the metal revision's layout as make rebuilds it, and
+leaves the five builds of release 1.4 with their routed DEFs; its testbench
+changes touch no layout.
 
 ## Targets and results
 
 No build is signed off. `make signoff` on a clean checkout of commit
-92611e4, with the locked limits beside it, built the five layouts, ran the
+7cde8d8, with the locked limits beside it, built the six layouts, ran the
 sign-off command and the project's own checks on each, and built and read
-back the hand-off views of all five (*Release 1.4* in runs/). The base ended
+back the hand-off views of all six (*Release 1.5* in runs/). The base ended
 SIGNOFF OPEN with 30 checks passed, the metal revision SIGNOFF OPEN with 31,
-the double-hit revision SIGNOFF OPEN with 31, the 125 MHz grade SIGNOFF OPEN
-with 31 and the paired-lane derivative SIGNOFF OPEN with 31, the frozen
-ports, pins, pin order and outline of the revisions and the grade and the
-frozen ports and pin order of the derivative included. The power goals are
-met in all five. All five miss one goal, the die area: 5.219 mm2 against at
-most 4.6 mm2 in the four builds of the base outline, and 5.041 mm2 against
-at most 4.41 mm2 in the derivative, because no floorplan in the outline of
-the 52% rule routed, and each outline was derived instead from the routing
-demand between the macros (*Floorplan redesign* and *Paired-lane
-derivative* in runs/). Every own check that `make signoff` runs passed on
-each build. The routed DEFs of the four builds of release 1.3 equal that
-release's, and so do their figures. All figures below come from that run;
-later commits change documents only.
+the dead-time revision SIGNOFF OPEN with 31, the double-hit revision
+SIGNOFF OPEN with 31, the 125 MHz grade SIGNOFF OPEN with 31 and the
+paired-lane derivative SIGNOFF OPEN with 31, the frozen ports, pins, pin
+order and outline of the revisions and the grade, the frozen placement and
+clock tree of the dead-time revision and the frozen ports and pin order of
+the derivative included. The power goals are met in all six. All six miss
+one goal, the die area: 5.219 mm2 against at most 4.6 mm2 in the five
+builds of the base outline, and 5.041 mm2 against at most 4.43 mm2 in the
+derivative, because no floorplan in the outline of the 52% rule routed, and
+each outline was derived instead from the routing demand between the macros
+(*Floorplan redesign* and *Paired-lane derivative* in runs/). Every own
+check that `make signoff` runs passed on each build but one: the own clock
+report of the dead-time revision reads 152 ps at one clock gate's pin
+against 150 ps, which sign-off's clock check passes (listed in tb/pending),
+so the run exited with status 2. The routed DEFs of the five builds of release 1.4 equal
+that release's, and so do their figures. All figures below come from that
+run, but for the dead-time revision's mutants: the run caught 27 of 30, and
+with the bench of commit 1208314, which reads the counters before the new
+clears that had hidden one of them, sign-off's bench and mutant checks
+alone catch 28 of 30. Later commits change that bench and documents
+only.
 
-| Target | Required | Base | Metal revision | Double-hit revision | 125 MHz grade | Paired-lane derivative | Source |
-|---|---|---|---|---|---|---|---|
-| power on the workload, tt_025C_1v80 | at most 140, 140, 150, 160 and 140 mW | 131.4 mW (191.1 in 1.1) | 131.4 mW | 136.0 mW (201.8 in 1.1) | 147.8 mW | 126.2 mW | sign-off |
-| power at the full hit rate, every channel calibrated, tt_025C_1v80 | no limit | 214.1 mW | | | | 206.4 mW | full-rate run |
-| core clock, setup at ss_100C_1v60 | 100 MHz, 125 MHz for the grade | +0.730 ns | +0.730 ns | +0.764 ns | +0.147 ns at 8.0 ns | +1.103 ns | sign-off |
-| hold, every corner | 0 ns | +0.099 ns at ff_n40C_1v95 | +0.099 ns | +0.122 ns | +0.109 ns | +0.104 ns | sign-off |
-| clock-pin slew at tt_025C_1v80 | 150 ps | 136 ps | 136 ps | 130 ps | 126 ps | 137 ps | sign-off |
-| clock-gate and macro clock-pin slew at tt_025C_1v80 | 150 ps | at most 137 ps | the base's | at most 137 ps | at most 126 ps | at most 137 ps | clock report |
-| port registers round the mean arrival | 0.5 ns | 0.248 ns at ss | 0.249 ns | 0.276 ns | 0.209 ns | 0.139 ns | sign-off |
-| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.44, 2.49, 1.66 ns | 4.45, 2.50, 1.66 ns | 4.49, 2.50, 1.65 ns | 4.37, 2.45, 1.63 ns | 4.51, 2.52, 1.68 ns | sign-off (mean of the port registers' arrivals) |
-| routing on met1 to met4 | no violation | 0 | 0 | 0 | 0 | 0 | sign-off |
-| DRC with metal density, LVS, antennas | clean | clean | clean | clean | clean | clean | sign-off |
-| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | met | sign-off |
-| static IR drop at the feed points, workload | 3% per rail | 0.40% VDD, 0.37% VSS | 0.40%, 0.37% | 0.43%, 0.39% | 0.48%, 0.43% | 0.42%, 0.38% | sign-off |
-| static IR drop at the full hit rate | 3% per rail | 0.96%, 0.88% | | | | 1.11%, 0.94% | full-rate run |
-| die area | at most 4.6 mm2, 4.41 mm2 for the derivative | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.041 mm2 (missed) | sign-off |
-| utilization of the placed design, spares included, buffers left out | 52%, 56% after the drop | 33.9% (missed) | the base's | 37.0% (missed) | 34.1% (missed) | 32.5% (missed) | floorplan check |
-| outline | about 2:1, long side north | core 3,177.7 x 1,610.2 um (1.97) | the base's, frozen | the base's, frozen | the base's, frozen | core 3,147.8 x 1,569.4 um (2.01), pins and order frozen | floorplan check, sign-off |
-| metal-only change | no cell added, removed or moved; rerouted nets equal changed nets | | 0 added, 0 removed, 0 moved; 107 nets rerouted, 107 changed; 37 spare gates | | | | sign-off (frozen, goals), compare script |
-| latency, snapshot pin to FIFO write | 12 cycles | 9 | 9 | 9 and 10 (both words) | 9 | 9 | latency checks |
-| macro port clock edges on the workload | at most the selected cycles, each of 24 pins | equal on every pin | equal | equal | equal | at or under on every pin | gating check |
-| readout words per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload |
-| group words per cycle | at least 0.99 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload |
-| line and branch coverage | 90% each | 99.2%, 98.8% | 99.2%, 98.8% | 99.5%, 99.1% | 99.2%, 98.8% | 98.9%, 98.2% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off |
-| size | about 80,000 cells (planned), 70,000 for the derivative | 40,212 cells | 40,485 synthesized from the patched RTL, layout as the base | 45,511 cells | 41,000 cells | 35,520 cells | synthesis |
-| spare cells | | 1,075 cells, 10,438 um2 (1.81%) | 37 of the base's 1,075 used | 1,150 cells, 11,166 um2 (1.77%) | 1,125 cells, 10,923 um2 (1.88%) | 1,100 cells, 10,680 um2 (2.15%) | floorplan check |
+| Target | Required | Base | Metal revision | Dead-time revision | Double-hit revision | 125 MHz grade | Paired-lane derivative | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| power on the workload, tt_025C_1v80 | at most 140, 140, 140, 150, 160 and 140 mW | 131.4 mW (191.1 in 1.1) | 131.4 mW | 134.6 mW | 136.0 mW (201.8 in 1.1) | 147.8 mW | 126.2 mW | sign-off |
+| power at the full hit rate, every channel calibrated, tt_025C_1v80 | no limit | 214.1 mW | |  | | | 206.4 mW | full-rate run |
+| core clock, setup at ss_100C_1v60 | 100 MHz, 125 MHz for the grade | +0.730 ns | +0.730 ns | +0.335 ns | +0.764 ns | +0.147 ns at 8.0 ns | +1.103 ns | sign-off |
+| hold, every corner | 0 ns | +0.099 ns at ff_n40C_1v95 | +0.099 ns | +0.107 ns | +0.122 ns | +0.109 ns | +0.104 ns | sign-off |
+| clock-pin slew at tt_025C_1v80 | 150 ps | 136 ps | 136 ps | 140 ps | 130 ps | 126 ps | 137 ps | sign-off |
+| clock-gate and macro clock-pin slew at tt_025C_1v80 | 150 ps | at most 137 ps | the base's | 152 ps at one gate (missed, listed) | at most 137 ps | at most 126 ps | at most 137 ps | clock report |
+| port registers round the mean arrival | 0.5 ns | 0.248 ns at ss | 0.249 ns | 0.245 ns | 0.276 ns | 0.209 ns | 0.139 ns | sign-off |
+| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.44, 2.49, 1.66 ns | 4.45, 2.50, 1.66 ns | 4.51, 2.53, 1.68 ns | 4.49, 2.50, 1.65 ns | 4.37, 2.45, 1.63 ns | 4.51, 2.52, 1.68 ns | sign-off (mean of the port registers' arrivals) |
+| routing on met1 to met4 | no violation | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
+| DRC with metal density, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | sign-off |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | met | met | sign-off |
+| static IR drop at the feed points, workload | 3% per rail | 0.40% VDD, 0.37% VSS | 0.40%, 0.37% | 0.41%, 0.38% | 0.43%, 0.39% | 0.48%, 0.43% | 0.42%, 0.38% | sign-off |
+| static IR drop at the full hit rate | 3% per rail | 0.96%, 0.88% | |  | | | 1.11%, 0.94% | full-rate run |
+| die area | at most 4.6 mm2, 4.43 mm2 for the derivative | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.041 mm2 (missed) | sign-off |
+| utilization of the placed design, spares included, buffers left out | 52%, 56% after the drop | 33.9% (missed) | the base's | 33.9% (missed) | 37.0% (missed) | 34.1% (missed) | 32.5% (missed) | floorplan check |
+| outline | about 2:1, long side north | core 3,177.7 x 1,610.2 um (1.97) | the base's, frozen | the base's, frozen with placement and tree | the base's, frozen | the base's, frozen | core 3,147.8 x 1,569.4 um (2.01), pins and order frozen | floorplan check, sign-off |
+| metal-only change | no cell added, removed or moved; rerouted nets equal changed nets | | 0 added, 0 removed, 0 moved; 107 nets rerouted, 107 changed; 37 spare gates |  | | | | sign-off (frozen, goals), compare script |
+| change of all layers | no start cell removed, resized or moved; frozen ports, pins, outline, placement and clock tree | | | 2,287 cells added by sign-off's count (424 flops, 45 leaf buffers) and 18 diodes; 0 removed, 0 resized, 0 moved; 3,549 start nets rerouted and 2,286 new | | | | sign-off (frozen, goals), change report |
+| latency, snapshot pin to FIFO write | 12 cycles | 9 | 9 | 9 | 9 and 10 (both words) | 9 | 9 | latency checks |
+| macro port clock edges on the workload | at most the selected cycles, each of 24 pins | equal on every pin | equal | at or under on every pin | equal | equal | at or under on every pin | gating check |
+| readout words per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload |
+| group words per cycle | at least 0.99 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload |
+| line and branch coverage | 90% each | 99.2%, 98.8% | 99.2%, 98.8% | 99.2%, 98.5% | 99.5%, 99.1% | 99.2%, 98.8% | 98.9%, 98.2% | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 (28 of 30 at 1208314) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (19 of 20 in 1.4) | 28 of 30, 20 of 20 (18 of 20 in 1.4) | sign-off |
+| size | about 80,000 cells (planned), 70,000 for the derivative | 40,212 cells | 40,485 synthesized from the patched RTL, layout as the base | 42,614 synthesized from the patched RTL; the metal revision's layout and 2,305 cells | 45,511 cells | 41,000 cells | 35,520 cells | synthesis |
+| spare cells | | 1,075 cells, 10,438 um2 (1.81%) | 37 of the base's 1,075 used | the metal revision's | 1,150 cells, 11,166 um2 (1.77%) | 1,125 cells, 10,923 um2 (1.88%) | 1,100 cells, 10,680 um2 (2.15%) | floorplan check |
 
 Figures that rest on the SRAM's timing or power are estimates, since its
 Liberty is typical only: setup, hold, insertion, power and IR drop. The
@@ -122,41 +138,48 @@ the base's would give 12.9, 25.9, 34.4 and 16.0 mW. Its power goal of
 160 mW keeps the base's energy per cycle (*Speed grade* in the plan). The
 derivative saves 5.2 mW against the base, mostly in the registers of its
 eight lanes and their share of the tree, against the plan's 3.4 mW and a
-share of 20 mW.
+share of 20 mW. The dead-time revision takes 134.6 mW (macros 69.9, clock 22.6,
+registers 29.4, logic 12.7), 3.2 mW over the metal revision against the
+plan's estimate of 2 to 3 mW: 1.9 mW more in the registers and 1.9 mW
+more in the clock network, which now drives 424 more registers through 45
+more leaf buffers.
 
 ## State
 
-Closed: the specification (*Interface of tdc_top* in doc/, with the metal
-and double-hit revisions, the 125 MHz grade and the paired-lane derivative
-in sections of their own), the reference model and testbench of all builds
+Closed: the specification (*Interface of tdc_top* in doc/, with the metal,
+dead-time and double-hit revisions, the 125 MHz grade and the paired-lane
+derivative in sections of their own), the reference model and testbench of all builds
 (locked from release 1.2, with patches on copies for the revisions and the
 derivative), the RTL with 16 encoder lanes, or 8 shared by channel pairs in
 the derivative, and a clock gate for each macro port,
 constraints for func and shift, the floorplan from its channel budget, the
 designed clock tree with its insertion target, spare cells, the flow to a
 routed layout and GDS with no router violation, the metal-only change on the
-routed base, the 125 MHz grade with its setup met at 8.0 ns, equivalence of
+routed base, the dead-time revision's change of all layers on the metal
+revision's routed layout with every start cell in its place, the 125 MHz grade with its setup met at 8.0 ns, equivalence of
 each routed netlist with its RTL, crossings, scan chains, four-state,
 latency, gating and engine checks, IR drop on the workload and at the full
-hit rate, the power goals of all five builds, the hand-off views of all five
+hit rate, the power goals of all six builds, the hand-off views of all six
 builds, and the own checks' bad inputs planted by the sign-off command.
 
 Open, as listed in tb/pending:
 
-- The die is 5.219 mm2 against the goal of at most 4.6 mm2, in the four
+- The die is 5.219 mm2 against the goal of at most 4.6 mm2, in the five
   builds of the base outline. Three floorplans in the 4.57 mm2 outline of
   the 52% rule left 11% to 19% of the die over capacity at global route,
   because the macros take 76% of that core and block met1 to met4. The
   outline is the smallest that the channel budget shows to route.
-- The derivative's die is 5.041 mm2 against at most 4.41 mm2. In its 52%
+- The derivative's die is 5.041 mm2 against at most 4.43 mm2 (4.41 mm2
+  until release 1.4). In its 52%
   outline two rows of six turned macros, the same rows abutting and the
   base's columns squeezed left 24% to 32% of the die over capacity, and the
   turned rows sized by their own budget grew to 5.29 mm2 with 3,836
   congested edges. The base's columns with the band and gaps cut for eight
   lanes route (*Paired-lane derivative* in runs/). Its standard cells came
-  out at 0.464 mm2 against the plan's 0.452 mm2 (2.7% more).
+  out at 0.464 mm2 against the plan's 0.452 mm2 (2.7% more), on which the
+  goal of 4.43 mm2 now rests.
 - For the same reason utilization is 33.9% (placed, spares included)
-  against 52% in the base, 34.1% in the grade, 32.5% in the derivative and
+  against 52% in the base and the dead-time revision, 34.1% in the grade, 32.5% in the derivative and
   37.0% against 56% in the double-hit revision.
 - The trial global route of the base reports 1,412 congested gcell edges and
   -0.041 ns of setup with ideal clocks, on a lane 10 encoder path whose
@@ -197,24 +220,38 @@ Weaknesses that no limit fails:
   A mutant of a macro gate's enable alone would change power and not
   function; none was drawn. No drawn mutant fell in the `ALL_CALIBRATED`
   logic; six hand-made changes of it were each caught (*Metal revision* in
-  tb/). The grade's draw differs from the base's where its patch changed
-  the merger's text, and one control mutant survives there: bit 1 of the
-  calibration engine's wait count (`age`) stuck at 1, which makes the
-  engine claim the histogram's read slot after three waits in place of
-  seven. It does change the ports: with the slot busy in bursts of five or
-  more cycles and free at least every seventh, `SKIP_COUNT` and
-  `HIT_COUNT` differ and a calibrating channel's words take the new table
-  early on `ro_data` (first at cycle 5148 of the comparison run). The
-  locked testbench loads the slot in every cycle only, where both designs
-  skip the same 128 increments, so it has a hole there, and the mutant stays
-  a survivor in the sign-off count. The own engine checks catch it (`make
-  engine-check`, `make engine-ports-check`, in CI and `make signoff`). The
-  derivative's draw leaves the same wait-count mutant and the engine's held
-  flag of a table write inverted, which lets a write go at the edge of a
-  lookup of its own word; the engine check now catches that too, but no
-  port run did, since no lookup meets a table write of its own word in
-  them. *Calibration engine* in tests/ gives the changes to the locked
-  testbench that would catch each.
+  tb/). The calibration engine's mutants that survived in release 1.4 (the
+  grade's wait count bit 1 stuck at 1, and in the derivative the same bit
+  and the engine's held flag of a table write inverted) are caught by the
+  testbench since release 1.5, by two checks in `+test=calibrate`
+  (*Calibration engine* in tests/); the own engine checks stay. The
+  dead-time revision's first draw left the clear of `DEAD_COUNT` taken by
+  writes to the other counters (`index == 6` stuck at 1) a survivor; its
+  bench now clears each channel's other counters and expects `DEAD_COUNT`
+  unchanged, which fails on that mutant.
+- The dead-time revision's new flops hang on 45 new leaf buffers, each a
+  copy of an ungated leaf buffer on that buffer's input net, and not on the
+  existing leaves as the plan had it, since four more loads a leaf put
+  1,289 clock pins over 150 ps (*Dead-time revision* in runs/). No existing
+  leaf gained loads. The change kept every cone's cells and added one gate
+  at a clock gate's enable or a register's data pin, so no cell was
+  removed, and the groups' read multiplexers were not rebuilt: the
+  addressed count joins the answer register.
+- Routing the change moved the wires of 3,549 of the metal revision's
+  54,743 nets, where the change's first stage touched 229 of them: the
+  router makes room round the new wiring and moves its neighbours. The clock nets into clock gates and
+  macros keep their wires where no new cell passes (90 of 104). One that
+  passes new cells in group 1's channel, the leaf of `groups[1]`'s table
+  write gate, came out 35 um longer (433 um of wire), and the own clock
+  report reads 152 ps at that gate's clock pin against 150 ps at
+  tt_025C_1v80. Sign-off's clock check, on its own extraction, passes. The
+  own check stays failing and is listed in tb/pending.
+- The dead-time revision's bench holds twelve runs, so the base's
+  `saturate` and two `reset_transfer` runs are not in its list; they were
+  run on its RTL and netlist by hand once but no target runs them. A write
+  of `DEAD_TIME` lands at an edge that the bench narrows to one to five
+  candidates, and an ignored strobe at the edge of a clear is checked by
+  bounds only, as the base's counters are.
 - The derivative is restricted to channel pairs whose hits are uncorrelated
   within a clock period. A partner firing 3 ns after its channel moves a
   calibrated center by up to 1.63 ns (the 7 ns bin to 5.36 ns, `make
