@@ -284,7 +284,7 @@ register clock, so the top's tree must reach ``clk_core`` and ``clk_axi``
 early by that insertion, and the top must be timed with propagated clocks.
 The SRAM has a typical Liberty only, so every model arc whose path passes an
 SRAM is an estimate at ss and ff. The block is not signed off: its die is
-5.22 mm2 against the goal of 4.6 mm2 (see the README).
+5.22 mm2 against the goal of 4.57 mm2 (see the README).
 
 Spare cells and metal-only changes
 ----------------------------------

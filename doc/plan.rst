@@ -968,9 +968,9 @@ clock-pin slew limit, latency bound and IR budget are the base's.
    * - core by the 52% rule
      - 4.47 mm2
      - 4.31 mm2
-   * - die by the 52% rule, with the base's edge margins
-     - 4.57 mm2
-     - 4.43 mm2 (goal 4.41)
+   * - die by the 52% rule, with the flow's edge margins (22 sites, four rows)
+     - 4.57 mm2 (goal 4.57)
+     - 4.40 mm2 (goal 4.41)
    * - core and die as laid out
      - 3,177.7 x 1,610.2 um, die 5.22 mm2
      - 3,147.8 x 1,569.4 um, die 5.04 mm2

@@ -97,7 +97,7 @@ only.
 | slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | met | met | sign-off |
 | static IR drop at the feed points, workload | 3% per rail | 0.40% VDD, 0.37% VSS | 0.40%, 0.37% | 0.41%, 0.38% | 0.43%, 0.39% | 0.48%, 0.43% | 0.42%, 0.38% | sign-off |
 | static IR drop at the full hit rate | 3% per rail | 0.96%, 0.88% | |  | | | 1.11%, 0.94% | full-rate run |
-| die area | at most 4.6 mm2, 4.43 mm2 for the derivative | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.041 mm2 (missed) | sign-off |
+| die area | at most 4.6 mm2, 4.43 mm2 for the derivative (4.57 and 4.41 mm2 from release 1.6 on) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.041 mm2 (missed) | sign-off |
 | utilization of the placed design, spares included, buffers left out | 52%, 56% after the drop | 33.9% (missed) | the base's | 33.9% (missed) | 37.0% (missed) | 34.1% (missed) | 32.5% (missed) | floorplan check |
 | outline | about 2:1, long side north | core 3,177.7 x 1,610.2 um (1.97) | the base's, frozen | the base's, frozen with placement and tree | the base's, frozen | the base's, frozen | core 3,147.8 x 1,569.4 um (2.01), pins and order frozen | floorplan check, sign-off |
 | metal-only change | no cell added, removed or moved; rerouted nets equal changed nets | | 0 added, 0 removed, 0 moved; 107 nets rerouted, 107 changed; 37 spare gates |  | | | | sign-off (frozen, goals), compare script |
@@ -164,20 +164,22 @@ builds, and the own checks' bad inputs planted by the sign-off command.
 
 Open, as listed in tb/pending:
 
-- The die is 5.219 mm2 against the goal of at most 4.6 mm2, in the five
+- The die is 5.219 mm2 against the goal of at most 4.57 mm2 (4.6 mm2 until
+  release 1.5), in the five
   builds of the base outline. Three floorplans in the 4.57 mm2 outline of
   the 52% rule left 11% to 19% of the die over capacity at global route,
   because the macros take 76% of that core and block met1 to met4. The
   outline is the smallest that the channel budget shows to route.
-- The derivative's die is 5.041 mm2 against at most 4.43 mm2 (4.41 mm2
-  until release 1.4). In its 52%
+- The derivative's die is 5.041 mm2 against at most 4.41 mm2 (4.43 mm2 in
+  release 1.5, 4.41 mm2 until release 1.4), the 52% rule with the flow's
+  edge margins of 22 sites and four rows. In its 52%
   outline two rows of six turned macros, the same rows abutting and the
   base's columns squeezed left 24% to 32% of the die over capacity, and the
   turned rows sized by their own budget grew to 5.29 mm2 with 3,836
   congested edges. The base's columns with the band and gaps cut for eight
   lanes route (*Paired-lane derivative* in runs/). Its standard cells came
   out at 0.464 mm2 against the plan's 0.452 mm2 (2.7% more), on which the
-  goal of 4.43 mm2 now rests.
+  goal of 4.41 mm2 now rests.
 - For the same reason utilization is 33.9% (placed, spares included)
   against 52% in the base and the dead-time revision, 34.1% in the grade, 32.5% in the derivative and
   37.0% against 56% in the double-hit revision.
