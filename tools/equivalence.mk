@@ -3,8 +3,8 @@
 # so it runs in the real folder with its inputs one level below.
 EQ_DIR := build/eq
 EQ_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-EQ_SRAM_LIB := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib
-EQ_LIBS := $(EQ_CELL_LIB) $(EQ_SRAM_LIB)
+EQ_SRAM_LIBS = $(foreach macro,$(MACROS),build/kit/$(macro).lib)
+EQ_LIBS = $(EQ_CELL_LIB) $(EQ_SRAM_LIBS)
 EQ_DEF ?= $(LAYOUT)/final.def
 
 $(EQ_DIR)/in/ref.v: $(RTL) $(KIT)
@@ -24,7 +24,7 @@ $(EQ_DIR)/job.yaml: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: 'tdc_top'" \
 	    "verilog_design2_top: 'tdc_top'" \
-	    "liberty_files: ['$(EQ_CELL_LIB)', '$(abspath $(EQ_SRAM_LIB))']" \
+	    "liberty_files: ['$(EQ_CELL_LIB)'$(foreach lib,$(EQ_SRAM_LIBS),, '$(abspath $(lib))')]" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \

@@ -20,10 +20,16 @@ set_dont_use {
     sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfrtn_*
     sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 }
-read_liberty build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+# The shallow-FIFO derivative names both of its macros.
+set macros [expr {[info exists ::env(MACROS)] && $::env(MACROS) ne "" ? $::env(MACROS) : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
+foreach macro $macros {
+    read_liberty build/kit/$macro.lib
+}
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+foreach macro $macros {
+    read_lef build/kit/$macro.lef
+}
 
 # registers as written
 set_register_policy keep
@@ -49,7 +55,7 @@ set_dont_touch [get_cells -hierarchical *u_cell]
 synthesize
 
 write_netlist -flat -paths $out_dir/tdc_top.v
-write_cell_counts -netlist $out_dir/tdc_top.v -top tdc_top -macro_lib build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib $out_dir/cell_counts.txt
+write_cell_counts -netlist $out_dir/tdc_top.v -top tdc_top -macro_lib build/kit/[lindex $macros 0].lib $out_dir/cell_counts.txt
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
