@@ -952,3 +952,79 @@ whose own centers spread by about ±0.02 T at n = 10 and ±0.01 T at n = 12.
 The dead time must therefore be set so that d T is at least the longest
 afterpulse delay of the detector. A real hit that follows a taken strobe
 within d periods is ignored as well, so d should not be set longer than that.
+
+Shallow-FIFO derivative
+-----------------------
+
+``tdc_top_fifo64`` holds 64 words for each channel in its FIFO, where the
+base holds 128. Each group keeps the words of its four channels in one macro
+of 256 words of 32 bits. The derivative has the base's clocks, modes, ports,
+register map, latency bound, throughput per cycle and port timing, and
+everything above holds for it except what this section changes. It carries
+``ALL_CALIBRATED`` in bit 1 of ``STATUS`` as the metal revision does (see
+Metal revision), and ``ID`` reads 0x5444_4315, so bits 3:0 give revision 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5444_4315
+     - block identifier of the shallow-FIFO derivative
+
+FIFO depth
+~~~~~~~~~~
+
+A channel's FIFO holds the words that have been written for the channel and
+not yet read by its group's drain. Each channel has 64 slots in its group's
+macro, at word address ``{channel[1:0], index[5:0]}``, and uses them in turn,
+so the index wraps from 63 to 0. The FIFO window (memory 2) still ends with
+SLVERR, so the slots cannot be read over AXI4-Lite.
+
+A hit is lost at the FIFO when its word is to be written while its channel's
+FIFO holds 64 words. It is then treated as in Hit word: it adds one to
+``LOST_COUNT``, sets the lost flag of the channel's next word that is written
+to the FIFO, and counts in the histogram. The drain, the order of a
+channel's words and the round robin between channels are the base's.
+
+A word that the drain has read no longer counts, although it can still wait
+in the readout path between the drain and ``ro_data``. How many words of a
+group that path holds is not specified. With ``ro_ready`` held low, a channel
+can therefore take more than 64 hits before the first is lost, and its FIFO
+holds exactly 64 words once the path is full.
+
+With all four groups loaded and the link at two words per cycle, a channel
+that hits in every cycle fills its FIFO in about 128 cycles, where the base
+takes 256. The link still carries two words per cycle, and a group alone
+still delivers one.
+
+Write and drain read at one edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO write of a hit (E9) and a drain read of the same channel can fall at
+one rising edge of ``clk_core``. The full check takes the words that the FIFO
+held before that edge, so the read does not free a slot for the write of the
+same edge. The drain reads only words that were written at an earlier edge,
+so a write and a read never meet on one slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words held before the edge
+     - Outcome of the write
+     - Words held after the edge
+   * - 63
+     - the word is written
+     - 63
+   * - 64
+     - the hit is lost, counted in ``LOST_COUNT`` and in the histogram
+     - 63
+
+After the second case, a word of the channel that is written at the next edge
+finds 63 words and is written with the lost flag.
