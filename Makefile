@@ -1,5 +1,8 @@
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+# the macros of a build, the shallow-FIFO derivative's two among them
+MACROS ?= $(SRAM)
+export MACROS
 RTL := $(sort $(wildcard rtl/*.v))
 # The final drop runs the same stages in its own folders on its own netlist.
 LAYOUT ?= build/layout
@@ -49,16 +52,16 @@ include tools/tools.mk
 # a buf_4 within about 100 um of the pin meets at ss_100C_1v60, so the
 # macro's timing at these pins is extrapolated. The SDC cannot hold single
 # pins to a slew limit, so the flow's final report and gate check it.
-build/kit/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef Makefile
+build/kit/%.lef: $(SRAM_KIT)/lef/%.lef Makefile
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
-build/kit/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib Makefile
+build/kit/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
 	sed 's/max_transition *: *0.04 *;/max_transition : 0.15 ;/' $< > $@
 
 # stage inputs
-KIT := build/kit/$(SRAM).lef build/kit/$(SRAM).lib
+KIT := $(foreach macro,$(MACROS),build/kit/$(macro).lef build/kit/$(macro).lib)
 FLOW := flow/settings.tcl $(sort constraints/func.sdc $(FUNC_SDC)) $(if $(FLOW_GRADE),flow/settings_$(FLOW_GRADE).tcl) \
     $(wildcard tools/layout_hooks.tcl)
 INPUTS_synth := tools/synth.tcl constraints/func.sdc $(RTL) $(KIT)
@@ -108,14 +111,14 @@ $(LAYOUT)/check_floorplan.log: scripts/check_floorplan.tcl $(LAYOUT)/5_global_pl
 # datatype (20) of met2 to met5.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 GDS_TECH := $(LAYOUT)/klayout/sky130hd.lyt
-GDS_CELLS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds
+GDS_CELLS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(MACROS),$(SRAM_KIT)/gds/$(macro).gds)
 
 $(GDS_TECH): $(PLATFORM_DIR)/sky130hd.lyt $(PLATFORM_DIR)/sky130hd.lyp
 	@mkdir -p $(@D)
 	cp $(PLATFORM_DIR)/sky130hd.lyp $(@D)/
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	    build/kit/$(SRAM).lef --reference-dir $(LAYOUT)
+	    $(foreach macro,$(MACROS),build/kit/$(macro).lef) --reference-dir $(LAYOUT)
 
 $(LAYOUT)/final.gds: $(LAYOUT)/final.def $(GDS_TECH) $(KIT)
 	klayout -zz -rd design_name=tdc_top -rd in_def=$< -rd in_files="$(GDS_CELLS)" -rd seal_file= \
@@ -223,8 +226,22 @@ eq: $(EQ_DIR)/pass
 gate: $(LAYOUT)/9_global_route.def $(LAYOUT)/final.def
 	python3 scripts/flow_gate.py
 
-ci: bench grt check early final layout eq gate scan-check xprop-check latency-check gate-check engine-check engine-ports-check drop-check drop-bench \
-	drop-latency metal-ci metal-compare metal-eq deadtime-ci fast-ci pair-ci
+# The shallow-FIFO derivative's checks share no folder with the others, so
+# they run beside them once the macro views stand, with its own log.
+CI_SERIAL := bench grt check early final layout eq gate scan-check xprop-check latency-check gate-check engine-check engine-ports-check \
+	drop-check drop-bench drop-latency metal-ci metal-compare metal-eq deadtime-ci fast-ci pair-ci
+.PHONY: ci-serial
+ci-serial: $(CI_SERIAL)
+
+ci:
+	$(MAKE) $(foreach macro,$(SRAM) $(SRAM_1K),build/kit/$(macro).lef build/kit/$(macro).lib)
+	@mkdir -p build/ci
+	@{ $(MAKE) fifo64-ci ENGINE_DIR=build/fifo64/engine ENGINE_PORTS_DIR=build/fifo64/engine_ports > build/ci/fifo64.log 2>&1; \
+	    echo $$? > build/ci/fifo64.status; } & \
+	$(MAKE) ci-serial; status=$$?; wait; \
+	echo "fifo64-ci, run beside the rest:"; cat build/ci/fifo64.log; \
+	[ "$$(cat build/ci/fifo64.status)" = 0 ] || { echo "fifo64-ci: FAIL"; status=1; }; \
+	exit $$status
 
 # full sign-off and the own checks, outside CI
 .PHONY: signoff
@@ -251,3 +268,5 @@ include tests/engine_ports.mk
 include tests/power.mk
 include eco/pair_bench.mk
 include eco/deadtime.mk
+include eco/fifo64.mk
+include eco/fifo64_bench.mk

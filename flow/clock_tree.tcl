@@ -204,7 +204,7 @@ proc mean_insertion {} {
     set times {}
     foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property [get_lib_cells -of_objects $cell] name] eq $::sram ||
+        if {[get_property [get_lib_cells -of_objects $cell] name] in $::macros ||
                 [llength [get_pins -quiet -of_objects $cell -filter "name == GCLK"]]} {
             continue
         }

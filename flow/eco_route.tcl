@@ -2,7 +2,9 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/kit/$sram.lef
+foreach macro $macros {
+    read_lef build/kit/$macro.lef
+}
 read_def $layout_dir/eco_connect.def
 read_constraints
 

@@ -6,7 +6,9 @@ set ::clock_tree_built 1
 if {[info exists ::env(FINAL_DEF)]} {
     read_lef $platform/lef/sky130_fd_sc_hd.tlef
     read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-    read_lef build/kit/$sram.lef
+    foreach macro $macros {
+        read_lef build/kit/$macro.lef
+    }
     read_def $::env(FINAL_DEF)
     set_dont_use $dont_use_cells
     read_constraints

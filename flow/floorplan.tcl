@@ -5,7 +5,9 @@ source flow/settings.tcl
 # which the kit's view lacks.
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/kit/$sram.lef
+foreach macro $macros {
+    read_lef build/kit/$macro.lef
+}
 read_verilog [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/tdc_top.v"}]
 link_design tdc_top
 set_dont_use $dont_use_cells

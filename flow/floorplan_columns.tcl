@@ -6,23 +6,33 @@
 set gaps_total [expr {[lindex $gap_widths 0] + [lindex $gap_widths 1] + [lindex $gap_widths 2]}]
 set core_width [expr {ceil((4 * $macro_width + $gaps_total + $east_strip) / $site_width) * $site_width}]
 
+# row heights
+# The shallow-FIFO derivative's FIFO row holds a smaller macro.
+set row_height_of [dict create hist $macro_height table $macro_height fifo $macro_height]
+set fifo_width $macro_width
+foreach inst $macros {
+    if {[string match {*u_fifo_ram*} [$inst getName]]} {
+        dict set row_height_of fifo [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+        set fifo_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    }
+}
+
 # The SRAM top edges sit 0.8 um above a multiple of 6.9 um, where the
 # router reached their top pins without overflow.
-proc sram_row_y {wanted_y} {
-    global macro_height
-    set top [expr {$wanted_y + $macro_height}]
+proc sram_row_y {wanted_y height} {
+    set top [expr {$wanted_y + $height}]
     set top [expr {round(($top - 0.8) / 6.9) * 6.9 + 0.8}]
-    return [expr {$top - $macro_height}]
+    return [expr {$top - $height}]
 }
 
 set row_y {}
 set wanted_y [expr {$margin_y + $south_channel}]
 foreach kind {hist table fifo} {
-    set y [sram_row_y $wanted_y]
+    set y [sram_row_y $wanted_y [dict get $row_height_of $kind]]
     dict set row_y $kind $y
-    set wanted_y [expr {$y + $macro_height + $row_channel}]
+    set wanted_y [expr {$y + [dict get $row_height_of $kind] + $row_channel}]
 }
-set band_bottom [expr {[dict get $row_y fifo] + $macro_height}]
+set band_bottom [expr {[dict get $row_y fifo] + [dict get $row_height_of fifo]}]
 set core_height [expr {ceil(($band_bottom + $band_height - $margin_y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -59,6 +69,9 @@ foreach inst $macros {
         error "floorplan: macro $name has no place in the columns"
     }
     set x [expr {$margin_x + [lindex $column_x $group]}]
+    if {$kind eq "fifo" && [info exists fifo_flush] && $fifo_flush eq "east"} {
+        set x [expr {$x + $macro_width - $fifo_width}]
+    }
     set y [dict get $row_y $kind]
     $inst setOrient R0
     $inst setLocation [expr {round($x * $dbu / 5) * 5}] [expr {round($y * $dbu / 5) * 5}]

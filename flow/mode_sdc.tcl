@@ -1,10 +1,12 @@
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set macros [expr {[info exists ::env(MACROS)] && $::env(MACROS) ne "" ? $::env(MACROS) : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
 set layout_dir $::env(LAYOUT_DIR)
 set mode $::env(VIEW_MODE)
 
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty build/kit/$sram.lib
+foreach macro $macros {
+    read_liberty build/kit/$macro.lib
+}
 read_db $layout_dir/final.odb
 
 # The port delays refer to a register at the mean clock arrival, which the

@@ -23,7 +23,7 @@ add_pdn_connect -grid core -layers {met4 met5}
 
 # sram rings
 # met5 straps cross each macro and drop onto its met4 ring.
-define_pdn_grid -macro -name sram -cells $sram -halo [list $macro_halo $macro_halo]
+define_pdn_grid -macro -name sram -cells $macros -halo [list $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen

@@ -1,6 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
+# the shallow-FIFO derivative's FIFO macro comes second
+set macros [expr {[info exists ::env(MACROS)] && $::env(MACROS) ne "" ? $::env(MACROS) : $sram}]
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 file mkdir $layout_dir
 
@@ -16,7 +18,9 @@ define_corners slow fast
 read_liberty -corner slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 foreach corner {slow fast} {
-    read_liberty -corner $corner build/kit/$sram.lib
+    foreach macro $macros {
+        read_liberty -corner $corner build/kit/$macro.lib
+    }
 }
 
 # floorplan

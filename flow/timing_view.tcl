@@ -1,6 +1,6 @@
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set macros [expr {[info exists ::env(MACROS)] && $::env(MACROS) ne "" ? $::env(MACROS) : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
 set layout_dir $::env(LAYOUT_DIR)
 set views_dir $layout_dir/views
 set corner $::env(VIEW_CORNER)
@@ -14,7 +14,9 @@ if {![dict exists $corner_rc $corner]} {
     exit 2
 }
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
-read_liberty build/kit/$sram.lib
+foreach macro $macros {
+    read_liberty build/kit/$macro.lib
+}
 read_db $layout_dir/final.odb
 
 # constraints

@@ -2,7 +2,9 @@ source flow/settings.tcl
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/kit/$sram.lef
+foreach macro $macros {
+    read_lef build/kit/$macro.lef
+}
 read_verilog $::env(CELL_AREA_NETLIST)
 link_design tdc_top
 

@@ -7,16 +7,18 @@ import re
 import sys
 
 GCELL = 6.9
-SRAM_W, SRAM_H = 683.1, 416.54
+MACRO_SIZES = {"sky130_sram_2kbyte_1rw1r_32x512_8": (683.1, 416.54), "sky130_sram_1kbyte_1rw1r_32x256_8": (479.78, 397.5)}
 
 
 def read_layout(path):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     macros = []
-    for match in re.finditer(r"- \S+ sky130_sram_2kbyte_1rw1r_32x512_8 .*?(?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text):
-        x, y, orient = int(match.group(1)) / units, int(match.group(2)) / units, match.group(3)
-        w, h = (SRAM_H, SRAM_W) if orient in ("E", "W", "FE", "FW") else (SRAM_W, SRAM_H)
+    for match in re.finditer(r"- \S+ (sky130_sram_\w+) .*?(?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text):
+        x, y, orient = int(match.group(2)) / units, int(match.group(3)) / units, match.group(4)
+        w, h = MACRO_SIZES[match.group(1)]
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
         macros.append((x, y, x + w, y + h))
     core = re.search(r"ROW \S+ unithd (\d+) (\d+)", text)
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -36,18 +38,25 @@ def read_report(path):
     return entries
 
 
-def spans(values):
-    values = sorted(set(round(v, 2) for v in values))
-    return values
+# macros whose spans overlap share a column or row, so a narrower macro
+# flush to one side of its column does not open a gap of its own
+def merge(spans):
+    merged = []
+    for low, high in sorted((round(a, 2), round(b, 2)) for a, b in spans):
+        if merged and low < merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    return merged
 
 
 def main():
     macros, die = read_layout(sys.argv[1])
     entries = read_report(sys.argv[2])
-    lefts = sorted(set(round(m[0], 2) for m in macros))
-    rights = sorted(set(round(m[2], 2) for m in macros))
-    bottoms = sorted(set(round(m[1], 2) for m in macros))
-    tops = sorted(set(round(m[3], 2) for m in macros))
+    columns = merge([(m[0], m[2]) for m in macros])
+    rows = merge([(m[1], m[3]) for m in macros])
+    lefts, rights = [c[0] for c in columns], [c[1] for c in columns]
+    bottoms, tops = [r[0] for r in rows], [r[1] for r in rows]
     regions = []
     for k in range(len(lefts) - 1):
         regions.append((f"gap {k}", "Vertical", rights[k], lefts[k + 1], bottoms[0], tops[-1]))

@@ -68,7 +68,10 @@ proc box_um {box} {
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set macros [expr {[info exists ::env(MACROS)] && $::env(MACROS) ne "" ? $::env(MACROS) : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
+foreach macro $macros {
+    read_lef build/kit/$macro.lef
+}
 read_def $def
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -133,8 +136,10 @@ judge [expr {abs($utilization - 100.0 * $setting(target_utilization)) <= 3.0}] \
     utilization
 set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
 set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
+set grade [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" ? $::env(FLOW_GRADE) : "base"}]
 judge [expr {abs($core_width / $core_height - 2.0) < 0.05}] \
-    [format "core %.1f x %.1f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
+    [format "core %.1f x %.1f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]] \
+    core_aspect:$grade
 
 # macros
 judge [expr {[llength $macros] == 12}] "[llength $macros] macros"
@@ -151,11 +156,22 @@ foreach inst $macros {
     }
     dict set column_x $group $kind [lindex $box 0]
     dict set column_y $group $kind [lindex $box 1]
+    dict set kind_width $kind [expr {[lindex $box 2] - [lindex $box 0]}]
+    dict set kind_height $kind [expr {[lindex $box 3] - [lindex $box 1]}]
     set top [lindex $box 3]
     set offset [expr {$top - 6.9 * floor(($top - 0.8) / 6.9) - 0.8}]
     judge [expr {$offset < 0.01 || $offset > 6.89}] [format "$name top edge %.2f um on the 6.9 um grid plus 0.8" $top]
 }
+# The shallow-FIFO derivative's FIFO stands flush with its column's east
+# edge.
+set macro_width [dict get $kind_width hist]
+set height [dict get $kind_height hist]
+set fifo_shift 0.0
+if {[info exists setting(fifo_flush)] && $setting(fifo_flush) eq "east"} {
+    set fifo_shift [expr {$macro_width - [dict get $kind_width fifo]}]
+}
 for {set group 0} {$group < 4} {incr group} {
+    dict set column_x $group fifo [expr {[dict get $column_x $group fifo] - $fifo_shift}]
     set xs [dict values [dict get $column_x $group]]
     judge [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < 0.01}] "group $group stacked in one column"
     set ys [dict get $column_y $group]
@@ -166,7 +182,6 @@ for {set group 0} {$group < 4} {incr group} {
     }
 }
 
-set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / $dbu}]
 for {set group 1} {$group < 4} {incr group} {
     set gap [expr {[lindex $pitches [expr {$group - 1}]] - $macro_width}]
     set planned [lindex $setting(gap_widths) [expr {$group - 1}]]
@@ -251,13 +266,16 @@ for {set group 0} {$group <= 4} {incr group} {
         puts [format "density: gap west of column %d %.1f%%" $group [density [list $left [lindex $core 1] $right $stack_top]]]
     }
     if {$group < 4} {
-        set left [expr {$right + [[[lindex $macros 0] getMaster] getWidth] / $dbu}]
+        set left [expr {$right + $macro_width}]
         set x0 [dict get $column_x $group hist]
         set ys [dict get $column_y $group]
-        set height [expr {[[[lindex $macros 0] getMaster] getHeight] / $dbu}]
         puts [format "density: column %d channels %.1f%% / %.1f%%" $group \
             [density [list $x0 [expr {[dict get $ys hist] + $height}] [expr {$x0 + 683.1}] [dict get $ys table]]] \
             [density [list $x0 [expr {[dict get $ys table] + $height}] [expr {$x0 + 683.1}] [dict get $ys fifo]]]]
+        if {$fifo_shift > 0} {
+            puts [format "density: column %d pocket %.1f%%" $group [density [list $x0 [dict get $ys fifo] \
+                [expr {$x0 + $fifo_shift - $halo}] [expr {[dict get $ys fifo] + [dict get $kind_height fifo]}]]]]
+        }
     }
 }
 puts [format "density: south channel %.1f%%" [density [list [lindex $core 0] [lindex $core 1] [lindex $core 2] [expr {[dict get $column_y 0 hist] - $halo}]]]]

@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set macros [expr {[info exists ::env(MACROS)] && $::env(MACROS) ne "" ? $::env(MACROS) : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
@@ -8,9 +8,13 @@ set failures 0
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/kit/$sram.lef
+foreach macro $macros {
+    read_lef build/kit/$macro.lef
+}
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
-read_liberty build/kit/$sram.lib
+foreach macro $macros {
+    read_liberty build/kit/$macro.lib
+}
 read_verilog $views_dir/tdc_top.v
 link_design tdc_top
 

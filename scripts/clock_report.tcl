@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set macros [expr {[info exists ::env(MACROS)] && $::env(MACROS) ne "" ? $::env(MACROS) : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
 
 set def_file [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "build/layout/final.def"}]
 set corner $::env(CLOCK_CORNER)
@@ -25,9 +25,13 @@ if {[info exists ::env(CLOCK_WINDOW)]} {
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/kit/$sram.lef
+foreach macro $macros {
+    read_lef build/kit/$macro.lef
+}
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__[dict get $corner_lib $corner].lib
-read_liberty build/kit/$sram.lib
+foreach macro $macros {
+    read_liberty build/kit/$macro.lib
+}
 read_def $def_file
 
 set ::clock_tree_built 1
@@ -85,7 +89,7 @@ foreach clock {clk_core clk_axi} {
     set macro_pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property [get_lib_cells -of_objects $cell] name] eq $::sram} {
+        if {[get_property [get_lib_cells -of_objects $cell] name] in $::macros} {
             lappend macro_pins $pin
         } elseif {[llength [get_pins -quiet -of_objects $cell -filter "name == GCLK"]] == 0} {
             lappend registers $pin
@@ -191,7 +195,7 @@ foreach cell [get_cells -hierarchical *u_cell] {
         set next {}
         foreach load $loads {
             set load_cell [get_cells -of_objects $load]
-            if {[get_property [get_lib_cells -of_objects $load_cell] name] eq $::sram} {
+            if {[get_property [get_lib_cells -of_objects $load_cell] name] in $::macros} {
                 set macro_pin $load
             } elseif {[get_property [get_lib_cells -of_objects $load_cell] is_buffer]} {
                 foreach output [get_pins -of_objects $load_cell -filter "direction == output"] {

@@ -6,7 +6,7 @@ import struct
 import sys
 import zlib
 
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+MACRO_SIZES = {"sky130_sram_2kbyte_1rw1r_32x512_8": (683.1, 416.54), "sky130_sram_1kbyte_1rw1r_32x256_8": (479.78, 397.5)}
 
 
 def read_def(path):
@@ -14,9 +14,12 @@ def read_def(path):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     macros = []
-    for match in re.finditer(r"- (\S+) " + SRAM + r" .*?(?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text):
-        name, x, y, orient = match.groups()
-        macros.append((name.replace("\\", ""), int(x) / units, int(y) / units, orient))
+    for match in re.finditer(r"- (\S+) (sky130_sram_\w+) .*?(?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text):
+        name, master, x, y, orient = match.groups()
+        size = MACRO_SIZES[master]
+        if orient in ("E", "W", "FE", "FW"):
+            size = size[::-1]
+        macros.append((name.replace("\\", ""), int(x) / units, int(y) / units, size))
     return die, macros
 
 
@@ -77,13 +80,9 @@ def unit_of(net):
 
 
 def region_of(x, y, macros, width, height):
-    size_x, size_y = 683.1, 416.54
     boxes = []
-    for _, mx, my, orient in macros:
-        if orient in ("E", "W", "FE", "FW"):
-            boxes.append((mx, my, mx + size_y, my + size_x))
-        else:
-            boxes.append((mx, my, mx + size_x, my + size_y))
+    for _, mx, my, (size_x, size_y) in macros:
+        boxes.append((mx, my, mx + size_x, my + size_y))
     top = max(b[3] for b in boxes)
     bottom = min(b[1] for b in boxes)
     if y >= top:
@@ -166,8 +165,7 @@ def main():
             for dx in (0, 1):
                 column = min(px + dx, image_w - 1)
                 row[3 * column:3 * column + 3] = color
-        for _, mx, my, orient in macros:
-            sx, sy = (416.54, 683.1) if orient in ("E", "W", "FE", "FW") else (683.1, 416.54)
+        for _, mx, my, (sx, sy) in macros:
             x0, y0 = int(mx / scale), int(my / scale)
             x1, y1 = int((mx + sx) / scale), int((my + sy) / scale)
             for px in range(x0, min(x1 + 1, image_w)):

@@ -13,7 +13,7 @@ import struct
 import sys
 import zlib
 
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+MACROS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 FILL = re.compile(r"^sky130_fd_sc_hd__(decap|fill|tapvpwrvgnd)_")
 SCALE = 4.0  # um per pixel
 COLOURS = {"lane": (220, 30, 30), "group": (30, 60, 220), "regfile": (20, 160, 40),
@@ -56,7 +56,7 @@ def main():
         name, master, x, y, orient = match.groups()
         x, y = int(x) / units, int(y) / units
         plain = name.replace("\\", "")
-        if master == SRAM:
+        if master in MACROS:
             tall = orient in ("E", "W", "FE", "FW")
             size_x, size_y = (416.54, 683.1) if tall else (683.1, 416.54)
             for py in range(int(y / SCALE), int((y + size_y) / SCALE)):
@@ -73,7 +73,7 @@ def main():
     for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \)", section, re.M):
         name, master, x, y = match.groups()
         plain = name.replace("\\", "")
-        if master == SRAM or FILL.match(master) or plain in start:
+        if master in MACROS or FILL.match(master) or plain in start:
             continue
         paint(int(x) / units, int(y) / units, COLOURS[part_of(plain)], 2)
 

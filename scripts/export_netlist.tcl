@@ -1,7 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set macros [expr {[info exists ::env(MACROS)] && $::env(MACROS) ne "" ? $::env(MACROS) : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
+foreach macro $macros {
+    read_lef build/kit/$macro.lef
+}
 read_def $::env(NETLIST_DEF)
 
 # logic cells only

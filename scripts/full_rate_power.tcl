@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
-set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set macros [expr {[info exists ::env(MACROS)] && $::env(MACROS) ne "" ? $::env(MACROS) : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
 set sram_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set corner tt_025C_1v80
 set supply 1.8
@@ -21,9 +21,13 @@ proc say {line} {
 # design
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $sram_kit/lef/$sram.lef
+foreach macro $macros {
+    read_lef $sram_kit/lef/$macro.lef
+}
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $sram_kit/lib/${sram}_TT_1p8V_25C.lib
+foreach macro $macros {
+    read_liberty $sram_kit/lib/${macro}_TT_1p8V_25C.lib
+}
 read_def $::env(FULL_RATE_DEF)
 read_sdc $::env(FULL_RATE_SDC)
 set_propagated_clock [all_clocks]
@@ -93,11 +97,14 @@ set total_mw $group_mw(total)
 report_power > $out_dir/report_power.txt
 
 # macros
-set macros [get_cells -hierarchical -filter "ref_name == $sram"]
+set macro_cells {}
+foreach macro $macros {
+    lappend macro_cells {*}[get_cells -hierarchical -filter "ref_name == $macro"]
+}
 set liberty_mw 0.0
 say "macros"
 say [format "  %-44s %8s %8s %8s" instance mW clk0 clk1]
-foreach macro $macros {
+foreach macro $macro_cells {
     set macro_mw [expr {[lindex [sta::instance_power $macro $scene] 3] * 1e3}]
     set liberty_mw [expr {$liberty_mw + $macro_mw}]
     set name [get_full_name $macro]
@@ -108,7 +115,7 @@ foreach macro $macros {
     }
     say [format "  %-44s %8.3f %8s %8s" $name $macro_mw {*}$duty]
 }
-set count [llength $macros]
+set count [llength $macro_cells]
 set flat_mw [expr {$count * $macro_flat_mw}]
 say [format "  macro Liberty at the measured clock pin activity: %.3f mW" $liberty_mw]
 say [format "  flat array figure of the limits, %d x %.1f mW: %.3f mW" $count $macro_flat_mw $flat_mw]

@@ -19,14 +19,14 @@ import re
 import sys
 from pathlib import Path
 
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+MACROS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 PERIOD_NS = 10.0
 
 
 def kind(name, cell):
     """The kind of one instance, from its cell and the name the flow gave it."""
     short = cell.replace("sky130_fd_sc_hd__", "")
-    if cell == SRAM:
+    if cell in MACROS:
         return "macro (Liberty)"
     if short.startswith(("fill", "decap", "tapvpwrvgnd")) or name.startswith(("FILLER", "TAP_", "ANTENNA")):
         return "fill, taps, diodes"
@@ -122,7 +122,7 @@ def main():
             activity[found.group(1).replace("\\", "")] = (float(found.group(2)), float(found.group(3)))
     ports = []
     for row in rows:
-        if row["cell"] != SRAM:
+        if row["cell"] not in MACROS:
             continue
         for port in ("0", "1"):
             clock = activity.get(f"{row['instance']}.clk{port}")

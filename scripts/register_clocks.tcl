@@ -6,12 +6,16 @@
 #   REGISTER_DEF=build/layout/final.def REGISTER_OUT=build/layout/register_clocks.tsv \
 #       openroad -exit scripts/register_clocks.tcl
 set platform $::env(FLOW_HOME)/platforms/sky130hd
-set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set macros [expr {[info exists ::env(MACROS)] && $::env(MACROS) ne "" ? $::env(MACROS) : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/kit/$sram.lef
+foreach macro $macros {
+    read_lef build/kit/$macro.lef
+}
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-read_liberty build/kit/$sram.lib
+foreach macro $macros {
+    read_liberty build/kit/$macro.lib
+}
 read_def $::env(REGISTER_DEF)
 
 set out [open $::env(REGISTER_OUT) w]
@@ -19,7 +23,7 @@ set counts {free 0 gated 0}
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set lib_cell [get_property [get_lib_cells -of_objects $cell] name]
-    if {$lib_cell eq $sram || [string match *dlclkp* $lib_cell]} {
+    if {$lib_cell in $macros || [string match *dlclkp* $lib_cell]} {
         continue
     }
     set kind free

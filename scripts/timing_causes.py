@@ -6,7 +6,7 @@ import json
 import re
 import sys
 
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+MACROS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 NS = 1e9
 
 
@@ -40,7 +40,7 @@ def classify(check):
             cells += 1
     data_delay = end["arrival"] - source[0]["arrival"]
     slack = check["slack"]
-    macro = SRAM in (start.get("cell", ""), end.get("cell", ""))
+    macro = start.get("cell", "") in MACROS or end.get("cell", "") in MACROS
     skew_loss = 0.0
     if capture is not None and target_path and check.get("source_clock_path"):
         period_edge = target_path[0]["arrival"]

@@ -30,14 +30,15 @@ gate-check:
 # CHECK_RTL or on the engine in ENGINE_RTL
 ENGINE_RTL ?= $(CHECK_RTL)/tdc_cal_engine.v
 ENGINE_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+ENGINE_DIR ?= build/tests/engine
 
 engine-check:
-	@mkdir -p build/tests/engine
+	@mkdir -p $(ENGINE_DIR)
 	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(CHECK_RTL)/tdc_clock_gate.v $(ENGINE_RTL) tests/engine_tb.sv \
-	    "-v $(ENGINE_CELLS)/primitives.v" "-v $(ENGINE_CELLS)/sky130_fd_sc_hd.v" > build/tests/engine/engine.f
-	@tools/simulate.sh build/tests/engine/engine.log 120 engine_tb build/tests/engine/engine.f; code=$$?; \
-	    grep '^engine-check' build/tests/engine/engine.log | head -8; \
-	    if [ $$code -ne 0 ] || ! grep -q '^engine-check: PASS' build/tests/engine/engine.log; then \
+	    "-v $(ENGINE_CELLS)/primitives.v" "-v $(ENGINE_CELLS)/sky130_fd_sc_hd.v" > $(ENGINE_DIR)/engine.f
+	@tools/simulate.sh $(ENGINE_DIR)/engine.log 120 engine_tb $(ENGINE_DIR)/engine.f; code=$$?; \
+	    grep '^engine-check' $(ENGINE_DIR)/engine.log | head -8; \
+	    if [ $$code -ne 0 ] || ! grep -q '^engine-check: PASS' $(ENGINE_DIR)/engine.log; then \
 	        echo "engine-check: FAIL (simulator exit $$code)"; exit 1; fi
 
 include tools/checks.mk

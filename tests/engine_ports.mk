@@ -2,7 +2,7 @@
 # CHECK_RTL with the engine in ENGINE_RTL
 CHECK_RTL ?= rtl
 ENGINE_RTL ?= $(CHECK_RTL)/tdc_cal_engine.v
-ENGINE_PORTS_DIR := build/engine_ports
+ENGINE_PORTS_DIR ?= build/engine_ports
 ENGINE_PORTS_PERIODS ?= 8.0 10.0
 ENGINE_PORTS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
@@ -23,7 +23,7 @@ define engine_ports_files
 	  grep '^rtl/' tb/files.f | sed 's#^rtl/##' | sed 's#.*#$(CHECK_RTL)/&#' | sort > $(1).listed; \
 	  ls $(CHECK_RTL)/*.v | sort | comm -23 - $(1).listed; \
 	  grep '^rtl/' tb/files.f | sed 's#^rtl/#$(CHECK_RTL)/#; s#^$(CHECK_RTL)/tdc_cal_engine\.v$$#$(ENGINE_RTL)#'; \
-	  echo tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v; \
+	  for macro in $(MACROS); do echo tb/models/$$macro.v; done; \
 	  echo "-v $(ENGINE_PORTS_CELLS)/primitives.v"; \
 	  echo "-v $(ENGINE_PORTS_CELLS)/sky130_fd_sc_hd.v"; } > $(1)
 endef

@@ -79,6 +79,9 @@ lines += [f"+incdir+{path}" for path in includes]
 lines += sources
 lines += [f"tb/models/{macro}.v" for macro in macros]
 lines += [f"-v {cells}/primitives.v", f"-v {cells}/sky130_fd_sc_hd.v", "tests/gate_monitor.sv"]
+# the shallow-FIFO derivative's FIFO wrapper gets the monitor too
+if any(os.path.basename(path) == "tdc_sram_256x32.v" for path in sources):
+    lines.append("tests/gate_bind_256x32.sv")
 file_list = os.path.join(work, "sim.f")
 log = os.path.join(work, "sim.log")
 with open(file_list, "w") as handle:

@@ -41,7 +41,7 @@ $sources"
     # one file list a design, compiled and run by the simulator (tools/)
     {
         printf '%s\n' -DFUNCTIONAL $options tests/latency_tb.sv $sources
-        echo "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+        for macro in ${MACROS:-sky130_sram_2kbyte_1rw1r_32x512_8}; do echo "tb/models/$macro.v"; done
         echo "-v $cells/primitives.v"
         echo "-v $cells/sky130_fd_sc_hd.v"
     } > "$work/$design.f"

@@ -21,7 +21,7 @@ full-rate-power:
 	@for input in $(FULL_RATE_NETLIST) $(FULL_RATE_DEF) $(FULL_RATE_SPEF) $(FULL_RATE_SDC) $(FULL_RATE_CONFIG); do \
 	    [ -f $$input ] || { echo "full-rate-power: FAIL, no $$input"; exit 1; }; done
 	@printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' tests/full_rate_tb.sv $(FULL_RATE_NETLIST) \
-	    tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v "-v $(FULL_RATE_CELLS)/primitives.v" \
+	    $(foreach macro,$(MACROS),tb/models/$(macro).v) "-v $(FULL_RATE_CELLS)/primitives.v" \
 	    "-v $(FULL_RATE_CELLS)/sky130_fd_sc_hd.v" > $(FULL_RATE_DIR)/bench.f
 	@tools/simulate.sh $(FULL_RATE_DIR)/bench.log 1800 full_rate_tb $(FULL_RATE_DIR)/bench.f +seed=$(FULL_RATE_SEED) \
 	    +cal_log2=$(FULL_RATE_CAL_LOG2) +window=$(FULL_RATE_WINDOW) +vcd=$(FULL_RATE_DIR)/window.vcd; code=$$?; \

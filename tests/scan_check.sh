@@ -4,7 +4,7 @@ set -u
 input=$1
 work=${2:-build/tests/scan}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-sram_model=tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+sram_models=$(for macro in ${MACROS:-sky130_sram_2kbyte_1rw1r_32x512_8}; do echo "tb/models/$macro.v"; done)
 rm -f "$work"/*.log "$work"/*.f "$work"/chains.args
 mkdir -p "$work"
 
@@ -28,7 +28,7 @@ cat > "$work/scan.f" <<LIST
 -DUNIT_DELAY=#1
 tests/scan_tb.sv
 $netlist
-$sram_model
+$sram_models
 -v $cells/primitives.v
 -v $cells/sky130_fd_sc_hd.v
 LIST

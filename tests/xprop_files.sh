@@ -31,7 +31,7 @@ for case_file in $cases; do
     echo "xprop-check: $folder/$module.v replaced by $case_file"
 done
 
-models="tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+models="$(for macro in ${MACROS:-sky130_sram_2kbyte_1rw1r_32x512_8}; do echo "tb/models/$macro.v"; done)
 -v $cells/primitives.v
 -v $cells/sky130_fd_sc_hd.v"
 
