@@ -6,7 +6,7 @@ DEAD_PATCHES := eco/all_calibrated.patch eco/deadtime.patch
 DEAD_BENCH_PATCHES := eco/all_calibrated_model.patch eco/all_calibrated_bench.patch eco/deadtime_model.patch eco/deadtime_bench.patch
 DEAD_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-.PHONY: deadtime-rtl deadtime-synth deadtime-tb deadtime-bench
+.PHONY: deadtime-rtl deadtime-synth deadtime-tb deadtime-bench deadtime-extra-bench
 
 deadtime-rtl: $(DEAD)/rtl/patched
 deadtime-synth: $(DEAD)/synth/tdc_top.v
@@ -43,8 +43,9 @@ $(DEAD_BENCH_DIR)/bench.f: $(DEAD)/rtl/patched $(DEAD)/tb/patched eco/deadtime_d
 	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(DEAD)/model/tdc_model.sv $(DEAD)/tb/tdc_tb.sv $(DEAD_BENCH_RTL) \
 	    tb/models/$(SRAM).v "-v $(DEAD_CELLS)/primitives.v" "-v $(DEAD_CELLS)/sky130_fd_sc_hd.v" > $@
 
-deadtime-bench: $(DEAD_BENCH_DIR)/bench.f
-	@python3 -c 'import json; print("\n".join(json.load(open("eco/deadtime_design.json"))["bench"]["plusargs"]))' > $(DEAD_BENCH_DIR)/runs
+# each line of $(1) is one run, passed on a zero exit, a BENCH PASS line and
+# no BENCH FAIL line
+define dead_bench_runs
 	@status=0; \
 	while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
@@ -52,11 +53,25 @@ deadtime-bench: $(DEAD_BENCH_DIR)/bench.f
 	    if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(DEAD_BENCH_DIR)/$$name.log && ! grep -q '^BENCH FAIL' $(DEAD_BENCH_DIR)/$$name.log; then \
 	        echo "$$name: PASS"; \
 	    else \
-	        echo "$$name: FAIL (exit $$code)"; grep '^BENCH FAIL' $(DEAD_BENCH_DIR)/$$name.log | head -8 | sed 's/^/  /'; status=1; \
+	        echo "$$name: FAIL (exit $$code)"; grep '^BENCH FAIL\|: error:' $(DEAD_BENCH_DIR)/$$name.log | head -8 | sed 's/^/  /'; status=1; \
 	    fi; \
 	    grep '^FIGURE' $(DEAD_BENCH_DIR)/$$name.log | sed 's/^/  /'; \
-	done < $(DEAD_BENCH_DIR)/runs; \
-	if [ $$status -eq 0 ]; then echo "deadtime-bench: PASS"; else echo "deadtime-bench: FAIL"; exit 1; fi
+	done < $(1); \
+	if [ $$status -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; exit 1; fi
+endef
+
+deadtime-bench: $(DEAD_BENCH_DIR)/bench.f
+	@python3 -c 'import json; print("\n".join(json.load(open("eco/deadtime_design.json"))["bench"]["plusargs"]))' > $(DEAD_BENCH_DIR)/runs
+	$(call dead_bench_runs,$(DEAD_BENCH_DIR)/runs)
+
+# The sign-off command takes at most twelve runs, so the base's runs that the
+# dead-time runs displaced from eco/deadtime_design.json run here only.
+DEAD_EXTRA_RUNS := "+test=saturate +seed=6 +reset_bounds" "+test=reset_transfer +seed=10 +reset_bounds" \
+    "+test=reset_transfer +seed=14 +reset_bounds"
+
+deadtime-extra-bench: $(DEAD_BENCH_DIR)/bench.f
+	@printf '%s\n' $(DEAD_EXTRA_RUNS) > $(DEAD_BENCH_DIR)/extra_runs
+	$(call dead_bench_runs,$(DEAD_BENCH_DIR)/extra_runs)
 
 # change of all layers on the metal revision's routed layout
 # The new logic is synthesized as units of its own, joined to the start
@@ -118,13 +133,14 @@ deadtime-eq: deadtime-layout
 
 # the bench on the synthesized and the routed netlist
 deadtime-netlist-bench: deadtime-layout $(DEAD)/synth/tdc_top.v
-	$(MAKE) deadtime-bench DEAD_BENCH_DIR=$(DEAD)/bench_synth DEAD_BENCH_RTL=$(DEAD)/synth/tdc_top.v
-	$(MAKE) deadtime-bench DEAD_BENCH_DIR=$(DEAD)/bench_final DEAD_BENCH_RTL=$(DEAD)/layout/final.v
+	$(MAKE) -k deadtime-bench deadtime-extra-bench DEAD_BENCH_DIR=$(DEAD)/bench_synth DEAD_BENCH_RTL=$(DEAD)/synth/tdc_top.v; status=$$?; \
+	$(MAKE) -k deadtime-bench deadtime-extra-bench DEAD_BENCH_DIR=$(DEAD)/bench_final DEAD_BENCH_RTL=$(DEAD)/layout/final.v || status=1; \
+	exit $$status
 
 # what CI runs of the revision: its bench, the change stages, equivalence
 # and the early sign-off of the changed layout before its repair
 deadtime-ci: $(DEAD)/rtl/patched $(DEAD)/tb/patched
-	$(MAKE) deadtime-bench
+	$(MAKE) -k deadtime-bench deadtime-extra-bench
 	$(MAKE) deadtime-compare deadtime-eq
 	signoff run signoff/tdc_top_deadtime.toml --only lock,design,bench --out build/signoff/tdc_top_deadtime_bench
 	signoff run signoff/tdc_top_deadtime.toml --early $(DEAD)/layout/eco.def --out build/signoff/tdc_top_deadtime_early
@@ -133,7 +149,7 @@ deadtime-ci: $(DEAD)/rtl/patched $(DEAD)/tb/patched
 signoff-deadtime: deadtime-layout $(DEAD)/synth/tdc_top.v $(DEAD)/tb/patched
 	$(MAKE) -k deadtime-views; status=$$?; \
 	signoff run signoff/tdc_top_deadtime.toml --out build/signoff/tdc_top_deadtime || status=1; \
-	$(MAKE) -k deadtime-compare deadtime-eq deadtime-netlist-bench gate-check GATE_DESIGN=eco/deadtime_design.json || status=1; \
+	$(MAKE) -k deadtime-compare deadtime-eq deadtime-extra-bench deadtime-netlist-bench gate-check GATE_DESIGN=eco/deadtime_design.json || status=1; \
 	$(MAKE) -k scan-check latency-check xprop-check engine-check engine-ports-check CHECK_NETLIST=$(DEAD)/layout/final.def CHECK_RTL=$(DEAD)/rtl || status=1; \
 	$(MAKE) -k check LAYOUT=$(DEAD)/layout || status=1; \
 	exit $$status

@@ -295,6 +295,48 @@ proc sensitive_clock {net} {
     return 0
 }
 
+# new cells by rows of 20 um, each box widened by 2 um
+proc new_cell_boxes {} {
+    global block start_insts dbu
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_insts [plain_name $inst]] && ![is_fill $inst]} {
+            set box [$inst getBBox]
+            set row [expr {[$box yMin] / (20 * $dbu)}]
+            dict lappend boxes $row [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+                [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+        }
+    }
+    return $boxes
+}
+
+proc near_new_cell {net} {
+    global new_boxes dbu
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni {li1 met1 met2}} {
+            continue
+        }
+        set low [expr {([$shape yMin] - 2 * $dbu) / (20 * $dbu) - 1}]
+        set high [expr {([$shape yMax] + 2 * $dbu) / (20 * $dbu) + 1}]
+        for {set row $low} {$row <= $high} {incr row} {
+            if {![dict exists $new_boxes $row]} {
+                continue
+            }
+            foreach box [dict get $new_boxes $row] {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # The lanes' cells stay at their anchors, beside the lane's captured flag,
 # whose leaf their flops join.
 set held_units {}
@@ -304,6 +346,7 @@ foreach inst $new_insts {
         lappend held_units $inst
     }
 }
+
 set eco_density 0.5
 global_placement -skip_initial_place -routability_driven -density $eco_density
 foreach inst $held_units {
@@ -311,6 +354,37 @@ foreach inst $held_units {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# clock wires kept clear
+# A clock net into a clock gate or macro that passes within 2 um of a new
+# cell on the lower layers would have to be rerouted (see the routing
+# below). Routed round new cells, the leaf of groups[1]'s table write gate
+# came out 35 um longer and over the slew limit, so blockages along the
+# lower-layer wires of every such net push the new cells clear of them in
+# a second legalization, and the nets keep their wires.
+set clock_keepouts {}
+set new_boxes [new_cell_boxes]
+foreach net [$block getNets] {
+    if {[dict exists $changed [$net getName]] || ![sensitive_clock $net] || ![near_new_cell $net]} {
+        continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni {li1 met1 met2}} {
+            continue
+        }
+        lappend clock_keepouts [odb::dbBlockage_create $block [expr {[$shape xMin] - 2 * $dbu}] \
+            [expr {[$shape yMin] - 2 * $dbu}] [expr {[$shape xMax] + 2 * $dbu}] [expr {[$shape yMax] + 2 * $dbu}]]
+    }
+}
+puts "eco: [llength $clock_keepouts] blockages along clock wires that new cells came near"
+detailed_placement
+foreach blockage $clock_keepouts {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 
 # clock leaves
@@ -396,7 +470,9 @@ foreach inst [dict values $start_insts] {
 }
 
 # The counters copy no leaf whose parent net also feeds clock gates, whose
-# clock pins lie near the slew limit.
+# clock pins lie near the slew limit, straight or through a sibling leaf.
+# A parent that gains a load is routed again in full, which took the net
+# into groups[1]'s table write gate 35 um longer and over the limit.
 proc feeds_gates {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getInst] findITerm GATE] ne "NULL"} {
@@ -408,7 +484,7 @@ proc feeds_gates {net} {
 set counter_leaves {}
 dict for {name buffer} $leaf_buffers {
     set parent [[$buffer findITerm A] getNet]
-    set gates 0
+    set gates [sensitive_clock $parent]
     foreach iterm [$parent getITerms] {
         set output [[$iterm getInst] findITerm X]
         if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL" && [feeds_gates [$output getNet]]} {
@@ -787,42 +863,7 @@ write_def $layout_dir/eco_connect.def
 # wire of theirs on the lower three layers passes within 2 um of a new
 # cell, whose pins it could shut in.
 set eco_detail_iterations 40
-set reach [expr {2 * $dbu}]
-set new_boxes {}
-foreach inst [$block getInsts] {
-    if {![dict exists $start_insts [plain_name $inst]] && ![is_fill $inst]} {
-        set box [$inst getBBox]
-        set row [expr {[$box yMin] / (20 * $dbu)}]
-        dict lappend new_boxes $row [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-}
-proc near_new_cell {net} {
-    global new_boxes dbu
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-        set layer [$shape getTechLayer]
-        if {$layer eq "NULL" || [$layer getName] ni {li1 met1 met2}} {
-            continue
-        }
-        set low [expr {([$shape yMin] - 2 * $dbu) / (20 * $dbu) - 1}]
-        set high [expr {([$shape yMax] + 2 * $dbu) / (20 * $dbu) + 1}]
-        for {set row $low} {$row <= $high} {incr row} {
-            if {![dict exists $new_boxes $row]} {
-                continue
-            }
-            foreach box [dict get $new_boxes $row] {
-                lassign $box x0 y0 x1 y1
-                if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
+set new_boxes [new_cell_boxes]
 set fixed_clocks {}
 set near_clocks 0
 foreach net [$block getNets] {
