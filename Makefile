@@ -246,8 +246,8 @@ ci:
 # full sign-off and the own checks, outside CI
 .PHONY: signoff
 # The base, its metal revision, the dead-time revision, the double-hit
-# revision, the 125 MHz grade and the paired-lane derivative each get the
-# sign-off command and the own checks. The own checks and views come first,
+# revision, the 125 MHz grade, the paired-lane derivative and the
+# shallow-FIFO derivative each get the sign-off command and the own checks. The own checks and views come first,
 # since the faults that sign-off plants act on their inputs.
 signoff: $(LAYOUT)/final.gds
 	$(MAKE) -k clock_report check scan-check xprop-check latency-check gate-check engine-check engine-ports-check views views-check; status=$$?; \
@@ -258,6 +258,7 @@ signoff: $(LAYOUT)/final.gds
 	$(MAKE) signoff-drop || status=1; \
 	$(MAKE) signoff-fast || status=1; \
 	$(MAKE) signoff-pair || status=1; \
+	$(MAKE) signoff-fifo64 || status=1; \
 	exit $$status
 
 include eco/drop.mk
