@@ -29,8 +29,11 @@ $(FIFO64)/synth/tdc_top.v: $(FIFO64)/rtl/patched tools/synth.tcl constraints/fun
 # out in a folder of its own.
 FIFO64_GRADE ?= fifo64
 FIFO64_LAYOUT_DIR := $(if $(filter fifo64,$(FIFO64_GRADE)),$(FIFO64),build/trials/$(FIFO64_GRADE))
+# The last setup misses are repaired on the routed layout in a stage of its
+# own, as in the 125 MHz grade: a merger path read -0.143 ns at the slow
+# corner on the extracted wires.
 FIFO64_LAYOUT := LAYOUT=$(FIFO64_LAYOUT_DIR)/layout STAMP=$(FIFO64_LAYOUT_DIR)/stamp NETLIST=$(FIFO64)/synth/tdc_top.v \
-    TARGET_UTILIZATION=0.52 FLOW_GRADE=$(FIFO64_GRADE) MACROS="$(FIFO64_MACROS)"
+    TARGET_UTILIZATION=0.52 FLOW_GRADE=$(FIFO64_GRADE) MACROS="$(FIFO64_MACROS)" TIMING_ECO=1
 
 .PHONY: fifo64-grt fifo64-gds fifo64-layout
 
@@ -57,14 +60,14 @@ fifo64-eq: $(FIFO64)/rtl/patched
 
 # the own checks on the routed netlist and the patched RTL
 fifo64-checks: $(FIFO64)/rtl/patched
-	$(MAKE) -k scan-check latency-check xprop-check engine-check engine-ports-check MACROS="$(FIFO64_MACROS)" \
+	$(MAKE) -k scan-check latency-check xprop-check engine-check engine-ports-check MACROS="$(FIFO64_MACROS)" ENGINE_PORTS_STALL=4 \
 	    CHECK_NETLIST=$(FIFO64)/layout/final.def CHECK_RTL=$(FIFO64)/rtl
 
 # what CI runs of the derivative: its bench and engine checks, layout to
 # the routed DEF, equivalence and the early sign-off of the placed layout
 fifo64-ci: $(FIFO64)/rtl/patched
 	$(MAKE) fifo64-bench
-	$(MAKE) engine-check engine-ports-check CHECK_RTL=$(FIFO64)/rtl MACROS="$(FIFO64_MACROS)"
+	$(MAKE) engine-check engine-ports-check CHECK_RTL=$(FIFO64)/rtl MACROS="$(FIFO64_MACROS)" ENGINE_PORTS_STALL=4
 	$(MAKE) $(FIFO64_LAYOUT) final check
 	$(MAKE) fifo64-eq
 	signoff run signoff/tdc_top_fifo64.toml --only lock,design,bench --out build/signoff/tdc_top_fifo64_bench

@@ -11,6 +11,9 @@ ENGINE_PORTS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 # apart below 16 lanes)
 ENGINE_PORTS_PAIRS ?=
 
+# link stall cycles in every 32 during the busy patterns, 8 when empty
+ENGINE_PORTS_STALL ?=
+
 # the comparison runs a renamed copy of COMPARE_RTL beside the design
 COMPARE_RTL ?= $(CHECK_RTL)
 
@@ -33,7 +36,7 @@ define engine_ports_run
 	@status=0; for period in $(ENGINE_PORTS_PERIODS); do \
 	    log=$(ENGINE_PORTS_DIR)/$(1)_$$period.log; \
 	    tools/simulate.sh $$log 300 engine_ports_tb $(ENGINE_PORTS_DIR)/$(1).f +period_ns=$$period \
-	        $(if $(ENGINE_PORTS_PAIRS),+pairs=$(ENGINE_PORTS_PAIRS)); code=$$?; \
+	        $(if $(ENGINE_PORTS_PAIRS),+pairs=$(ENGINE_PORTS_PAIRS)) $(if $(ENGINE_PORTS_STALL),+stall_cycles=$(ENGINE_PORTS_STALL)); code=$$?; \
 	    echo "clk_core at $$period ns:"; \
 	    grep '^engine-ports' $$log | grep -v '^engine-ports-compare\|^engine-ports-check: \(PASS\|FAIL\)' | head -30 | sed 's/^/  /'; \
 	    grep '^engine-ports-compare\|^engine-ports-check: \(PASS\|FAIL\)' $$log | sed 's/^/  /'; \

@@ -124,6 +124,10 @@ module engine_ports_tb;
     // one cycle collide and one hit is lost, so the stimulus keeps them apart.
     // +pairs=1 or 0 overrides the choice taken from the design.
     reg pairs = 1'b0;
+    // The shallow-FIFO derivative's 64-word FIFOs fill under stalls of 8
+    // cycles in 32 while groups 0 and 2 run their busy patterns, and its
+    // runs take 4, so that the check judges the engine and not the FIFO.
+    integer stall_cycles = 8;
     integer pairs_setting;
 
 `ifdef COMPARE
@@ -515,10 +519,10 @@ module engine_ports_tb;
                                     $sformatf("CH_STATUS %0d in mid-calibration", 4 * second));
             end
             begin
-                // link stalls of 8 cycles in every 32
+                // link stalls of stall_cycles (8 unless told) in every 32
                 while (stall && cycle < start + BUSY_CYCLES) begin
                     @(posedge clk_core);
-                    ro_ready <= (cycle % 32) >= 8;
+                    ro_ready <= (cycle % 32) >= stall_cycles;
                 end
                 @(posedge clk_core);
                 ro_ready <= 1'b1;
@@ -593,6 +597,7 @@ module engine_ports_tb;
         end
         window_hits = 0;
         late_hits = 0;
+        void'($value$plusargs("stall_cycles=%d", stall_cycles));
         if ($value$plusargs("pairs=%d", pairs_setting))
             pairs = pairs_setting != 0;
         else

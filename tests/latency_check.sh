@@ -40,7 +40,9 @@ $sources"
     fi
     # one file list a design, compiled and run by the simulator (tools/)
     {
-        printf '%s\n' -DFUNCTIONAL $options tests/latency_tb.sv $sources
+        printf '%s\n' -DFUNCTIONAL $options
+        case " ${MACROS:-} " in *" sky130_sram_1kbyte_1rw1r_32x256_8 "*) echo "-DFIFO_ADDR_BITS=8" ;; esac
+        printf '%s\n' tests/latency_tb.sv $sources
         for macro in ${MACROS:-sky130_sram_2kbyte_1rw1r_32x512_8}; do echo "tb/models/$macro.v"; done
         echo "-v $cells/primitives.v"
         echo "-v $cells/sky130_fd_sc_hd.v"

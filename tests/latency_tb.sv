@@ -87,8 +87,12 @@ module latency_tb;
         edge_count <= edge_count + 1;
 
     // FIFO macro write ports
+    // The shallow-FIFO derivative's macro has 8 address bits.
+`ifndef FIFO_ADDR_BITS
+`define FIFO_ADDR_BITS 9
+`endif
     wire [3:0]  fifo_write;
-    wire [8:0]  fifo_addr [4];
+    wire [`FIFO_ADDR_BITS-1:0] fifo_addr [4];
     wire [31:0] fifo_data [4];
 
 `ifdef NETLIST
@@ -144,7 +148,7 @@ module latency_tb;
                     $display("latency-check: unexpected FIFO write in group %0d at edge %0d, word %h",
                              index, edge_count, fifo_data[index]);
                     errors = errors + 1;
-                end else if (fifo_data[index][31:28] != pending_channel || fifo_addr[index][8:7] != pending_channel % 4) begin
+                end else if (fifo_data[index][31:28] != pending_channel || fifo_addr[index][`FIFO_ADDR_BITS-1 -: 2] != pending_channel % 4) begin
                     $display("latency-check: channel %0d written as word %h at address %0d", pending_channel,
                              fifo_data[index], fifo_addr[index]);
                     errors = errors + 1;
