@@ -62,7 +62,10 @@ build/kit/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib Makefile
 
 # stage inputs
 KIT := $(foreach macro,$(MACROS),build/kit/$(macro).lef build/kit/$(macro).lib)
-FLOW := flow/settings.tcl $(sort constraints/func.sdc $(FUNC_SDC)) $(if $(FLOW_GRADE),flow/settings_$(FLOW_GRADE).tcl) \
+# A trial's settings (settings_NAME_TRIAL.tcl) source those of its build
+# (settings_NAME.tcl), so both count.
+FLOW := flow/settings.tcl $(sort constraints/func.sdc $(FUNC_SDC)) \
+    $(if $(FLOW_GRADE),$(sort $(wildcard flow/settings_$(firstword $(subst _, ,$(FLOW_GRADE))).tcl) flow/settings_$(FLOW_GRADE).tcl)) \
     $(wildcard tools/layout_hooks.tcl)
 INPUTS_synth := tools/synth.tcl constraints/func.sdc $(RTL) $(KIT)
 INPUTS_1_floorplan := flow/floorplan.tcl $(wildcard flow/floorplan_*.tcl) $(NETLIST) $(FLOW) $(KIT)
