@@ -678,3 +678,56 @@ before its RTL and layout.
        counters: read-only, cleared by any write, and an ignored strobe at
        the edge of the clear is kept.
      - ``+test=dead_limits`` (read twice, cleared in traffic, saturated)
+
+Review of the shallow-FIFO derivative
+-------------------------------------
+
+Cases worked against the plan of the shallow-FIFO derivative of release 1.6
+before its RTL and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The 52% outline's die, taken with the paired-lane section's edge
+       margin of about 14 um a side, is about 4.22 mm2, so a layout exactly
+       at 52% would miss a goal of 4,190,000 um2. The flow keeps 22 sites
+       (10.1 um) on the west and east and four rows (10.9 um) on the north
+       and south, which gives 4.19 mm2; the paired-lane figures were about
+       0.6% wide, and the base's goal of 4.6 mm2 was rounded up from 4.57.
+     - medium, in the other goals
+     - The plan states the flow's margins. The derivative keeps
+       4,190,000 um2, the base and the grade take 4,570,000 um2 and the
+       paired-lane derivative 4,410,000 um2.
+     - ``goals`` of every sign-off configuration; the plan's size tables
+   * - F2
+     - With the 203 um that each FIFO frees only beside the FIFO row, the
+       histogram and table rows keep the full macro width, so at 2,950 um
+       the gaps keep 218 um against the base's 425 um, and the height about
+       157 um for band and channels against about 360 um; by the base's
+       figures that needs about 3,157 x 1,590 um of core and saves almost
+       none of the 0.375 mm2.
+     - serious as a budget
+     - Each FIFO stands flush east at the top of its column, so a pocket of
+       203 x 397.5 um under the band takes the lanes' later stages and the
+       group's hit-word and drain logic, and the band keeps only the lanes'
+       first stages. The 52% outline is tried first and its overflow
+       recorded, then the outline is taken from the trial routes.
+     - *Shallow-FIFO derivative* in runs/ (trial routes, congestion maps,
+       channel budget, detailed routes); ``tdc_top_fifo64:goals:die_area_um2``
+       in ``tb/pending`` (4.542 mm2)
+   * - F3
+     - The south pins were placed by the paired-lane derivative's rule,
+       which the plan did not state, so the pin script and the floorplan
+       check had no written rule for the narrower south edge.
+     - minor
+     - The plan states the rule: the base's spacing and order, moved to the
+       middle of the edge by whole tracks.
+     - sign-off's ``frozen`` check (ports and pin order against the base);
+       the floorplan check's pin sides and order

@@ -476,3 +476,54 @@ kept (interface specification, *Dead-time revision*).
 names (the cell is ``tdc_top``). The revision's clock insertion, port
 budgets and timing models are within the base's windows, so a chip that
 takes the base's views takes the revision's in their place.
+
+Shallow-FIFO derivative
+-----------------------
+
+``tdc_top_fifo64`` keeps 64 words for each channel in its FIFO, where the
+base keeps 128, in the kit's 1 KB macro. It suits detectors whose bursts fit
+that depth: with all four groups loaded and the link at two words a cycle, a
+channel that hits in every cycle fills its FIFO in about 128 cycles, where
+the base takes 256, and the sustained rates (two words a cycle on the link,
+one for a group alone) are the base's. A hit that meets a full FIFO is lost
+and counted as in the base. Ports, pin names, sides and order, the register
+map with ``STATUS[1]``, clocks, port budgets and the latency bound are the
+metal revision's. ``ID`` reads 0x5444_4315.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Base
+     - Shallow-FIFO derivative
+   * - ``ID``
+     - 0x5444_4301 (0x5444_4311 in the metal revision)
+     - 0x5444_4315
+   * - FIFO depth a channel
+     - 128 words
+     - 64 words
+   * - FIFO macros
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+   * - die
+     - 3,197.9 x 1,632.0 um (5.219 mm2)
+     - 3,058.1 x 1,485.1 um (4.542 mm2)
+   * - north pins
+     - 2,132 at 1.38 um, centred
+     - the same pins and pitch, centred on the narrower edge
+   * - south pins
+     - as listed in *Outline and pins*
+     - the base's places relative to the die's middle, in the same order
+   * - sign-off configuration
+     - ``signoff/tdc_top.toml``
+     - ``signoff/tdc_top_fifo64.toml``
+   * - layout and views
+     - ``build/layout``, ``build/layout/views``
+     - ``build/fifo64/layout``, ``build/fifo64/layout/views``
+
+The 1 KB macro has a typical Liberty only, as the 2 KB one, so the timing
+models' arcs through a FIFO read are estimates at ss and ff. ``make
+fifo64-layout`` writes the derivative's views into
+``build/fifo64/layout/views`` with their read-back, with the base's file
+names (the cell is ``tdc_top``). Its outline differs from the base's, so it
+does not drop into the base's place unchanged.

@@ -361,7 +361,7 @@ group's calibration engine. While a channel waits or is being calibrated
 (``CALIBRATING``) its hits are still looked up and written, but do not count.
 
 The engine serves waiting channels round robin. For bins k = 0 to 127 it reads
-the count h_k, keeps the running sum S_k = h_0 + ... + h_k (S_-1 = 0), writes
+the count h_k, keeps the running sum S_k = h_0 + ... + h_k (``S_-1`` = 0), writes
 
 ``center_k = min(65535, floor((2 S_k-1 + h_k) * 2**(15 - n)))``
 

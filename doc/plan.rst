@@ -1145,3 +1145,160 @@ spare cells, so the change is a script of its own
 
 The run record (*Dead-time revision* in runs/) gives the attempts that led
 here and the figures of the change.
+
+Shallow-FIFO derivative
+-----------------------
+
+``tdc_top_fifo64`` keeps each group's FIFO in the kit's 1 KB macro,
+sky130_sram_1kbyte_1rw1r_32x256_8 (32 bits by 256 words, 479.78 x 397.50 um),
+in place of the 2 KB one, so each channel holds 64 words (interface
+specification, *Shallow-FIFO derivative*). It starts from the metal
+revision's function, so it carries ``STATUS[1]``, and ``ID`` reads
+0x5444_4315. Its RTL is the base's with ``eco/all_calibrated.patch`` and
+``eco/fifo64.patch`` applied to a copy. The patch adds the wrapper
+``tdc_sram_256x32`` with the base's clock gate on each port, makes the write
+and read pointers 7 bits, and loses a hit when the channel's word count
+(write pointer less read pointer) is 64. Clocks, constraints, corners,
+uncertainty, insertion window, clock-pin slew limit, latency bound, IR
+budget (5 mW for each macro) and power goal are the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Metal revision
+     - Derivative
+   * - cells after synthesis
+     - 40,497
+     - 39,991
+   * - registers
+     - 12,353
+     - 12,321
+   * - standard cells after synthesis
+     - 0.473 mm2
+     - 0.468 mm2
+   * - standard cells at the start of placement
+     - 0.549 mm2 (base)
+     - 0.545 mm2
+   * - macros
+     - 3.414 mm2
+     - 3.039 mm2
+   * - core by the 52% rule
+     - 4.47 mm2
+     - 4.09 mm2
+   * - die by the 52% rule, with the flow's edge margins
+     - 4.57 mm2 (goal 4.57)
+     - 4.18 mm2 (goal 4.19)
+   * - core and die as laid out
+     - 3,177.7 x 1,610.2 um, die 5.22 mm2
+     - 3,037.8 x 1,463.4 um, die 4.54 mm2
+   * - utilization at the start of placement
+     - 32.1%
+     - 38.8%
+
+The 32 registers fewer are the top bits of the sixteen write and sixteen
+read pointers. The cell area at the start of placement is 0.7% under the
+0.549 mm2 on which the goal rests, so the goal stands. The north edge still
+carries 2,132 pins over 2,942 um, so the 52% outline is 2,950 x 1,388 um of
+core (2.13 to 1), and the flow's margins of 22 sites (10.1 um) on the west
+and east and four rows (10.9 um) on the north and south make the die
+2,970 x 1,410 um.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the base's four columns, with histogram, table and
+FIFO stacked at R0 from south to north. Each FIFO stands flush with the
+east edge of its column, at the top, so a pocket of 203 x 397.5 um opens
+west of it, directly under the band. The FIFO's port 0 address and control
+pins face the pocket, and its read data faces the band. The placement puts
+the lanes' later stages and the group's hit-word and drain logic into the
+pockets (58% to 70% dense on the kept layout), and the band keeps the
+lanes' first stages under their pins. The FIFO row is 19 um lower than the
+base's.
+
+Each arrangement was judged at the trial global route and carried through
+detailed routing, which takes about six minutes here (*Shallow-FIFO
+derivative* in runs/). The 52% outline with the columns squeezed into it
+(gaps of 66 um, row channels of 30 um, a band of 72 um) left 14% of the die
+over what detailed routing can fill and 19,094 congested gcell edges, in
+the gaps, the row channels and the band alike, at -0.817 ns of placed
+slack. From the base's gaps and channels with the band cut to 100 um, each
+step down took gap, channel and band width in proportion. The smallest gaps
+and channels that detailed routing finished clean are kept, with the band
+raised again where the routed wires showed the need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Base (um)
+     - Derivative (um)
+   * - gaps 0, 1, 2
+     - 160, 140, 125
+     - 110, 95, 80
+   * - east strip
+     - 20
+     - 20
+   * - row channels
+     - 80 each
+     - 50 each
+   * - south channel
+     - 60
+     - 40
+   * - encoder band
+     - 135
+     - 85
+
+With a band of 70 um the same gaps and channels routed clean, but detailed
+routing took some of the front end's input nets round the band through the
+gaps, 3.1 ns of slew at ss_100C_1v60 against the limit of 1.5 ns on
+``fe_snapshot_0[114]``. Repairing those nets on the routed layout only sent
+the new buffers' wires round again. A band of 85 um routes with no slew or
+capacitance miss. The next step down in gaps and channels (90, 80 and 65 um,
+channels of 42 um, south channel 35 um) ended with router violations. The
+pockets are what lets the band shrink from the base's 135 um, and with the
+lanes' later stages out of the band, less of the group logic rides the tops
+of the gaps, so the gaps and row channels could shrink too. The
+derivative's die is 4.54 mm2 against 5.22 mm2 for the base (0.68 mm2 less,
+about 1.8 times the 0.375 mm2 of macro area saved), and 0.35 mm2 over its
+goal of 4.19 mm2, which stays a listed miss. The core is 2.08 to 1, wider
+than the about 2:1 of the requirements, since the north pins set the width
+and the rows the height (listed). Pins keep the base's names, sides and
+order, placed by the base's pin scripts on the new edges. The south pins
+are placed on the base's die width and moved to the new middle by whole
+tracks, as in the paired-lane derivative.
+
+The 1 KB macro's abstract gets the same run-time fixes as the 2 KB one
+(antenna gate area on its inputs, the input slew limit of its Liberty raised
+to 0.15 ns). Its Liberty is typical only, like the 2 KB macro's, and gives
+0.339 to 0.484 ns from clock to read data, so timing through it at ss and
+ff is an estimate. The grid's met5 straps drop onto the rings of both
+macros.
+
+Clock tree
+~~~~~~~~~~
+
+With the base's tree settings, one clock gate of group 2's engine came out
+at 181 ps at its clock pin, and ten registers behind another of its gates at
+154 to 155 ps, at tt_025C_1v80 on the routed layout, against the 150 ps
+limit. Placing the feed and macro pin buffers before the tree, as the
+grade and the paired-lane derivative do, met the slew but put the mean
+insertion of ``clk_core`` at 5.045 ns at the slow corner, over the window
+of 4.1 to 5.0 ns. The derivative instead keeps the base's order and has the
+builder aim at 0.18 ns (0.20 in the base), and feeds every gate whose clock
+pin the placement estimate gives more than 0.17 ns (0.20 in the base), so
+29 gates get a feed buffer.
+
+Timing
+~~~~~~
+
+The derivative's layout ends with the repair on the routed layout of the
+125 MHz grade, since one merger path came out at -0.143 ns at
+ss_100C_1v60 on the extracted wires of a run with the 70 um band. On the
+kept layout that stage finds no miss: the flow reads +0.750 ns of setup at
+ss_100C_1v60 and +0.067 ns of hold at ff_n40C_1v95. The FIFO macros take the
+10% derate of a typical-only view, as the 2 KB macros do.
+
+The power goal is the base's 140 mW, since the derivative takes the base's
+place in the chip's power plan.

@@ -146,3 +146,57 @@ groups (blue), the ``DEAD_TIME`` unit of the register file (green), new leaf
 buffers (black) and the buffers and diodes of repair (orange), over the
 macros (grey) and the start cells (light grey). Made by
 ``make runs/deadtime_cells.png`` from the kept layout.
+
+The table write gate's leaf (release 1.6)
+-----------------------------------------
+
+The net into ``groups[1]``'s table write gate, ``clknet_leaf_44``, was
+rerouted because the change itself touched it, not only because new cells
+passed it. It also feeds two leaf buffers (leaves 75 and 76), and three of
+the counters' leaf copies (``eco_clock_leaf_28`` to ``30``) copied leaf 75,
+so the net gained three loads and went to the router in full. The rule that
+keeps the counters' copies away from clock gates looked at the sibling
+leaves' nets only, not at the parent net's own loads.
+
+Two changes went into one run. The counters now copy no leaf whose parent
+net feeds a clock gate or macro itself. After the new cells' placement,
+blockages along the lower-layer wires of every gate and macro clock net
+that a new cell came within 2 um of (191 blockages) push those cells clear
+in a second legalization, and the blockages are removed before the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - ``clknet_leaf_44``: loads, wire
+     - 7 (3 new leaf copies), 433 um (metal revision 398 um)
+     - 4, 400 um
+   * - own clock report, worst clock pin at tt_025C_1v80
+     - 152 ps at the table write gate of ``groups[1]``
+     - 142 ps, no pin over 150 ps at any corner
+   * - gate and macro clock nets held, passing new cells
+     - 90, 14
+     - 93, 14
+   * - cells added (sign-off's count includes the antenna diodes)
+     - 2,305 (424 flops, 45 leaf buffers)
+     - 2,329 (424 flops, 45 leaf buffers)
+   * - leaf buffers copied, parent nets
+     - 34, 27
+     - 31, 24
+   * - nets rerouted
+     - 3,549 of 54,743, and 2,286 new nets
+     - 3,572 of 54,743, and 2,296 new nets
+   * - cells removed, resized, moved
+     - 0, 0, 0
+     - 0, 0, 0
+   * - setup at ss_100C_1v60, hold at ff_n40C_1v95 (flow, extracted)
+     - +0.335 ns, +0.107 ns (sign-off)
+     - +0.290 ns, +0.117 ns
+
+The figures of release 1.6 are from ``make deadtime-layout``,
+``make deadtime-views`` and ``make deadtime-compare`` in the work tree at
+commit cb12f3c. Fourteen gate and macro clock nets still pass new cells
+after the second legalization, mostly beside the copied leaf buffers, which
+are placed after it, and are routed again; none of them is over the limit.
