@@ -86,6 +86,23 @@ tdc_top_fast,setup_slack_ns,0.146793
 tdc_top_fast,synth_cells,41000
 tdc_top_fast,timed_endpoints,70438
 tdc_top_fast,wire_length_um,3.71847e+06
+tdc_top_fifo64,bench_cycles,7010
+tdc_top_fifo64,bench_group_words_per_cycle,1
+tdc_top_fifo64,bench_latency_cycles,16
+tdc_top_fifo64,bench_readout_words_per_cycle,2
+tdc_top_fifo64,cell_area_um2,650484
+tdc_top_fifo64,core_area_um2,4.44545e+06
+tdc_top_fifo64,die_area_um2,4.54162e+06
+tdc_top_fifo64,excepted_endpoints,19630
+tdc_top_fifo64,exceptions,20
+tdc_top_fifo64,hold_slack_ns,0.074698
+tdc_top_fifo64,max_delays_ns,10
+tdc_top_fifo64,period_ns,10
+tdc_top_fifo64,power_mw,133.157
+tdc_top_fifo64,setup_slack_ns,0.506349
+tdc_top_fifo64,synth_cells,39979
+tdc_top_fifo64,timed_endpoints,70231
+tdc_top_fifo64,wire_length_um,3.6518e+06
 tdc_top_pair,bench_cycles,7367
 tdc_top_pair,bench_group_words_per_cycle,1
 tdc_top_pair,bench_latency_cycles,16

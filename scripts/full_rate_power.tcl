@@ -198,7 +198,7 @@ foreach net_name {VDD VSS} {
 # other instance its power at the measured activity.
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
-foreach macro $macros {
+foreach macro $macro_cells {
     set_pdnsim_inst_power -inst [string map {[ \\[ ] \\]} [get_full_name $macro]] \
         -power [expr {[lindex [sta::instance_power $macro $scene] 3] + $macro_flat_mw * 1e-3}]
 }
