@@ -336,7 +336,11 @@ Records
   unchanged.
 - *Dead-time revision*: the routing of the change on the metal revision's
   layout, the faults found on the way, the clock leaves of the new flops,
-  and the figures and picture of the kept change.
+  the figures and picture of the kept change, and the fix of the table
+  write gate's leaf in release 1.6.
+- *Shallow-FIFO derivative*: the 52% outline and five arrangements of the
+  base's columns with their trial routes, congestion maps, cause tables and
+  detailed routes, the kept outline, its closure, power and sign-off.
 
 Checks seen to fail
 -------------------
