@@ -473,3 +473,14 @@ At 7cde8d8 (release 1.5), with the dead-time revision's bench, change
 stages, equivalence and early sign-off added, it passed in 26 minutes 30
 seconds beside the release run of ``make signoff``, and at 41b8a73 in 30
 minutes 46 seconds beside the same run's last hour.
+
+At commit 5c53548, the lock of release 1.6 copied in, it passed in 29
+minutes 30 seconds beside trial layouts of the shallow-FIFO derivative.
+From commit 656a38f the derivative's bench, flow to the routed layout,
+equivalence and early sign-off run beside the other checks, in a make of
+their own with their own log, once the macros' run-time views stand. At
+f0db4fc it passed in 31 minutes 36 seconds beside a sign-off run, own
+checks and trial layouts, the derivative's part ending after 8 minutes,
+and at ca1ff49 (release 1.6) in 33 minutes 57 seconds beside the release
+run of ``make signoff``, over the 30-minute aim while the two shared the
+machine; it was not timed alone at that commit.
