@@ -338,6 +338,9 @@ Records
   layout, the faults found on the way, the clock leaves of the new flops,
   the figures and picture of the kept change, and the fix of the table
   write gate's leaf in release 1.6.
+- *Release 1.6*: ``make signoff`` on a clean checkout, the seven builds from
+  synthesis to sign-off, views and own checks, five of release 1.5
+  unchanged.
 - *Shallow-FIFO derivative*: the 52% outline and five arrangements of the
   base's columns with their trial routes, congestion maps, cause tables and
   detailed routes, the kept outline, its closure, power and sign-off.

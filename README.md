@@ -11,11 +11,13 @@ outline with identical pins: the base, its metal revision, which adds
 (`tdc_top_deadtime`), which adds a programmable dead time per channel to
 the metal revision by a change of all layers on its routed layout, the
 double-hit revision, which gives two hit words for a snapshot with two
-edges, and the 125 MHz grade of the base (`tdc_top_fast`). A sixth, the
-paired-lane derivative (`tdc_top_pair`), has eight encoder lanes, each
+edges, and the 125 MHz grade of the base (`tdc_top_fast`). Two derivatives
+have smaller outlines of their own with the same pins in the same order:
+the paired-lane derivative (`tdc_top_pair`) has eight encoder lanes, each
 shared by a mirrored channel pair, for detectors whose channels stay under
-half the base's peak rate, in a smaller outline of its own with the same
-pins in the same order.
+half the base's peak rate, and the shallow-FIFO derivative
+(`tdc_top_fifo64`) keeps each group's FIFO in the kit's 1 KB macro, 64
+words a channel, for detectors whose bursts fit that depth.
 
 ![Routed tdc_top](doc/layout.png)
 
@@ -31,6 +33,14 @@ The second picture shows the routed paired-lane derivative of release 1.4
 (commit 92611e4), 30 um narrower and 41 um lower than the base, with the
 base's four columns and a lower band for its eight lanes.
 
+![Routed tdc_top_fifo64](doc/layout_fifo64.png)
+
+The third shows the routed shallow-FIFO derivative of release 1.6 (commit
+ca1ff49), 140 um narrower and 147 um lower than the base: each 1 KB FIFO
+stands flush east at the top of its column, and the pocket west of it, under
+the band, holds the lanes' later stages and the group's hit-word and drain
+logic.
+
 ## Releases
 
 | Release | Figures from | Content |
@@ -41,6 +51,7 @@ base's four columns and a lower band for its eight lanes.
 | 1.3 | commit 4a2092c | the 125 MHz grade `tdc_top_fast` of the base in the base outline, its own level and limits; the gating check on every build; the three builds of 1.2 unchanged |
 | 1.4 | commit 92611e4 | the paired-lane derivative `tdc_top_pair` in its own outline, its own level and limits; the engine checks at the ports and the power and drop at the full hit rate; the four builds of 1.3 unchanged |
 | 1.5 | commit 7cde8d8 | the dead-time revision `tdc_top_deadtime` (`DEAD_TIME`, `DEAD_COUNT`, `ID` 0x5444_4314) as a change of all layers on the metal revision's routed layout, its own level and limits; testbench checks that catch the calibration engine's surviving mutants; the derivative's die-area goal at 4.43 mm2; the five builds of 1.4 unchanged |
+| 1.6 | commit ca1ff49 | the shallow-FIFO derivative `tdc_top_fifo64` (1 KB FIFO macros, 64 words a channel, `ID` 0x5444_4315) in its own outline, its own level and limits; the dead-time revision's leaf of the table write gate mended and the base's saturate and reset_transfer runs on it; die-area goals of 4.57 mm2 (base outline) and 4.41 mm2 (paired-lane derivative); the five other builds of 1.5 unchanged |
 
 Each release builds from its own commit. Release 1.2 changes the RTL of the
 base (a clock gate for each macro port in the SRAM wrapper) and the flow,
@@ -51,65 +62,64 @@ release run of 1.2 byte for byte. Release 1.4 adds the derivative and leaves
 the four builds of release 1.3 as they were, with the same routed DEFs. Release 1.5 adds the dead-time revision, made by a
 scripted stage on the metal revision's layout as make rebuilds it, and
 leaves the five builds of release 1.4 with their routed DEFs; its testbench
-changes touch no layout.
+changes touch no layout. Release 1.6 adds the shallow-FIFO derivative and
+changes the dead-time revision's scripted stage so that no counter's new
+leaf hangs on a clock net into a gate or macro; the flow, constraints and
+checks now take a build's macros by name, which leaves the other five
+builds' routed DEFs as they were in release 1.5.
 
 ## Targets and results
 
 No build is signed off. `make signoff` on a clean checkout of commit
-7cde8d8, with the locked limits beside it, built the six layouts, ran the
+ca1ff49, with the locked limits beside it, built the seven layouts, ran the
 sign-off command and the project's own checks on each, and built and read
-back the hand-off views of all six (*Release 1.5* in runs/). The base ended
-SIGNOFF OPEN with 30 checks passed, the metal revision SIGNOFF OPEN with 31,
-the dead-time revision SIGNOFF OPEN with 31, the double-hit revision
-SIGNOFF OPEN with 31, the 125 MHz grade SIGNOFF OPEN with 31 and the
-paired-lane derivative SIGNOFF OPEN with 31, the frozen ports, pins, pin
-order and outline of the revisions and the grade, the frozen placement and
-clock tree of the dead-time revision and the frozen ports and pin order of
-the derivative included. The power goals are met in all six. All six miss
-one goal, the die area: 5.219 mm2 against at most 4.6 mm2 in the five
-builds of the base outline, and 5.041 mm2 against at most 4.43 mm2 in the
-derivative, because no floorplan in the outline of the 52% rule routed, and
-each outline was derived instead from the routing demand between the macros
-(*Floorplan redesign* and *Paired-lane derivative* in runs/). Every own
-check that `make signoff` runs passed on each build but one: the own clock
-report of the dead-time revision reads 152 ps at one clock gate's pin
-against 150 ps, which sign-off's clock check passes (listed in tb/pending),
-so the run exited with status 2. The routed DEFs of the five builds of release 1.4 equal
-that release's, and so do their figures. All figures below come from that
-run, but for the dead-time revision's mutants: the run caught 27 of 30, and
-with the bench of commit 1208314, which reads the counters before the new
-clears that had hidden one of them, sign-off's bench and mutant checks
-alone catch 28 of 30. Later commits change that bench and documents
-only.
+back the hand-off views of all seven (*Release 1.6* in runs/). Every build
+ended SIGNOFF OPEN: the base with 30 checks passed, the metal revision, the
+dead-time revision, the double-hit revision, the 125 MHz grade, the
+paired-lane derivative and the shallow-FIFO derivative with 31 each, the frozen ports, pins, pin order and outline of the revisions
+and the grade, the frozen placement and clock tree of the dead-time
+revision and the frozen ports and pin order of both derivatives included.
+The power goals are met in all seven. All seven miss one goal, the die
+area: 5.219 mm2 against at most 4.57 mm2 in the five builds of the base
+outline, 5.041 mm2 against at most 4.41 mm2 in the paired-lane derivative
+and 4.542 mm2 against at most 4.19 mm2 in the shallow-FIFO derivative,
+because no floorplan in the outline of the 52% rule routed, and each
+outline was derived instead from the routing demand between the macros
+(*Floorplan redesign*, *Paired-lane derivative* and *Shallow-FIFO
+derivative* in runs/). Every own check that `make signoff` runs passed on
+each build, and the run exited with status 0. The routed DEFs of the five builds of
+release 1.5 other than the dead-time revision equal that release's, and so
+do their figures; the dead-time revision's changed by its mended leaf
+stage alone. All figures below come from that run.
 
-| Target | Required | Base | Metal revision | Dead-time revision | Double-hit revision | 125 MHz grade | Paired-lane derivative | Source |
+| Target | Required | Base | Metal revision | Dead-time revision | Double-hit revision | 125 MHz grade | Paired-lane derivative | Shallow-FIFO derivative | Source |
 |---|---|---|---|---|---|---|---|---|---|
-| power on the workload, tt_025C_1v80 | at most 140, 140, 140, 150, 160 and 140 mW | 131.4 mW (191.1 in 1.1) | 131.4 mW | 134.6 mW | 136.0 mW (201.8 in 1.1) | 147.8 mW | 126.2 mW | sign-off |
-| power at the full hit rate, every channel calibrated, tt_025C_1v80 | no limit | 214.1 mW | |  | | | 206.4 mW | full-rate run |
-| core clock, setup at ss_100C_1v60 | 100 MHz, 125 MHz for the grade | +0.730 ns | +0.730 ns | +0.335 ns | +0.764 ns | +0.147 ns at 8.0 ns | +1.103 ns | sign-off |
-| hold, every corner | 0 ns | +0.099 ns at ff_n40C_1v95 | +0.099 ns | +0.107 ns | +0.122 ns | +0.109 ns | +0.104 ns | sign-off |
-| clock-pin slew at tt_025C_1v80 | 150 ps | 136 ps | 136 ps | 140 ps | 130 ps | 126 ps | 137 ps | sign-off |
-| clock-gate and macro clock-pin slew at tt_025C_1v80 | 150 ps | at most 137 ps | the base's | 152 ps at one gate (missed, listed) | at most 137 ps | at most 126 ps | at most 137 ps | clock report |
-| port registers round the mean arrival | 0.5 ns | 0.248 ns at ss | 0.249 ns | 0.245 ns | 0.276 ns | 0.209 ns | 0.139 ns | sign-off |
-| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.44, 2.49, 1.66 ns | 4.45, 2.50, 1.66 ns | 4.51, 2.53, 1.68 ns | 4.49, 2.50, 1.65 ns | 4.37, 2.45, 1.63 ns | 4.51, 2.52, 1.68 ns | sign-off (mean of the port registers' arrivals) |
-| routing on met1 to met4 | no violation | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
-| DRC with metal density, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | sign-off |
-| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | met | met | sign-off |
-| static IR drop at the feed points, workload | 3% per rail | 0.40% VDD, 0.37% VSS | 0.40%, 0.37% | 0.41%, 0.38% | 0.43%, 0.39% | 0.48%, 0.43% | 0.42%, 0.38% | sign-off |
-| static IR drop at the full hit rate | 3% per rail | 0.96%, 0.88% | |  | | | 1.11%, 0.94% | full-rate run |
-| die area | at most 4.6 mm2, 4.43 mm2 for the derivative (4.57 and 4.41 mm2 from release 1.6 on) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.041 mm2 (missed) | sign-off |
-| utilization of the placed design, spares included, buffers left out | 52%, 56% after the drop | 33.9% (missed) | the base's | 33.9% (missed) | 37.0% (missed) | 34.1% (missed) | 32.5% (missed) | floorplan check |
-| outline | about 2:1, long side north | core 3,177.7 x 1,610.2 um (1.97) | the base's, frozen | the base's, frozen with placement and tree | the base's, frozen | the base's, frozen | core 3,147.8 x 1,569.4 um (2.01), pins and order frozen | floorplan check, sign-off |
-| metal-only change | no cell added, removed or moved; rerouted nets equal changed nets | | 0 added, 0 removed, 0 moved; 107 nets rerouted, 107 changed; 37 spare gates |  | | | | sign-off (frozen, goals), compare script |
-| change of all layers | no start cell removed, resized or moved; frozen ports, pins, outline, placement and clock tree | | | 2,287 cells added by sign-off's count (424 flops, 45 leaf buffers) and 18 diodes; 0 removed, 0 resized, 0 moved; 3,549 start nets rerouted and 2,286 new | | | | sign-off (frozen, goals), change report |
-| latency, snapshot pin to FIFO write | 12 cycles | 9 | 9 | 9 | 9 and 10 (both words) | 9 | 9 | latency checks |
-| macro port clock edges on the workload | at most the selected cycles, each of 24 pins | equal on every pin | equal | at or under on every pin | equal | equal | at or under on every pin | gating check |
-| readout words per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload |
-| group words per cycle | at least 0.99 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload |
-| line and branch coverage | 90% each | 99.2%, 98.8% | 99.2%, 98.8% | 99.2%, 98.5% | 99.5%, 99.1% | 99.2%, 98.8% | 98.9%, 98.2% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 (28 of 30 at 1208314) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (19 of 20 in 1.4) | 28 of 30, 20 of 20 (18 of 20 in 1.4) | sign-off |
-| size | about 80,000 cells (planned), 70,000 for the derivative | 40,212 cells | 40,485 synthesized from the patched RTL, layout as the base | 42,614 synthesized from the patched RTL; the metal revision's layout and 2,305 cells | 45,511 cells | 41,000 cells | 35,520 cells | synthesis |
-| spare cells | | 1,075 cells, 10,438 um2 (1.81%) | 37 of the base's 1,075 used | the metal revision's | 1,150 cells, 11,166 um2 (1.77%) | 1,125 cells, 10,923 um2 (1.88%) | 1,100 cells, 10,680 um2 (2.15%) | floorplan check |
+| power on the workload, tt_025C_1v80 | at most 140, 140, 140, 150, 160, 140 and 140 mW | 131.4 mW (191.1 in 1.1) | 131.4 mW | 134.7 mW | 136.0 mW (201.8 in 1.1) | 147.8 mW | 126.2 mW | 133.2 mW | sign-off |
+| power at the full hit rate, every channel calibrated, tt_025C_1v80 | no limit | 214.1 mW | |  | | | 206.4 mW | 214.0 mW | full-rate run |
+| core clock, setup at ss_100C_1v60 | 100 MHz, 125 MHz for the grade | +0.730 ns | +0.730 ns | +0.440 ns | +0.764 ns | +0.147 ns at 8.0 ns | +1.103 ns | +0.506 ns | sign-off |
+| hold, every corner | 0 ns | +0.099 ns at ff_n40C_1v95 | +0.099 ns | +0.104 ns | +0.122 ns | +0.109 ns | +0.104 ns | +0.075 ns | sign-off |
+| clock-pin slew at tt_025C_1v80 | 150 ps | 136 ps | 136 ps | 142 ps | 130 ps | 126 ps | 137 ps | 121 ps | sign-off |
+| clock-gate and macro clock-pin slew at tt_025C_1v80 | 150 ps | at most 137 ps | the base's | at most 142 ps (152 ps at one gate in 1.5) | at most 137 ps | at most 126 ps | at most 137 ps | at most 135 ps | clock report |
+| port registers round the mean arrival | 0.5 ns | 0.248 ns at ss | 0.249 ns | 0.321 ns | 0.276 ns | 0.209 ns | 0.139 ns | 0.198 ns | sign-off |
+| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.44, 2.49, 1.66 ns | 4.45, 2.50, 1.66 ns | 4.51, 2.53, 1.69 ns | 4.49, 2.50, 1.65 ns | 4.37, 2.45, 1.63 ns | 4.51, 2.52, 1.68 ns | 4.57, 2.56, 1.70 ns | sign-off (mean of the port registers' arrivals) |
+| routing on met1 to met4 | no violation | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
+| DRC with metal density, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | clean | sign-off |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | met | met | met | sign-off |
+| static IR drop at the feed points, workload | 3% per rail | 0.40% VDD, 0.37% VSS | 0.40%, 0.37% | 0.41%, 0.38% | 0.43%, 0.39% | 0.48%, 0.43% | 0.42%, 0.38% | 0.56%, 0.50% | sign-off |
+| static IR drop at the full hit rate | 3% per rail | 0.96%, 0.88% | |  | | | 1.11%, 0.94% | 1.09%, 0.98% | full-rate run |
+| die area | at most 4.57 mm2, 4.41 mm2 for the paired-lane and 4.19 mm2 for the shallow-FIFO derivative (4.6 and 4.43 mm2 in release 1.5) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.041 mm2 (missed) | 4.542 mm2 (missed) | sign-off |
+| utilization of the placed design, spares included, buffers left out | 52%, 56% after the drop | 33.9% (missed) | the base's | 33.9% (missed) | 37.0% (missed) | 34.1% (missed) | 32.5% (missed) | 40.9% (missed) | floorplan check |
+| outline | about 2:1, long side north | core 3,177.7 x 1,610.2 um (1.97) | the base's, frozen | the base's, frozen with placement and tree | the base's, frozen | the base's, frozen | core 3,147.8 x 1,569.4 um (2.01), pins and order frozen | core 3,037.8 x 1,463.4 um (2.08), pins and order frozen | floorplan check, sign-off |
+| metal-only change | no cell added, removed or moved; rerouted nets equal changed nets | | 0 added, 0 removed, 0 moved; 107 nets rerouted, 107 changed; 37 spare gates |  | | | |  | sign-off (frozen, goals), compare script |
+| change of all layers | no start cell removed, resized or moved; frozen ports, pins, outline, placement and clock tree | | | 2,297 cells added by sign-off's count (424 flops, 45 leaf buffers) and 32 diodes; 0 removed, 0 resized, 0 moved; 3,572 start nets rerouted and 2,296 new | | | |  | sign-off (frozen, goals), change report |
+| latency, snapshot pin to FIFO write | 12 cycles | 9 | 9 | 9 | 9 and 10 (both words) | 9 | 9 | 9 | latency checks |
+| macro port clock edges on the workload | at most the selected cycles, each of 24 pins | equal on every pin | equal | at or under on every pin | equal | equal | at or under on every pin | at or under on every pin | gating check |
+| readout words per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload |
+| group words per cycle | at least 0.99 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload |
+| line and branch coverage | 90% each | 99.2%, 98.8% | 99.2%, 98.8% | 99.2%, 98.5% | 99.5%, 99.1% | 99.2%, 98.8% | 98.9%, 98.2% | 98.9%, 98.1% | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (19 of 20 in 1.4) | 28 of 30, 20 of 20 (18 of 20 in 1.4) | 27 of 30, 20 of 20 | sign-off |
+| size | about 80,000 cells (planned), 70,000 for the paired-lane derivative | 40,212 cells | 40,485 synthesized from the patched RTL, layout as the base | 42,614 synthesized from the patched RTL; the metal revision's layout and 2,329 cells | 45,511 cells | 41,000 cells | 35,520 cells | 39,979 cells | synthesis |
+| spare cells | | 1,075 cells, 10,438 um2 (1.81%) | 37 of the base's 1,075 used | the metal revision's | 1,150 cells, 11,166 um2 (1.77%) | 1,125 cells, 10,923 um2 (1.88%) | 1,100 cells, 10,680 um2 (2.15%) | 1,025 cells, 9,952 um2 (1.73%) | floorplan check |
 
 Figures that rest on the SRAM's timing or power are estimates, since its
 Liberty is typical only: setup, hold, insertion, power and IR drop. The
@@ -138,17 +148,21 @@ the base's would give 12.9, 25.9, 34.4 and 16.0 mW. Its power goal of
 160 mW keeps the base's energy per cycle (*Speed grade* in the plan). The
 derivative saves 5.2 mW against the base, mostly in the registers of its
 eight lanes and their share of the tree, against the plan's 3.4 mW and a
-share of 20 mW. The dead-time revision takes 134.6 mW (macros 69.9, clock 22.6,
-registers 29.4, logic 12.7), 3.2 mW over the metal revision against the
+share of 20 mW. The dead-time revision took 134.6 mW in release 1.5 (macros 69.9, clock 22.6,
+registers 29.4, logic 12.7; 134.7 mW in release 1.6), 3.2 mW over the metal revision against the
 plan's estimate of 2 to 3 mW: 1.9 mW more in the registers and 1.9 mW
 more in the clock network, which now drives 424 more registers through 45
-more leaf buffers.
+more leaf buffers. The shallow-FIFO derivative takes 133.2 mW, 1.8 mW over
+the base, where the plan expected a little under it: its macros' clock
+energy fell from 10.3 to 9.1 mW, and `make power-report` gives 27.2 mW in
+its registers and 21.3 mW in the clock tree's buffers (*Shallow-FIFO
+derivative* in runs/).
 
 ## State
 
 Closed: the specification (*Interface of tdc_top* in doc/, with the metal,
 dead-time and double-hit revisions, the 125 MHz grade and the paired-lane
-derivative in sections of their own), the reference model and testbench of all builds
+and shallow-FIFO derivatives in sections of their own), the reference model and testbench of all builds
 (locked from release 1.2, with patches on copies for the revisions and the
 derivative), the RTL with 16 encoder lanes, or 8 shared by channel pairs in
 the derivative, and a clock gate for each macro port,
@@ -159,8 +173,8 @@ routed base, the dead-time revision's change of all layers on the metal
 revision's routed layout with every start cell in its place, the 125 MHz grade with its setup met at 8.0 ns, equivalence of
 each routed netlist with its RTL, crossings, scan chains, four-state,
 latency, gating and engine checks, IR drop on the workload and at the full
-hit rate, the power goals of all six builds, the hand-off views of all six
-builds, and the own checks' bad inputs planted by the sign-off command.
+hit rate, the power goals of all seven builds, the hand-off views of all
+seven builds, and the own checks' bad inputs planted by the sign-off command.
 
 Open, as listed in tb/pending:
 
@@ -180,8 +194,16 @@ Open, as listed in tb/pending:
   lanes route (*Paired-lane derivative* in runs/). Its standard cells came
   out at 0.464 mm2 against the plan's 0.452 mm2 (2.7% more), on which the
   goal of 4.41 mm2 now rests.
+- The shallow-FIFO derivative's die is 4.542 mm2 against at most 4.19 mm2.
+  The base's columns squeezed into its 52% outline left 14% of the die over
+  capacity at the trial global route. From the base's gaps and channels,
+  each step down was carried through detailed routing: gaps of 110, 95 and
+  80 um and row channels of 50 um are the smallest that routed clean, and
+  the band is 85 um because at 70 um the router took input nets round it at
+  up to 3.1 ns of slew (*Shallow-FIFO derivative* in runs/). Its core is
+  2.08 to 1 (listed with the own floorplan check's 1.95 to 2.05).
 - For the same reason utilization is 33.9% (placed, spares included)
-  against 52% in the base and the dead-time revision, 34.1% in the grade, 32.5% in the derivative and
+  against 52% in the base and the dead-time revision, 34.1% in the grade, 32.5% in the paired-lane derivative, 40.9% in the shallow-FIFO derivative and
   37.0% against 56% in the double-hit revision.
 - The trial global route of the base reports 1,412 congested gcell edges and
   -0.041 ns of setup with ideal clocks, on a lane 10 encoder path whose
@@ -219,6 +241,12 @@ Weaknesses that no limit fails:
 - Two mutants survive in each build: the answer data of a register write
   and a bit of `SKIP_COUNT` that is forced only where it is already 1. Both
   are equivalent at the pins by reasoning, not by proof (*Mutants* in tb/).
+  The shallow-FIFO derivative has a third: bit 5 of the shift amount of
+  the drain's read-address select inverted, which takes the select beyond
+  the pointers. The same change in the RTL fails all twelve bench runs in
+  the four-state simulator, so the sign-off's netlist mutant must read the
+  same address in its run; why was not found (*Shallow-FIFO derivative* in
+  runs/).
   A mutant of a macro gate's enable alone would change power and not
   function; none was drawn. No drawn mutant fell in the `ALL_CALIBRATED`
   logic; six hand-made changes of it were each caught (*Metal revision* in
@@ -239,21 +267,38 @@ Weaknesses that no limit fails:
   at a clock gate's enable or a register's data pin, so no cell was
   removed, and the groups' read multiplexers were not rebuilt: the
   addressed count joins the answer register.
-- Routing the change moved the wires of 3,549 of the metal revision's
-  54,743 nets, where the change's first stage touched 229 of them: the
-  router makes room round the new wiring and moves its neighbours. The clock nets into clock gates and
-  macros keep their wires where no new cell passes (90 of 104). One that
-  passes new cells in group 1's channel, the leaf of `groups[1]`'s table
-  write gate, came out 35 um longer (433 um of wire), and the own clock
-  report reads 152 ps at that gate's clock pin against 150 ps at
-  tt_025C_1v80. Sign-off's clock check, on its own extraction, passes. The
-  own check stays failing and is listed in tb/pending.
+- Routing the change moved the wires of 3,572 of the metal revision's
+  54,743 nets (3,549 in release 1.5): the router makes room round the new
+  wiring and moves its neighbours. The clock nets into clock gates and
+  macros keep their wires where no new cell passes (93 of 107). In release
+  1.5 the net into `groups[1]`'s table write gate gained three of the
+  counters' leaf copies, was routed again in full and read 152 ps at the
+  gate's clock pin in the own clock report. Since release 1.6 the counters
+  copy no leaf on such a net, and blockages along the gate and macro clock
+  wires push new cells clear of them; the worst clock pin now reads 142 ps
+  at tt_025C_1v80. Fourteen gate and macro clock nets still pass new cells,
+  mostly the copied leaf buffers, and are routed again.
 - The dead-time revision's bench holds twelve runs, so the base's
-  `saturate` and two `reset_transfer` runs are not in its list; they were
-  run on its RTL and netlist by hand once but no target runs them. A write
-  of `DEAD_TIME` lands at an edge that the bench narrows to one to five
-  candidates, and an ignored strobe at the edge of a clear is checked by
-  bounds only, as the base's counters are.
+  `saturate` and two `reset_transfer` runs are not in its list; since
+  release 1.6 `make deadtime-extra-bench` runs them on its RTL in CI and on
+  the RTL and both netlists in `make signoff`. A write of `DEAD_TIME` lands
+  at an edge that the bench narrows to one to five candidates, and an
+  ignored strobe at the edge of a clear is checked by bounds only, as the
+  base's counters are.
+- The shallow-FIFO derivative's outline is the smallest arrangement of the
+  base's columns whose detailed routes came out clean with no slew or
+  capacitance miss; its trial route still reads 6,700 congested gcell edges,
+  and the channel budget reads its gaps, row channels and band over
+  capacity at the 90th percentile, so the outline rests on the router and
+  not on the budget (*Shallow-FIFO derivative* in runs/). Its core is 2.08
+  to 1, outside the own floorplan check's 1.95 to 2.05 (listed), since the
+  north pins set its width.
+- The engine check at the ports stalls the link for 4 cycles in every 32 on
+  the shallow-FIFO derivative, against 8 on the other builds, since its
+  64-word FIFOs lose words under the base's stalls; the derivative's own
+  testbench runs fill its FIFOs on purpose. Its hold margin at sign-off is
+  +0.075 ns, and its FIFO macro, like the 2 KB one, has a typical Liberty
+  only.
 - The derivative is restricted to channel pairs whose hits are uncorrelated
   within a clock period. A partner firing 3 ns after its channel moves a
   calibrated center by up to 1.63 ns (the 7 ns bin to 5.36 ns, `make
@@ -309,7 +354,10 @@ lets the merger's skid word load whenever the skid register is empty, so
 that `ro_ready` reaches 68 registers in place of 135 (*Speed grade* in the
 plan). The derivative's patch sets `ENCODER_LANES` to 8, which the RTL's
 lanes already carried, and `ID` to 0x5444_4313, on top of the metal
-revision's patch; no other RTL change was needed.
+revision's patch; no other RTL change was needed. The shallow-FIFO
+derivative's patch adds the 1 KB macro's wrapper `tdc_sram_256x32`, makes
+the FIFO pointers 7 bits with a hit lost at a count of 64, and sets `ID` to
+0x5444_4315, on top of the metal revision's patch.
 
 ## Hand-off views
 
@@ -317,8 +365,11 @@ revision's patch; no other RTL change was needed.
 metal-views` those of the metal revision into build/metal/layout/views,
 `make drop-layout` those of the double-hit revision into
 build/drop/layout/views, `make fast-layout` those of the 125 MHz grade
-into build/fast/layout/views and `make pair-layout` those of the paired-lane
-derivative into build/pair/layout/views, each with its read-back. *Integration notes* in doc/
+into build/fast/layout/views, `make pair-layout` those of the paired-lane
+derivative into build/pair/layout/views, `make deadtime-views` those of the
+dead-time revision into build/deadtime/layout/views and `make fifo64-layout`
+those of the shallow-FIFO derivative into build/fifo64/layout/views, each
+with its read-back. *Integration notes* in doc/
 say what each was made from and how to use it, where the spare cells are, and
 how a metal-only change is made and checked.
 
@@ -358,7 +409,14 @@ how a metal-only change is made and checked.
     make pair-grt PAIR_GRADE=pair_rows  # a trial arrangement of flow/settings_pair_rows.tcl to the trial route
     make pair-bench     # the derivative's testbench; make pair-d5 runs the correlated pair
     make pair-eq        # its equivalence with the derivative's RTL
-    make signoff        # all five builds: sign-off command and own checks
+    make deadtime-layout  # the dead-time revision on the metal revision's layout
+    make deadtime-extra-bench  # the base's runs that the revision's list leaves out
+    make fifo64-layout  # the shallow-FIFO derivative in its own outline, with its views
+    make fifo64-grt FIFO64_GRADE=fifo64_rule  # a trial arrangement of flow/settings_fifo64_rule.tcl to the trial route
+    make fifo64-bench   # its testbench; make fifo64-extra-bench runs the base's left-out runs
+    make fifo64-eq      # its equivalence with the derivative's RTL
+    make fifo64-checks  # scan, latency, four-state and engine checks on the derivative
+    make signoff        # all seven builds: sign-off command and own checks
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
 tools named in *Tools* in tools/ (synthesis, layout, simulation and
@@ -373,10 +431,10 @@ the project's sign-off. Results go under build/.
 | doc/ | specification and plan, units, integration notes, design review |
 | rtl/ | RTL, one module per file |
 | model/, tb/ | reference model and testbench (locked), the list of open items (tb/pending) |
-| eco/ | the metal and double-hit revisions, the 125 MHz grade and the paired-lane derivative: patches, the metal change's gates, make rules |
+| eco/ | the metal, dead-time and double-hit revisions, the 125 MHz grade and the two derivatives: patches, the metal change's gates, make rules |
 | constraints/ | SDC for func and shift, and the grade's func SDC |
 | flow/, scripts/ | layout stages, the metal-only change's stages, views and own layout checks |
 | tests/ | own checks: scan shift, four-state run, latency, macro port clocks, calibration engine, power at the full hit rate; bad inputs in tests/cases/ and tests/faults/ |
 | tools/ | make include and scripts that name the tools |
-| signoff/ | sign-off configurations of the five builds, their planted faults, locked limits by level |
+| signoff/ | sign-off configurations of the seven builds, their planted faults, locked limits by level |
 | runs/ | table of runs and run records |
