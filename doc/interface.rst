@@ -181,8 +181,12 @@ Hit word
      - at least one hit of this channel was lost since its previous word
 
 A hit is lost when its channel's input buffer is full (four hits waiting for
-the group) or its channel's FIFO holds 128 words. A lost hit adds one to the
-channel's ``LOST_COUNT`` and sets the lost flag of the next word of that
+the group) or its channel's FIFO holds 128 words. The buffer is full when four
+hits still wait after the arbiter's pick of that edge, and a hit that finds it
+empty can pass the arbiter in the cycle that it arrives. A word that the drain
+has read no longer counts, although it can still wait in the readout path
+between the drain and ``ro_data``. How many words of a group that path holds
+is not specified. A lost hit adds one to the channel's ``LOST_COUNT`` and sets the lost flag of the next word of that
 channel that is written to the FIFO after the loss, which can be a word that
 was already in the pipeline. A hit lost at the input buffer does not count in the
 histogram, while one lost at a full FIFO does.
@@ -200,6 +204,7 @@ Channels 4g to 4g+3 form group g. Each group writes at most one hit word per
 cycle. When several channels of a group have hits waiting, the group serves
 them round robin, starting after the channel that it served last, so the order
 of words between channels of one group follows arrival only within a channel.
+After a core reset channel 4g is served first.
 Each channel's hit words are written in the order of their sampling edges.
 
 Readout link
@@ -222,8 +227,10 @@ Registers
 
 Registers are 32 bits wide at byte addresses that are multiples of four, and
 the two low address bits are ignored. Bits not listed read 0. Writes honour
-``s_axi_wstrb`` byte by byte on RW fields. A write to a counter clears it,
-whatever the data and strobes. An event that the counter takes at the edge of
+``s_axi_wstrb`` byte by byte on RW fields. A write takes effect at one
+``clk_core`` edge between its acceptance and its response, and strobes
+captured after that edge see a new ``CHANNEL_ENABLE``. A write to a counter
+clears it, whatever the data and strobes. An event that the counter takes at the edge of
 the clear is kept, so the counter then reads 1. An access to an address that
 is not listed, a write to a read-only register and a write into the memory
 window end with SLVERR, and read data is 0 with SLVERR.
@@ -329,7 +336,8 @@ memories is ``{channel[1:0], bin or code[6:0]}`` within the group. A histogram
 word holds the count of its bin. A table word holds the half-0 entry in bits
 15:0 and the half-1 entry in bits 31:16.
 
-A window read waits for a cycle in which the memory's read port is free. If it
+A window read waits for a cycle in which the memory's read port is free. Only
+the lookups of calibrated channels use the table's read port. If it
 has not found one after 16 ``clk_core`` cycles, it ends with SLVERR and data 0.
 A window read returns the word as it stood at the read, and the order against
 an increment or a calibration write of the same word is free.
@@ -369,7 +377,8 @@ into the idle half of table word ``{channel, k}``, and clears bin k. One cycle
 after its last table write the channel's active half flips, ``CALIBRATED`` is
 set, ``CAL_COUNT`` increments, the count restarts at 0 with n latched again,
 and the channel counts. A lookup that had passed the arbiter before the flip
-keeps the half that it sampled there.
+keeps the half that it sampled there. The engine takes its last histogram
+cycle of a calibration before the swap.
 
 Increments have priority on the histogram. The engine takes a cycle in which
 no increment of its group is at the arbiter, and after waiting seven cycles it
@@ -602,8 +611,9 @@ two-edge snapshot every cycle is served at one word per cycle, its input
 buffer fills, and later snapshots are lost whole.
 
 A channel's input buffer holds four snapshots, of one or two words each, and
-a snapshot leaves it when its last word is taken. A snapshot that finds the
-buffer full is lost with both its words, which add two to ``LOST_COUNT`` and
+a snapshot leaves it when its last word is taken. It is full, and lets a
+snapshot that finds it empty pass at once, by the rule of Hit word. A
+snapshot that finds the buffer full is lost with both its words, which add two to ``LOST_COUNT`` and
 nothing to the histogram.
 
 Each word is written to the FIFO, or lost at a full FIFO, on its own, with
@@ -868,10 +878,9 @@ the base.
 Register writes and counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Windows that start from one ``clk_core`` edge on have the length of a new
-``DEAD_TIME`` value, and that edge lies between the acceptance of the write
-and its response. A window that runs at that edge keeps the length that it
-started with.
+Windows that start at or after the edge at which a write of ``DEAD_TIME``
+takes effect (see Registers) have the length of the new value. A window that
+runs at that edge keeps the length that it started with.
 
 ``DEAD_COUNT`` reads like the other counters. A read does not change it, and
 any write to it clears it, whatever the data and strobes. An ignored strobe
@@ -993,11 +1002,9 @@ FIFO holds 64 words. It is then treated as in Hit word: it adds one to
 to the FIFO, and counts in the histogram. The drain, the order of a
 channel's words and the round robin between channels are the base's.
 
-A word that the drain has read no longer counts, although it can still wait
-in the readout path between the drain and ``ro_data``. How many words of a
-group that path holds is not specified. With ``ro_ready`` held low, a channel
-can therefore take more than 64 hits before the first is lost, and its FIFO
-holds exactly 64 words once the path is full.
+With ``ro_ready`` held low a channel can take more than 64 hits before the
+first is lost (see Hit word), and its FIFO holds exactly 64 words once the
+readout path is full.
 
 With all four groups loaded and the link at two words per cycle, a channel
 that hits in every cycle fills its FIFO in about 128 cycles, where the base
