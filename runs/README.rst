@@ -344,6 +344,8 @@ Records
 - *Shallow-FIFO derivative*: the 52% outline and five arrangements of the
   base's columns with their trial routes, congestion maps, cause tables and
   detailed routes, the kept outline, its closure, power and sign-off.
+- *Release 1.7*: the documents-only release and its cut-off run of ``make
+  signoff``, four routed DEFs and three sign-offs of release 1.6 rebuilt.
 
 Checks seen to fail
 -------------------

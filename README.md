@@ -52,6 +52,7 @@ logic.
 | 1.4 | commit 92611e4 | the paired-lane derivative `tdc_top_pair` in its own outline, its own level and limits; the engine checks at the ports and the power and drop at the full hit rate; the four builds of 1.3 unchanged |
 | 1.5 | commit 7cde8d8 | the dead-time revision `tdc_top_deadtime` (`DEAD_TIME`, `DEAD_COUNT`, `ID` 0x5444_4314) as a change of all layers on the metal revision's routed layout, its own level and limits; testbench checks that catch the calibration engine's surviving mutants; the derivative's die-area goal at 4.43 mm2; the five builds of 1.4 unchanged |
 | 1.6 | commit ca1ff49 | the shallow-FIFO derivative `tdc_top_fifo64` (1 KB FIFO macros, 64 words a channel, `ID` 0x5444_4315) in its own outline, its own level and limits; the dead-time revision's leaf of the table write gate mended and the base's saturate and reset_transfer runs on it; die-area goals of 4.57 mm2 (base outline) and 4.41 mm2 (paired-lane derivative); the five other builds of 1.5 unchanged |
+| 1.7 | commit ca1ff49 (release 1.6's run; documents at ffd1364) | the interface specification states six rules seen at the ports that it had left open: when an input buffer is full, that a word read by the drain no longer counts toward the FIFO's depth, the first channel served after a core reset, which lookups use the table's read port, the edge at which a register write acts, and the engine's last histogram cycle; documents only, no build changed |
 
 Each release builds from its own commit. Release 1.2 changes the RTL of the
 base (a clock gate for each macro port in the SRAM wrapper) and the flow,
@@ -66,9 +67,19 @@ changes touch no layout. Release 1.6 adds the shallow-FIFO derivative and
 changes the dead-time revision's scripted stage so that no counter's new
 leaf hangs on a clock net into a gate or macro; the flow, constraints and
 checks now take a build's macros by name, which leaves the other five
-builds' routed DEFs as they were in release 1.5.
+builds' routed DEFs as they were in release 1.5. Release 1.7 changes the
+interface specification alone, so its figures are those of release 1.6's
+run. A `make signoff` on a clean checkout of ffd1364 was cut off after
+about three hours, when its shell was restarted: by then it had rebuilt
+the routed DEFs of the base and the metal, dead-time and double-hit
+revisions of release 1.6 byte for byte and ended the first three
+sign-offs as in release 1.6, and the other three builds had not run
+(*Release 1.7* in runs/).
 
 ## Targets and results
+
+The figures of this section belong to releases 1.6 and 1.7, which share
+every input of the builds.
 
 No build is signed off. `make signoff` on a clean checkout of commit
 ca1ff49, with the locked limits beside it, built the seven layouts, ran the
@@ -213,6 +224,29 @@ Open, as listed in tb/pending:
   The rise from 646 edges in release 1.1 is a draw of global placement that
   stopped its routability loop early, not the macro port gates (*Speed
   grade* in runs/); the grade's draw reads 621 edges.
+
+Faults known in every build of releases 1.6 and 1.7, where `clk_axi` and
+`clk_core` meet (found after release 1.7 with a simulation of the slave
+and register file with delays on the request wires that the constraints
+allow, and in a zero-delay run of the whole block; none is mended in these
+releases):
+
+- A write taken at edge S of a core reset of the minimum length ends with
+  SLVERR, but the slave still holds its request when the register file
+  leaves reset, which then does the write.
+- `rst_axi_n` clears the slave's request fields together with the request,
+  while the register file can still sample them, so with skews on the
+  fields it can do a write of data that was never written.
+- The link's output registers reset from the core's reset, which falls at a
+  `clk_axi` edge, so `ro_data`, `ro_keep` and `ro_valid` change between
+  `clk_core` edges when the core enters reset.
+
+A mend of all three, with a directed bench that fails on this RTL and
+passes on the mended one, was laid out in every build but is not on main:
+on the mended RTL the paired-lane derivative's testbench failed its
+`random` and `reset` runs (a hit lost with no flagged word after it), and
+the dead-time revision's change moved one start cell and left 37 clock
+pins over 150 ps.
 
 Weaknesses that no limit fails:
 
