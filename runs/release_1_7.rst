@@ -51,3 +51,6 @@ From the base::
    PASS  faults       13 of 13 items passed, 135 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF OPEN tdc_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, levels
+
+``.ci/run`` on a clean clone of commit b701d65, which adds this record and
+the README of release 1.7, passed in 1,885 seconds with an empty ``HOME``.
