@@ -3,6 +3,7 @@ module tdc_readout_merger #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         link_open,
     input  wire [3:0]   word_valid,
     input  wire [127:0] word,
     output reg  [3:0]   credit,
@@ -156,7 +157,17 @@ always @* begin
 end
 
 // skid and output registers
-wire       load = ~ro_valid | ro_ready;
+// The output registers have no asynchronous reset, because the core's reset
+// asserts at a clk_axi edge. link_open, rst_core_n through a synchronizer on
+// clk_core, falls before that reset and stops new beats, and a held beat
+// stays. core_up samples the core's reset, and the outputs clear one
+// clk_core edge later, so they change only at clk_core edges.
+reg        core_up;
+wire       load = link_open & (~ro_valid | ro_ready);
+
+always @(posedge clk) begin
+    core_up <= rst_n;
+end
 reg [63:0] skid_data;
 reg [1:0]  skid_keep;
 
@@ -172,8 +183,8 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+always @(posedge clk) begin
+    if (!core_up) begin
         ro_data <= 64'd0;
         ro_keep <= 2'b00;
         ro_valid <= 1'b0;
@@ -187,6 +198,9 @@ always @(posedge clk or negedge rst_n) begin
             ro_keep <= {second_found, first_found};
             ro_valid <= first_found;
         end
+    end else if (ro_ready) begin
+        ro_valid <= 1'b0;
+        ro_keep <= 2'b00;
     end
 end
 

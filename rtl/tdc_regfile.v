@@ -42,13 +42,18 @@ module tdc_regfile (
     reg [1:0]  write_strobe;
     reg [1:0]  group;
     reg        withdrawn;
+    reg        request_seen_low;
 
     wire request_synced;
     wire axi_up;
 
     // crossings from the axi side
+    // The request synchronizer leaves reset reading high, and a request is
+    // taken only after the register file has seen it low since its reset:
+    // a request that the slave still holds from before a core reset is
+    // never taken.
     tdc_sync #(
-        .RESET_VALUE (1'b0)
+        .RESET_VALUE (1'b1)
     ) u_request_sync (
         .clk   (clk),
         .rst_n (rst_n),
@@ -112,11 +117,15 @@ module tdc_regfile (
             write_strobe <= 2'd0;
             group <= 2'd0;
             withdrawn <= 1'b0;
+            request_seen_low <= 1'b0;
             channel_enable <= 16'hFFFF;
             cal_log2 <= 5'd16;
             cal_enable <= 1'b1;
         end else begin
             reg_req <= 4'd0;
+
+            if (!request_synced)
+                request_seen_low <= 1'b1;
 
             // an axi reset in mid-access drops the answer
             if (state != STATE_IDLE && state != STATE_ACK && (!axi_up || !request_synced))
@@ -125,7 +134,7 @@ module tdc_regfile (
             case (state)
                 STATE_IDLE: begin
                     // the request fields are stable while request is high
-                    if (request_synced && axi_up) begin
+                    if (request_synced && axi_up && request_seen_low) begin
                         reg_write <= request_write;
                         reg_addr <= {request_addr[15:2], 2'b00};
                         reg_wdata <= request_wdata;

@@ -220,11 +220,22 @@ module tdc_top #(
     endgenerate
 
     // readout
+    // The link closes at the second or third clk_core edge after rst_core_n
+    // falls, before the core enters reset, and opens again as the pin rises.
+    wire link_open;
+
+    tdc_sync_no_reset u_link_sync (
+        .clk (clk_core),
+        .d   (rst_core_n),
+        .q   (link_open)
+    );
+
     tdc_readout_merger #(
         .DEPTH (DEPTH)
     ) u_merger (
         .clk        (clk_core),
         .rst_n      (rst_n),
+        .link_open  (link_open),
         .word_valid (word_valid),
         .word       (word),
         .credit     (credit),

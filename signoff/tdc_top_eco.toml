@@ -86,6 +86,13 @@ reason = "the core's own reset reaches the AXI slave as a level through a tdc_sy
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_link_sync.first_stage"]
+modes = ["func"]
+reason = "the readout link sees rst_core_n as a level through a tdc_sync_no_reset on clk_core and clears its output registers at a clk_core edge before the core's reset asserts from the clk_axi side"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["rst_axi_n"]
 to = ["u_regfile.u_axi_sync.first_stage"]
 modes = ["func"]
@@ -115,7 +122,7 @@ reason = "asynchronous assertion, release through the AXI reset synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_axi.request_addr", "u_axi.request_write", "u_axi.request_wdata", "u_axi.request_wstrb"]
-reason = "held while the request is high; the register file takes them only after its synchronized request rises"
+reason = "held while the request is high, and by rst_axi_n too, since they have no reset; the register file takes them only after its synchronized request rises, and loads happen only with a new request"
 
 [[crossing]]
 scheme = "qualified"

@@ -37,6 +37,7 @@ module tdc_axi_slave (
     localparam [1:0] STATE_IDLE = 2'd0;
     localparam [1:0] STATE_BUSY = 2'd1;
     localparam [1:0] STATE_RESPOND = 2'd2;
+    localparam [1:0] STATE_ACCEPT = 2'd3;
 
     localparam [1:0] RESP_OKAY = 2'b00;
     localparam [1:0] RESP_SLVERR = 2'b10;
@@ -111,10 +112,6 @@ module tdc_axi_slave (
             s_axi_rresp <= RESP_OKAY;
             s_axi_rdata <= 32'd0;
             request <= 1'b0;
-            request_write <= 1'b0;
-            request_addr <= 16'd0;
-            request_wdata <= 32'd0;
-            request_wstrb <= 4'd0;
         end else begin
             s_axi_awready <= 1'b0;
             s_axi_wready <= 1'b0;
@@ -127,20 +124,20 @@ module tdc_axi_slave (
                         s_axi_awready <= 1'b1;
                         s_axi_wready <= 1'b1;
                         last_write <= 1'b1;
-                        request <= 1'b1;
-                        request_write <= 1'b1;
-                        request_addr <= s_axi_awaddr;
-                        request_wdata <= s_axi_wdata;
-                        request_wstrb <= s_axi_wstrb;
-                        state <= STATE_BUSY;
+                        state <= STATE_ACCEPT;
                     end else if (take_read) begin
                         s_axi_arready <= 1'b1;
                         last_write <= 1'b0;
-                        request <= 1'b1;
-                        request_write <= 1'b0;
-                        request_addr <= s_axi_araddr;
-                        state <= STATE_BUSY;
+                        state <= STATE_ACCEPT;
                     end
+                end
+
+                // The request leaves at the edge that completes the
+                // handshake, so that an rst_axi_n that cuts the handshake off
+                // leaves the core untouched.
+                STATE_ACCEPT: begin
+                    request <= 1'b1;
+                    state <= STATE_BUSY;
                 end
 
                 STATE_BUSY: begin
@@ -171,6 +168,22 @@ module tdc_axi_slave (
                     state <= STATE_IDLE;
                 end
             endcase
+        end
+    end
+
+    // The request fields have no reset, so that rst_axi_n, which clears the
+    // request at once, leaves them as they were while the register file may
+    // still sample them. They load only when the slave takes a new access,
+    // after the last request was acknowledged or abandoned.
+    always @(posedge clk) begin
+        if (take_write) begin
+            request_write <= 1'b1;
+            request_addr <= s_axi_awaddr;
+            request_wdata <= s_axi_wdata;
+            request_wstrb <= s_axi_wstrb;
+        end else if (take_read) begin
+            request_write <= 1'b0;
+            request_addr <= s_axi_araddr;
         end
     end
 
