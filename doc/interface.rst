@@ -441,9 +441,11 @@ once and releases through a two-flop synchronizer on ``clk_axi``.
 taking accesses and then holds the core in reset, so that no access is taken
 while the core is in reset. ``rst_core_n`` must be held low for at least
 120 ns (six ``clk_axi`` periods), which covers the up to five ``clk_axi``
-periods that the slave takes to close, and ``rst_axi_n`` for at least 100 ns,
-with both clocks running. A shorter pulse on ``rst_core_n`` may leave the core
-running.
+periods from the pin to the core's reset at S + 2, and ``rst_axi_n`` for at
+least 100 ns, with both clocks running. A shorter pulse on ``rst_core_n`` may
+leave the core running. The slave can still hold the request of an access
+that it took before S when the core leaves reset, and the register file does
+not take that request (see the table below).
 
 The slave sees ``rst_core_n`` through a two-flop synchronizer on ``clk_axi``,
 at the second or third ``clk_axi`` edge after it falls (edge S). The core's
@@ -454,14 +456,19 @@ own reset path is independent of ``rst_axi_n``.
 
    * - Edge or event
      - What happens
+   * - second or third ``clk_core`` edge after ``rst_core_n`` falls
+     - The readout link offers no new beat. A beat that ``ro_ready`` holds
+       stays, and a beat that is taken leaves ``ro_valid`` low.
    * - S
      - The slave raises no ready pulse after this edge. A ready pulse raised
        at S completes its handshake at S + 1, before the core enters reset.
    * - S + 2
      - The core enters reset. Every register on ``clk_core`` returns to its
-       reset value, the FIFOs empty and ``ro_valid`` falls. The table is not
-       cleared, but every channel returns to the linear default. Strobes are
-       taken up to this point.
+       reset value and the FIFOs empty, except the link's output registers,
+       which have no reset: ``ro_valid``, ``ro_keep`` and ``ro_data`` clear at
+       the second ``clk_core`` edge after S + 2. The table is not cleared, but
+       every channel returns to the linear default. Strobes are taken up to
+       this point.
    * - after S + 2
      - An access that the slave took and the core had not completed ends with
        SLVERR, and one that the core completed ends with the core's answer.
@@ -470,7 +477,13 @@ own reset path is independent of ``rst_axi_n``.
        reset through its own two-flop synchronizer on ``clk_core``, so edge 0
        of the coarse count follows ``rst_core_n`` as in a plain synchronizer
        (see Coarse count). The histogram is cleared in the sweep that
-       follows.
+       follows. The readout link offers beats again from the second or
+       third ``clk_core`` edge after the pin rises.
+   * - core leaves reset
+     - The register file takes no request that it finds high until it has
+       seen the request low, so an access taken before the reset never acts
+       after it. An access that ended with SLVERR leaves every register at
+       its reset value.
    * - core running again
      - The slave sees the core leave reset through a two-flop synchronizer on
        ``clk_axi`` and takes accesses again from the next edge.
@@ -485,14 +498,20 @@ own reset path is independent of ``rst_axi_n``.
    * - ``rst_axi_n`` alone
      - The AXI slave returns to idle with its ready and valid outputs low, and
        its ready outputs stay low for two ``clk_axi`` edges after the release.
-       A register access that had reached the core completes there, and its
-       response is dropped. The core is not reset, and the register file and
-       the hit path run on.
+       A register access that had reached the core completes there, with the
+       address, data and strobes that the slave took, and its response is
+       dropped. An access reaches the core at the edge at which the slave
+       raises its ready, so one whose handshake the reset cuts off at the next
+       edge can still be done. The core is not reset, and the register file
+       and the hit path run on.
    * - both
      - as each alone. The core still enters reset two ``clk_axi`` edges after
        the slave sees ``rst_core_n``, while the slave itself is held in reset.
 
-The ready outputs change only at ``clk_axi`` edges.
+The ready outputs change only at ``clk_axi`` edges, and ``ro_valid``,
+``ro_keep`` and ``ro_data`` only at ``clk_core`` edges. The link's outputs are
+low from the second ``clk_core`` edge after the core enters reset, also at
+power-up.
 
 Metal revision
 --------------

@@ -163,6 +163,15 @@ core's own reset state as ``core_running``, and stops taking accesses before
 its ``core_release`` puts the core in reset. The register file takes
 ``rst_axi_n`` as ``axi_up``. The held fields are sampled only while the
 synchronized request or acknowledge is high, and they do not change then.
+The request fields have no reset, so that ``rst_axi_n``, which drops the
+request at once, leaves them in place while the register file may still
+sample them. The register file takes a request only after it has seen the
+request low since its own reset, because the slave can still hold the request
+of an access from before a core reset. The readout link takes ``rst_core_n``
+through a synchronizer of its own on ``clk_core`` (``u_link_sync``) and stops
+new beats before the core's reset arrives from the ``clk_axi`` side. Its
+output registers have no reset. A flop on ``clk_core`` samples the core's
+reset, and they clear one edge later.
 
 Clock tree
 ~~~~~~~~~~

@@ -198,18 +198,29 @@ the round trip, so a group alone sends one word every cycle.
      - from the merger, one pulse a word taken from its buffer
 
 ``tdc_readout_merger`` takes ``word_valid[3:0]``, ``word[127:0]`` and gives
-``credit[3:0]`` and the ``ro_*`` ports.
+``credit[3:0]`` and the ``ro_*`` ports. While ``link_open`` (``rst_core_n``
+through ``u_link_sync`` in ``tdc_top``) is low no beat is loaded, so a held
+beat stays, the skid register keeps what it holds and nothing taken from the
+buffers is lost. The output registers have no reset. ``core_up`` samples the
+core's ``rst_n``, and they clear at the edge after it reads low.
 
 Register access
 ---------------
 
 ``tdc_axi_slave`` holds an access in ``request`` (level), ``request_write``,
 ``request_addr[15:0]``, ``request_wdata[31:0]`` and ``request_wstrb[3:0]``,
-stable while ``request`` is high. ``tdc_regfile`` synchronizes ``request``,
+stable while ``request`` is high. The four fields have no reset and load only
+with a new request, so ``rst_axi_n`` clears ``request`` alone. ``tdc_regfile`` synchronizes ``request``,
 performs the access, and raises ``ack`` (level) with ``ack_rdata[31:0]`` and
 ``ack_error`` stable while it is high. The slave synchronizes ``ack``, takes
 the answer and drops ``request``, and the register file then drops ``ack``.
 The slave raises a new request only while its synchronized ``ack`` is low.
+
+The register file's request synchronizer leaves reset reading high, and
+``request_seen_low`` is set once the synchronized request has been low. A
+request is taken only after that, so a request that the slave still holds
+from before a core reset, until it sees ``core_running`` low at S + 5, is
+never taken when the core leaves reset.
 
 The register file also synchronizes ``rst_axi_n`` as ``axi_up``. It raises
 ``ack`` only while ``axi_up`` is high. An access that completes while
