@@ -67,15 +67,66 @@ proc hold {net} {
     odb::dbWire_destroy $wire
 }
 
+# used spares
+# A spare's pins were never routed to, so held wires of other nets can cover
+# every access point of a pin that the change now uses. Nets with wires or
+# vias on li1 to met2 over a spare whose output the change connects are
+# released and routed again with the change.
+set spare_boxes {}
+foreach inst [$block getInsts] {
+    if {![string match $spare_pattern [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [dict exists $changed [$net getName]]} {
+            set box [$inst getBBox]
+            lappend spare_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            break
+        }
+    }
+}
+set low_layers {li1 met1 met2}
+proc covers_spare {wire} {
+    global shapes shape spare_boxes low_layers
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                continue
+            }
+            set layer [[$via getBottomLayer] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $low_layers} {
+            continue
+        }
+        foreach box $spare_boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set held 0
+set released {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
+        continue
+    }
+    if {[covers_spare [$net getWire]]} {
+        dict set released [$net getName] 1
         continue
     }
     hold $net
     incr held
 }
-puts "eco route: $held nets held, [dict size $changed] to route"
+puts "eco route: $held nets held, [dict size $changed] to route, [dict size $released] released over [llength $spare_boxes] used spares"
 
 # free spare diodes
 set diodes {}
@@ -99,7 +150,6 @@ proc center_of {object} {
 # the change. An antenna on a routed net gets the free spare diode nearest
 # to the gate that it endangers. Both are recorded.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set released {}
 set diodes_used {}
 for {set round 1} {1} {incr round} {
     foreach name [concat [dict keys $changed] [dict keys $released]] {
