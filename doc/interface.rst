@@ -354,7 +354,9 @@ the master takes it. ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (00) or
 SLVERR (10).
 
 Register accesses cross to ``clk_core`` and back by a request and acknowledge
-handshake, so an access takes about ten ``clk_axi`` cycles.
+handshake, so an access takes about ten ``clk_axi`` cycles. The request leaves
+at the ``clk_axi`` edge that completes the address and data handshake, and an
+access whose handshake ``rst_axi_n`` cuts off has no effect.
 
 Calibration
 -----------
@@ -500,10 +502,8 @@ own reset path is independent of ``rst_axi_n``.
        its ready outputs stay low for two ``clk_axi`` edges after the release.
        A register access that had reached the core completes there, with the
        address, data and strobes that the slave took, and its response is
-       dropped. An access reaches the core at the edge at which the slave
-       raises its ready, so one whose handshake the reset cuts off at the next
-       edge can still be done. The core is not reset, and the register file
-       and the hit path run on.
+       dropped. The core is not reset, and the register file and the hit
+       path run on.
    * - both
      - as each alone. The core still enters reset two ``clk_axi`` edges after
        the slave sees ``rst_core_n``, while the slave itself is held in reset.

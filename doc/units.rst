@@ -271,7 +271,8 @@ count does not depend on ``clk_axi``.
 
 The slave decides a ready from the value of ``core_allowed`` before the edge,
 so a ready raised at S completes its handshake at S + 1. Its request is raised
-at S, and the core can still answer it before it enters reset at S + 2. A
+at S + 1, with the handshake, and the core enters reset at S + 2 before it can
+answer, so that access ends with SLVERR. A
 pending access ends once ``core_running`` is low, with the core's answer if
 the synchronized ``ack`` is high by then and with SLVERR otherwise. ``ack`` is
 cleared by ``rst_n`` and both cross through equal synchronizers, so an answer
