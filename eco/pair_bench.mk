@@ -29,7 +29,7 @@ $(PAIR_BENCH_DIR)/bench.f: $(PAIR)/rtl/patched $(PAIR)/tb/patched eco/pair_desig
 PAIR_EXTRA_RUNS := "+test=reset_transfer +seed=10 +reset_bounds" "+test=reset_transfer +seed=14 +reset_bounds" \
     "+test=reset_assert +seed=17 +reset_bounds"
 
-# A run listed as open for tdc_top_pair's bench in tb/pending is a miss:
+# A run listed as pair-bench:RUN in tb/pending is a miss:
 # its failure is printed and counted but does not fail the target, and a
 # listed run that passes fails it, so that the row is removed.
 PAIR_PENDING := tb/pending
@@ -40,7 +40,7 @@ pair-bench: $(PAIR_BENCH_DIR)/bench.f
 	@status=0; misses=0; \
 	while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
-	    listed=0; grep -q "^tdc_top_pair:bench:run/$$name[[:space:]]" $(PAIR_PENDING) 2>/dev/null && listed=1; \
+	    listed=0; grep -q "^pair-bench:$$name[[:space:]]" $(PAIR_PENDING) 2>/dev/null && listed=1; \
 	    tools/simulate.sh $(PAIR_BENCH_DIR)/$$name.log 120 tdc_tb $(PAIR_BENCH_DIR)/bench.f $$args +period_ns=10; code=$$?; \
 	    if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(PAIR_BENCH_DIR)/$$name.log && ! grep -q '^BENCH FAIL' $(PAIR_BENCH_DIR)/$$name.log; then \
 	        if [ $$listed -eq 1 ]; then echo "$$name: PASS, but listed as open in $(PAIR_PENDING)"; status=1; \
