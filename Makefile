@@ -231,7 +231,7 @@ gate: $(LAYOUT)/9_global_route.def $(LAYOUT)/final.def
 
 # The shallow-FIFO derivative's checks share no folder with the others, so
 # they run beside them once the macro views stand, with its own log.
-CI_SERIAL := bench grt check early final layout eq gate scan-check xprop-check latency-check gate-check engine-check engine-ports-check \
+CI_SERIAL := bench reset-bench-ci grt check early final layout eq gate scan-check xprop-check latency-check gate-check engine-check engine-ports-check \
 	drop-check drop-bench drop-latency metal-ci metal-compare metal-eq deadtime-ci fast-ci pair-ci
 .PHONY: ci-serial
 ci-serial: $(CI_SERIAL)
@@ -253,7 +253,7 @@ ci:
 # shallow-FIFO derivative each get the sign-off command and the own checks. The own checks and views come first,
 # since the faults that sign-off plants act on their inputs.
 signoff: $(LAYOUT)/final.gds
-	$(MAKE) -k clock_report check scan-check xprop-check latency-check gate-check engine-check engine-ports-check views views-check; status=$$?; \
+	$(MAKE) -k clock_report check scan-check xprop-check latency-check gate-check engine-check engine-ports-check views views-check reset-bench-ci; status=$$?; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) full-rate-power || status=1; \
 	$(MAKE) signoff-metal || status=1; \
@@ -274,3 +274,4 @@ include eco/pair_bench.mk
 include eco/deadtime.mk
 include eco/fifo64.mk
 include eco/fifo64_bench.mk
+include tests/reset_bench.mk
