@@ -731,3 +731,52 @@ before its RTL and layout.
        middle of the edge by whole tracks.
      - sign-off's ``frozen`` check (ports and pin order against the base);
        the floorplan check's pin sides and order
+
+Resets where the clocks meet
+----------------------------
+
+Cases found after release 1.7, in a simulation of the slave and the register
+file with the wire delays that the constraints allow and in a zero-delay run
+of the whole block. They hold for every build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A write taken at edge S of a core reset of the minimum length ends with
+       SLVERR, but the slave holds its request until it sees ``core_running``
+       low at S + 5, and the register file, out of reset 20 to 30 ns after
+       ``rst_core_n`` rises, takes that request and does the write.
+     - serious
+     - The register file's request synchronizer resets to 1, and a request is
+       taken only after it has been seen low since the register file's reset.
+     - test 1 of ``make reset-bench-all``
+   * - H2
+     - ``rst_axi_n`` clears the slave's request fields with the request, while
+       the register file can still sample them up to two core edges later,
+       so it does a write of a value that was never written. A reset between
+       the ready and the handshake edge let the core do an access that the
+       master never saw accepted.
+     - serious
+     - The fields have no reset and load only with a new access. The request
+       leaves at the edge that completes the handshake, one ``clk_axi``
+       period later than before.
+     - test 2 of ``make reset-bench-all``; the testbench's
+       ``+test=reset_assert``
+   * - H3
+     - The link's output registers reset from the core's reset, which
+       asserts at a ``clk_axi`` edge, so ``ro_valid``, ``ro_keep`` and
+       ``ro_data`` change between ``clk_core`` edges.
+     - serious
+     - The output registers have no asynchronous reset. ``rst_core_n``
+       through a synchronizer on ``clk_core`` stops new beats, a held beat
+       stays, and the outputs clear one ``clk_core`` edge after a flop sees
+       the core's reset.
+     - test 3 of ``make reset-bench-all``; the testbench's reset bounds on
+       ``ro_valid``
