@@ -37,7 +37,7 @@ drop-area: build/synth/tdc_top.v $(DROP)/synth/tdc_top.v scripts/cell_area.tcl $
 # layout of the drop by the base's stages, in the base's outline
 .PHONY: drop-grt drop-layout
 DROP_LAYOUT := LAYOUT=$(DROP)/layout STAMP=$(DROP)/stamp NETLIST=$(DROP)/synth/tdc_top.v \
-    BASE_DEF=build/layout/final.def TARGET_UTILIZATION=0.56
+    BASE_DEF=build/layout/final.def TARGET_UTILIZATION=0.56 TIMING_ECO=1
 
 drop-grt: $(DROP)/synth/tdc_top.v build/layout/final.def
 	$(MAKE) $(DROP_LAYOUT) grt check

@@ -71,8 +71,40 @@ foreach net [$block getNets] {
         }
     }
 }
+
+# held start nets over their limits
+# A detour of the change can take a start net past its slew or capacitance
+# limit. Such a net is released, so that repair can buffer it, and its start
+# cells stay as they are.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators {}
+foreach line [split [sta::redirect_string_end] \n] {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+        dict set violators $pin 1
+    }
+}
+set still_held {}
+foreach net $held_nets {
+    set over 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $violators "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]} {
+            set over 1
+            break
+        }
+    }
+    if {$over} {
+        $net setDoNotTouch 0
+        puts "eco repair: released [plain_name $net]"
+    } else {
+        lappend still_held $net
+    }
+}
+puts "eco repair: [expr {[llength $held_nets] - [llength $still_held]}] held start nets released over their limits"
+set held_nets $still_held
+
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach net $held_nets {
     $net setDoNotTouch 0

@@ -108,6 +108,10 @@ set repair_cap_margin 10
 # timing repair on the routed layout
 # Hold is repaired there only where it misses, by this margin.
 set eco_hold_margin 0.02
+# The dead-time change repairs setup to this margin, because the nets that
+# its repair touches are routed again afterwards (a path repaired to
+# +0.019 ns read -0.008 ns on its new wires).
+set eco_setup_margin 0.1
 
 # routing
 # Detailed routing is bounded by its iterations, since the router does not
@@ -122,7 +126,7 @@ set route_iterations 12
 set eco_route_iterations 20
 set eco_route_rounds 4
 set eco_tap_reach 150.0
-set eco_drive_reach 1200.0
+set eco_drive_reach 800.0
 
 # extraction
 # The tool layer may add options of its own extractor.
