@@ -346,6 +346,10 @@ Records
   detailed routes, the kept outline, its closure, power and sign-off.
 - *Release 1.7*: the documents-only release and its cut-off run of ``make
   signoff``, four routed DEFs and three sign-offs of release 1.6 rebuilt.
+- *Register handshake and core reset*: the three faults where the clocks
+  meet, the forms of the mend that the locked testbench admits, the directed
+  bench, the layout faults that the new netlists showed and their fixes, and
+  the paired-lane testbench's two listed misses.
 
 Checks seen to fail
 -------------------
@@ -428,6 +432,17 @@ Every check that the project writes was run once on a bad input:
        the priority fixed to channel 2p
      - 10 of 12 runs fail in each, all three of the derivative's runs among
        them
+   * - derivative's testbench, listed misses
+     - a pending list that names the passing run ``axi`` seed 2 and leaves
+       out the failing run ``reset`` seed 9
+     - fails on both runs, and prints the listed ``random`` seed 8 as a miss
+   * - resets where the clocks meet (``make reset-bench``)
+     - the RTL of release 1.7; copies of the mended RTL with the request
+       synchronizer's reset value 0, the wait for a low request dropped,
+       ``request_wdata`` reset by ``rst_axi_n``, the request raised with the
+       ready, and the link's outputs cleared by the core's reset directly
+     - release 1.7 fails all three tests (921, 58 and 60 cases); each planted
+       fault fails its test (1,841, 1,841, 468, 236 and 60 cases)
 
 From release 1.1 on, the sign-off command plants these bad inputs itself
 (``[[fault]]`` entries in ``signoff/*.faults.toml``, *Own checks of tdc_top*

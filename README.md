@@ -216,20 +216,17 @@ Open, as listed in tb/pending:
 - For the same reason utilization is 33.9% (placed, spares included)
   against 52% in the base and the dead-time revision, 34.1% in the grade, 32.5% in the paired-lane derivative, 40.9% in the shallow-FIFO derivative and
   37.0% against 56% in the double-hit revision.
-- The trial global route of the base reports 1,412 congested gcell edges and
-  -0.041 ns of setup with ideal clocks, on a lane 10 encoder path whose
-  register the placement put behind 0.14 pF of wire. Detailed routing
-  absorbs the congestion, and the repairs after the tree close the path
-  (+0.730 ns at sign-off). CI's trial-route gate passes on these rows only.
+- The trial global route of the base reports 1,070 congested gcell edges
+  with ideal clocks in release 1.8 (1,412 in releases 1.2 to 1.7, when it
+  also read -0.041 ns of setup, which is +0.471 ns now). Detailed routing
+  absorbs the congestion, and CI's trial-route gate passes on this row only.
   The rise from 646 edges in release 1.1 is a draw of global placement that
   stopped its routability loop early, not the macro port gates (*Speed
-  grade* in runs/); the grade's draw reads 621 edges.
+  grade* in runs/).
 
-Faults known in every build of releases 1.6 and 1.7, where `clk_axi` and
-`clk_core` meet (found after release 1.7 with a simulation of the slave
-and register file with delays on the request wires that the constraints
-allow, and in a zero-delay run of the whole block; none is mended in these
-releases):
+Releases 1.6 and 1.7 carry three faults where `clk_axi` and `clk_core`
+meet, in every build, which release 1.8 mends (*Register handshake and core
+reset* in runs/, cases H1 to H3 of the design review):
 
 - A write taken at edge S of a core reset of the minimum length ends with
   SLVERR, but the slave still holds its request when the register file
@@ -241,12 +238,17 @@ releases):
   `clk_axi` edge, so `ro_data`, `ro_keep` and `ro_valid` change between
   `clk_core` edges when the core enters reset.
 
-A mend of all three, with a directed bench that fails on this RTL and
-passes on the mended one, was laid out in every build but is not on main:
-on the mended RTL the paired-lane derivative's testbench failed its
-`random` and `reset` runs (a hit lost with no flagged word after it), and
-the dead-time revision's change moved one start cell and left 37 clock
-pins over 150 ps.
+Also open, as listed in tb/pending:
+
+- The locked testbench's `reset` run seed 9 fails on the paired-lane
+  derivative in both simulators, and its `random` run seed 8 in the
+  simulator of the own checks, since release 1.8 made register accesses one
+  `clk_axi` period longer and so changed their draws of hits. In each a
+  channel's last hit loses a lane collision, which `lane_lost` and
+  `LOST_COUNT` report as the model does, and the run reads the lost flags
+  without the lone hit on every channel that the other runs send first, so
+  no later word can carry the flag. The check asks more there than the
+  interface specification, which puts the flag on the channel's next word.
 
 Weaknesses that no limit fails:
 
@@ -372,13 +374,24 @@ Weaknesses that no limit fails:
 - The read-back of the timing models checks that every path of a small top
   is timed, not its slack, which is negative at the block's own budgets
   there (-2.46 ns setup at ss) since the top's clock is ideal.
+- A register access takes one `clk_axi` period more since release 1.8,
+  because the request leaves at the edge that completes the handshake.
+  The directed bench of the resets where the clocks meet writes only 0 in
+  its replay test, reaches neither the group registers nor the memory
+  window, and pulses `rst_axi_n` at its minimum length only (*Own checks of
+  tdc_top* in tests/).
+- The shallow-FIFO derivative leaves two `wmask0` pins of group 0's table
+  macro at 0.22 and 0.18 ns against the 0.15 ns of the flow's run-time copy
+  of the macro's Liberty, which two rounds of the routed repair did not
+  meet; sign-off holds them to the SDC's 1.5 ns.
 - The routing of a metal-only change sees the held nets as fixed boxes, and
   reports markers among those boxes that the real wires do not have. Only
   markers on the changed nets are judged there; the spliced layout is judged
   by the router's own check and by sign-off.
 
 The RTL of the base is frozen apart from the macro clock gates of release
-1.2, whose reason is the power breakdown in the plan. The metal revision,
+1.2, whose reason is the power breakdown in the plan, and the mend of the
+resets and register handshake of release 1.8. The metal revision,
 the double-hit revision, the 125 MHz grade and the paired-lane derivative
 are patches in eco/ that make applies to copies of the RTL (and of the
 model and testbench for the revisions and the derivative); the metal
@@ -438,6 +451,7 @@ how a metal-only change is made and checked.
     make gate-check     # macro port clock edges against their selects on the workload run
     make engine-check   # the calibration engine alone: slot wait and table write against lookups
     make engine-ports-check  # the engine's wait as seen at the ports of tdc_top
+    make reset-bench-all     # resets and register handshake where the clocks meet, every build
     make full-rate-power     # power and static drop of a routed layout at the full hit rate
     make pair-layout    # the paired-lane derivative in its own outline, with its views
     make pair-grt PAIR_GRADE=pair_rows  # a trial arrangement of flow/settings_pair_rows.tcl to the trial route
@@ -468,7 +482,7 @@ the project's sign-off. Results go under build/.
 | eco/ | the metal, dead-time and double-hit revisions, the 125 MHz grade and the two derivatives: patches, the metal change's gates, make rules |
 | constraints/ | SDC for func and shift, and the grade's func SDC |
 | flow/, scripts/ | layout stages, the metal-only change's stages, views and own layout checks |
-| tests/ | own checks: scan shift, four-state run, latency, macro port clocks, calibration engine, power at the full hit rate; bad inputs in tests/cases/ and tests/faults/ |
+| tests/ | own checks: scan shift, four-state run, latency, macro port clocks, calibration engine, resets where the clocks meet, power at the full hit rate; bad inputs in tests/cases/ and tests/faults/ |
 | tools/ | make include and scripts that name the tools |
 | signoff/ | sign-off configurations of the seven builds, their planted faults, locked limits by level |
 | runs/ | table of runs and run records |
