@@ -166,9 +166,9 @@ proc buffer_detour {pin {only_at_largest 0}} {
 # still over a limit takes the next drive strength, since new buffers on the
 # crowded columns were routed round them again, and a pin that stays over
 # its limit gets a buffer at the far point of its route.
-# Wires are judged 5% under the SDC's slew limit, because sign-off's
-# extraction read a repaired net 2.2% over the flow's.
-set eco_slew_limit [expr {0.95 * 1.5}]
+# Wires are judged 10% under the SDC's slew limit, because sign-off's
+# extraction read repaired nets 2.2% and 7.6% over the flow's.
+set eco_slew_limit [expr {0.9 * 1.5}]
 set over {}
 set before {}
 for {set round 1} {$round <= 5} {incr round} {

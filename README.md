@@ -21,8 +21,7 @@ words a channel, for detectors whose bursts fit that depth.
 
 ![Routed tdc_top](doc/layout.png)
 
-The picture shows the routed base of releases 1.2 and 1.3 (commit 0f24ed5;
-release 1.3 rebuilds the same DEF): the
+The picture shows the routed base of release 1.8 (commit b166851): the
 twelve macros in four group columns, the encoder band along the north edge
 under the front-end pins, and the logic in the gaps and channels between the
 macros.
@@ -53,6 +52,7 @@ logic.
 | 1.5 | commit 7cde8d8 | the dead-time revision `tdc_top_deadtime` (`DEAD_TIME`, `DEAD_COUNT`, `ID` 0x5444_4314) as a change of all layers on the metal revision's routed layout, its own level and limits; testbench checks that catch the calibration engine's surviving mutants; the derivative's die-area goal at 4.43 mm2; the five builds of 1.4 unchanged |
 | 1.6 | commit ca1ff49 | the shallow-FIFO derivative `tdc_top_fifo64` (1 KB FIFO macros, 64 words a channel, `ID` 0x5444_4315) in its own outline, its own level and limits; the dead-time revision's leaf of the table write gate mended and the base's saturate and reset_transfer runs on it; die-area goals of 4.57 mm2 (base outline) and 4.41 mm2 (paired-lane derivative); the five other builds of 1.5 unchanged |
 | 1.7 | commit ca1ff49 (release 1.6's run; documents at ffd1364) | the interface specification states six rules seen at the ports that it had left open: when an input buffer is full, that a word read by the drain no longer counts toward the FIFO's depth, the first channel served after a core reset, which lookups use the table's read port, the edge at which a register write acts, and the engine's last histogram cycle; documents only, no build changed |
+| 1.8 | commit b166851 | the resets and register handshake where `clk_axi` and `clk_core` meet, mended in every build: the register file takes no request that the slave held across a core reset, the request fields keep their values under `rst_axi_n` and the request leaves with the handshake, and the link's outputs change only at `clk_core` edges; a directed bench of these resets on every build in CI; the routed repair stage with slew repair in rounds in the double-hit revision, the grade and the shallow-FIFO derivative; all seven builds laid out again |
 
 Each release builds from its own commit. Release 1.2 changes the RTL of the
 base (a clock gate for each macro port in the SRAM wrapper) and the flow,
@@ -74,7 +74,9 @@ about three hours, when its shell was restarted: by then it had rebuilt
 the routed DEFs of the base and the metal, dead-time and double-hit
 revisions of release 1.6 byte for byte and ended the first three
 sign-offs as in release 1.6, and the other three builds had not run
-(*Release 1.7* in runs/).
+(*Release 1.7* in runs/). Release 1.8 changes the RTL that every build
+shares, so all seven are new layouts by the flow of that release, whose
+fixes are given in *Register handshake and core reset* in runs/.
 
 ## Targets and results
 
