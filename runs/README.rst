@@ -346,6 +346,9 @@ Records
   detailed routes, the kept outline, its closure, power and sign-off.
 - *Release 1.7*: the documents-only release and its cut-off run of ``make
   signoff``, four routed DEFs and three sign-offs of release 1.6 rebuilt.
+- *Release 1.8*: ``make signoff`` on a clean checkout, the seven builds
+  laid out again after the mend of the resets, views and own checks, and the
+  two builds' targets run again with their failures listed.
 - *Register handshake and core reset*: the three faults where the clocks
   meet, the forms of the mend that the locked testbench admits, the directed
   bench, the layout faults that the new netlists showed and their fixes, and
@@ -504,3 +507,7 @@ checks and trial layouts, the derivative's part ending after 8 minutes,
 and at ca1ff49 (release 1.6) in 33 minutes 57 seconds beside the release
 run of ``make signoff``, over the 30-minute aim while the two shared the
 machine; it was not timed alone at that commit.
+
+At commit b166851 (release 1.8), with the directed bench of the resets on
+all seven builds added (3 minutes 23 seconds side by side), it passed in 26
+minutes 36 seconds beside the release run of ``make signoff``.

@@ -120,11 +120,14 @@ The new netlists showed four layout faults, each fixed in the flow:
        distance
      - chains drive at most 800 um of distance
    * - double-hit revision, shallow-FIFO derivative
-     - five pins at up to 1.73 ns, and a load buffer's input at 1.62 ns
-     - nets routed round a macro column, down to the south edge and back
-     - the routed repair stage repairs slew and capacitance too, in a
-       second round where the first leaves pins over a limit, and the
-       double-hit revision takes the stage
+     - five pins at up to 1.73 ns, and a load buffer's input at 1.62 ns;
+       sign-off's extraction read two nets that the flow held under 1.5 ns at
+       1.533 and 1.534 ns
+     - nets routed round a macro column, down to the south edge and back;
+       the flow's extraction after fill reads a net 1.3% above its reading
+       before fill, and sign-off's up to 7.6% above the flow's
+     - the routed repair stage (*Routed repair* below), which the double-hit
+       revision now takes too
    * - dead-time revision
      - setup -0.008 ns at group 2's ``reg_rdata[8]``, and two start nets at
        1.64 and 1.52 ns
@@ -133,7 +136,74 @@ The new netlists showed four layout faults, each fixed in the flow:
      - the repair keeps 0.1 ns in hand, and held start nets over a limit are
        released for it (2 nets)
 
-The shallow-FIFO derivative keeps two ``wmask0`` pins of group 0's table
-macro at 0.22 and 0.18 ns against the 0.15 ns of the flow's run-time copy of
-the macro's Liberty, which two rounds of repair did not meet; sign-off
-holds these pins to the SDC's 1.5 ns.
+Routed repair
+-------------
+
+The stage repairs in up to five rounds, each judged on an extraction with
+the fill in place and 10% under the SDC's slew limit. The first two rounds
+buffer and size on the extracted wires, since the second also repairs the
+first one's new nets. After them the driver of each net still over a limit
+takes the next drive strength, and a pin that stays over in two rounds gets
+a buffer at the point of its route farthest from both ends. Repair with the
+placement repair's 20% margin, tried first, buffered twice as many nets,
+whose new wires were again routed round the columns (up to 2.48 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Rounds
+     - Pins over after round 1
+     - Last changes
+   * - double-hit revision
+     - 4
+     - 5
+     - two drivers sized up, two detour buffers
+   * - shallow-FIFO derivative
+     - 4
+     - 9
+     - four drivers sized up, five detour buffers (two on ``wmask0`` pins)
+   * - 125 MHz grade
+     - 1
+     - 0
+     - none
+
+The shallow-FIFO derivative's ``wmask0`` pins of group 0's table macro, at
+up to 0.22 ns against the 0.15 ns of the flow's run-time copy of the
+macro's Liberty before, now meet it.
+
+Dead-time clock leaves
+----------------------
+
+The dead-time revision's new flops hang on copies of free leaf buffers. On
+the new layout group 1's counters lie 170 to 250 um from the nearest free
+leaf, and sign-off reads 202.8 ps at their clock pins at tt_025C_1v80 (43
+pins over 150 ps). A path report shows the copy ``eco_clock_leaf_24``
+(``buf_12``) driving 0.157 pF with 0.287 ns at its input from a parent net
+that it shares with three other copies. Each change below was laid out and
+read with the own clock report (worst pin, pins over 150 ps); none is kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf copies
+     - Own clock report
+     - Other result
+   * - beside the copied leaf, clusters sliced along the group (kept)
+     - 196 ps, 33 pins
+     - setup +0.185 ns
+   * - at the middle of their flops
+     - 209 ps, 23 pins
+     - setup +0.077 ns
+   * - drive 4 of the copied cell, at the middle
+     - 377 ps, 313 pins
+     -
+   * - clusters halved along their longer side, at the middle
+     - not read
+     - three start cells moved
+   * - clusters halved, beside the copied leaf
+     - 182 ps, 22 pins
+     - setup +0.146 ns
+   * - halved, with a copy of the shared parent buffer
+     - 174 ps, 31 pins
+     - setup +0.122 ns

@@ -80,59 +80,61 @@ fixes are given in *Register handshake and core reset* in runs/.
 
 ## Targets and results
 
-The figures of this section belong to releases 1.6 and 1.7, which share
-every input of the builds.
-
-No build is signed off. `make signoff` on a clean checkout of commit
-ca1ff49, with the locked limits beside it, built the seven layouts, ran the
-sign-off command and the project's own checks on each, and built and read
-back the hand-off views of all seven (*Release 1.6* in runs/). Every build
-ended SIGNOFF OPEN: the base with 30 checks passed, the metal revision, the
-dead-time revision, the double-hit revision, the 125 MHz grade, the
-paired-lane derivative and the shallow-FIFO derivative with 31 each, the frozen ports, pins, pin order and outline of the revisions
-and the grade, the frozen placement and clock tree of the dead-time
-revision and the frozen ports and pin order of both derivatives included.
-The power goals are met in all seven. All seven miss one goal, the die
-area: 5.219 mm2 against at most 4.57 mm2 in the five builds of the base
-outline, 5.041 mm2 against at most 4.41 mm2 in the paired-lane derivative
-and 4.542 mm2 against at most 4.19 mm2 in the shallow-FIFO derivative,
-because no floorplan in the outline of the 52% rule routed, and each
-outline was derived instead from the routing demand between the macros
-(*Floorplan redesign*, *Paired-lane derivative* and *Shallow-FIFO
-derivative* in runs/). Every own check that `make signoff` runs passed on
-each build, and the run exited with status 0. The routed DEFs of the five builds of
-release 1.5 other than the dead-time revision equal that release's, and so
-do their figures; the dead-time revision's changed by its mended leaf
-stage alone. All figures below come from that run.
+The figures of this section belong to release 1.8. `make signoff` on a
+clean checkout of commit b166851, with the locked limits beside it, built
+the seven layouts, ran the sign-off command and the project's own checks on
+each, and built and read back the hand-off views (*Release 1.8* in runs/).
+No build is signed off. The base, the metal revision, the double-hit
+revision and the 125 MHz grade ended SIGNOFF OPEN, with the die area the
+only open goal (30, 31, 31 and 31 checks passed). Three ended SIGNOFF FAIL.
+The dead-time revision failed on the clock-pin slew of group 1's new
+counters (202.8 ps at tt_025C_1v80 against 150 ps). The paired-lane
+derivative failed because the locked testbench's `reset` run seed 9,
+listed for its bench, also fails on the netlists and keeps the coverage and
+mutant runs from starting. The shallow-FIFO derivative failed on one slew
+of 1.534 ns against 1.5 ns, on a net that the routed repair stage of that
+commit had judged under 5% below the limit. Commit f1e7740 judges 10% below
+it, and the work tree's layout of that commit reads no pin over at
+sign-off's electrical check; it was not run through `make signoff` again.
+The first two failures are listed in tb/pending since commit 602b5e3, with
+which a clean run of `make signoff-deadtime` ended SIGNOFF OPEN (30 passed,
+clocks and goals open); the same run of `make signoff-pair` was refused by
+the sign-off command, whose output folder held files of a stopped earlier
+run, and was not repeated. The die areas are those of release 1.7: 5.219 mm2 against at
+most 4.57 mm2 in the five builds of the base outline, 5.041 mm2 against at
+most 4.41 mm2 in the paired-lane derivative and 4.542 mm2 against at most
+4.19 mm2 in the shallow-FIFO derivative, because no floorplan in the outline
+of the 52% rule routed (*Floorplan redesign*, *Paired-lane derivative* and
+*Shallow-FIFO derivative* in runs/).
 
 | Target | Required | Base | Metal revision | Dead-time revision | Double-hit revision | 125 MHz grade | Paired-lane derivative | Shallow-FIFO derivative | Source |
 |---|---|---|---|---|---|---|---|---|---|
-| power on the workload, tt_025C_1v80 | at most 140, 140, 140, 150, 160, 140 and 140 mW | 131.4 mW (191.1 in 1.1) | 131.4 mW | 134.7 mW | 136.0 mW (201.8 in 1.1) | 147.8 mW | 126.2 mW | 133.2 mW | sign-off |
-| power at the full hit rate, every channel calibrated, tt_025C_1v80 | no limit | 214.1 mW | |  | | | 206.4 mW | 214.0 mW | full-rate run |
-| core clock, setup at ss_100C_1v60 | 100 MHz, 125 MHz for the grade | +0.730 ns | +0.730 ns | +0.440 ns | +0.764 ns | +0.147 ns at 8.0 ns | +1.103 ns | +0.506 ns | sign-off |
-| hold, every corner | 0 ns | +0.099 ns at ff_n40C_1v95 | +0.099 ns | +0.104 ns | +0.122 ns | +0.109 ns | +0.104 ns | +0.075 ns | sign-off |
-| clock-pin slew at tt_025C_1v80 | 150 ps | 136 ps | 136 ps | 142 ps | 130 ps | 126 ps | 137 ps | 121 ps | sign-off |
-| clock-gate and macro clock-pin slew at tt_025C_1v80 | 150 ps | at most 137 ps | the base's | at most 142 ps (152 ps at one gate in 1.5) | at most 137 ps | at most 126 ps | at most 137 ps | at most 135 ps | clock report |
-| port registers round the mean arrival | 0.5 ns | 0.248 ns at ss | 0.249 ns | 0.321 ns | 0.276 ns | 0.209 ns | 0.139 ns | 0.198 ns | sign-off |
-| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.44, 2.49, 1.66 ns | 4.45, 2.50, 1.66 ns | 4.51, 2.53, 1.69 ns | 4.49, 2.50, 1.65 ns | 4.37, 2.45, 1.63 ns | 4.51, 2.52, 1.68 ns | 4.57, 2.56, 1.70 ns | sign-off (mean of the port registers' arrivals) |
-| routing on met1 to met4 | no violation | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
-| DRC with metal density, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | clean | sign-off |
-| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | met | met | met | sign-off |
-| static IR drop at the feed points, workload | 3% per rail | 0.40% VDD, 0.37% VSS | 0.40%, 0.37% | 0.41%, 0.38% | 0.43%, 0.39% | 0.48%, 0.43% | 0.42%, 0.38% | 0.56%, 0.50% | sign-off |
-| static IR drop at the full hit rate | 3% per rail | 0.96%, 0.88% | |  | | | 1.11%, 0.94% | 1.09%, 0.98% | full-rate run |
-| die area | at most 4.57 mm2, 4.41 mm2 for the paired-lane and 4.19 mm2 for the shallow-FIFO derivative (4.6 and 4.43 mm2 in release 1.5) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.041 mm2 (missed) | 4.542 mm2 (missed) | sign-off |
-| utilization of the placed design, spares included, buffers left out | 52%, 56% after the drop | 33.9% (missed) | the base's | 33.9% (missed) | 37.0% (missed) | 34.1% (missed) | 32.5% (missed) | 40.9% (missed) | floorplan check |
-| outline | about 2:1, long side north | core 3,177.7 x 1,610.2 um (1.97) | the base's, frozen | the base's, frozen with placement and tree | the base's, frozen | the base's, frozen | core 3,147.8 x 1,569.4 um (2.01), pins and order frozen | core 3,037.8 x 1,463.4 um (2.08), pins and order frozen | floorplan check, sign-off |
-| metal-only change | no cell added, removed or moved; rerouted nets equal changed nets | | 0 added, 0 removed, 0 moved; 107 nets rerouted, 107 changed; 37 spare gates |  | | | |  | sign-off (frozen, goals), compare script |
-| change of all layers | no start cell removed, resized or moved; frozen ports, pins, outline, placement and clock tree | | | 2,297 cells added by sign-off's count (424 flops, 45 leaf buffers) and 32 diodes; 0 removed, 0 resized, 0 moved; 3,572 start nets rerouted and 2,296 new | | | |  | sign-off (frozen, goals), change report |
-| latency, snapshot pin to FIFO write | 12 cycles | 9 | 9 | 9 | 9 and 10 (both words) | 9 | 9 | 9 | latency checks |
-| macro port clock edges on the workload | at most the selected cycles, each of 24 pins | equal on every pin | equal | at or under on every pin | equal | equal | at or under on every pin | at or under on every pin | gating check |
-| readout words per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload |
-| group words per cycle | at least 0.99 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload |
-| line and branch coverage | 90% each | 99.2%, 98.8% | 99.2%, 98.8% | 99.2%, 98.5% | 99.5%, 99.1% | 99.2%, 98.8% | 98.9%, 98.2% | 98.9%, 98.1% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (19 of 20 in 1.4) | 28 of 30, 20 of 20 (18 of 20 in 1.4) | 27 of 30, 20 of 20 | sign-off |
-| size | about 80,000 cells (planned), 70,000 for the paired-lane derivative | 40,212 cells | 40,485 synthesized from the patched RTL, layout as the base | 42,614 synthesized from the patched RTL; the metal revision's layout and 2,329 cells | 45,511 cells | 41,000 cells | 35,520 cells | 39,979 cells | synthesis |
-| spare cells | | 1,075 cells, 10,438 um2 (1.81%) | 37 of the base's 1,075 used | the metal revision's | 1,150 cells, 11,166 um2 (1.77%) | 1,125 cells, 10,923 um2 (1.88%) | 1,100 cells, 10,680 um2 (2.15%) | 1,025 cells, 9,952 um2 (1.73%) | floorplan check |
+| power on the workload, tt_025C_1v80 | at most 140, 140, 140, 150, 160, 140 and 140 mW | 129.3 mW | 129.3 mW | 132.6 mW | 135.8 mW | 148.0 mW | 125.9 mW | 131.9 mW | sign-off |
+| power at the full hit rate, every channel calibrated, tt_025C_1v80 | no limit | 212 mW | | | | | 205 mW | 212 mW | full-rate run |
+| core clock, setup at ss_100C_1v60 | 100 MHz, 125 MHz for the grade | +0.883 ns | +0.891 ns | +0.359 ns | +0.540 ns | +0.387 ns at 8.0 ns | +1.058 ns | +0.587 ns | sign-off |
+| hold, every corner | 0 ns | +0.116 ns at ff_n40C_1v95 | +0.116 ns | +0.087 ns | +0.033 ns | +0.126 ns | +0.136 ns | +0.096 ns | sign-off |
+| clock-pin slew at tt_025C_1v80 | 150 ps | 133 ps | 133 ps | 203 ps (missed) | 137 ps | 137 ps | 130 ps | 128 ps | sign-off |
+| port registers round the mean arrival | 0.5 ns | 0.346 ns | 0.344 ns | 0.464 ns | 0.237 ns | 0.143 ns | 0.175 ns | 0.148 ns | sign-off |
+| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.45, 2.49, 1.65 ns | 4.47, 2.50, 1.65 ns | 4.56, 2.55, 1.68 ns | 4.73, 2.64, 1.75 ns | 4.52, 2.52, 1.66 ns | 4.61, 2.57, 1.69 ns | 4.70, 2.65, 1.76 ns | sign-off (mean of the registers' arrivals) |
+| static IR drop at the feed points, workload | 3% per rail | 0.39% | 0.39% | 0.40% | 0.40% | 0.48% | 0.46% | 0.57% | sign-off |
+| static IR drop at the full hit rate | 3% per rail | 0.98% VDD, 0.91% VSS | | | | | 1.17%, 0.99% | 212 mWIR | full-rate run |
+| routing, DRC, LVS, antennas, slew and capacitance | clean | clean | clean | clean | clean | clean | clean | clean but one slew of 1.534 ns (missed at b166851) | sign-off |
+| die area | at most 4.57 mm2, 4.41 mm2 for the paired-lane and 4.19 mm2 for the shallow-FIFO derivative | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.041 mm2 (missed) | 4.542 mm2 (missed) | sign-off |
+| utilization of the placed design, spares included, buffers left out | 52%, 56% after the drop | 34.0% (missed) | the base's | the base's | 37.0% (missed) | 34.1% (missed) | 32.2% (missed) | 40.9% (missed) | floorplan check |
+| metal-only change | no cell added, removed or moved | | 0 added, 0 removed, 0 moved; 265 nets rerouted, 104 changed and the rest released over used spares |  | | | |  | sign-off (frozen, goals), compare script |
+| change of all layers | no start cell removed, resized or moved | | | 2,444 cells added by sign-off's count (424 flops, 45 leaf buffers); 0 removed, 0 resized, 0 moved | | | |  | sign-off (frozen, goals), change report |
+| line and branch coverage | 90% each | 99.7%, 99.4% | 99.7%, 99.4% | 99.5%, 98.8% | 99.7%, 99.4% | 99.7%, 99.4% | not measured (listed) | 99.2%, 98.5% | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | not measured (listed) | 27 of 30, 20 of 20 | sign-off |
+| size | about 80,000 cells (planned), 70,000 for the paired-lane derivative | 40,425 cells | 40,304 synthesized from the patched RTL, layout as the base | 42,362 synthesized from the patched RTL | 45,437 cells | 40,885 cells | 35,405 cells | 40,090 cells | synthesis |
+
+Every own check of `make signoff` passed on each build but one, the
+dead-time revision's own clock report (33 pins over 150 ps at tt, listed):
+scan chains, four-state runs, latency (9 cycles, 9 and 10 in the double-hit
+revision, against 12), gating, the engine checks, equivalence of every
+routed netlist with its RTL, the floorplan checks, the view read-backs, the
+directed bench of the resets where the clocks meet on all seven builds, and
+the paired-lane testbench with its two listed misses. The readout and group
+word rates stay at 2.000 and 1.000 words per cycle in every build's bench.
 
 Figures that rest on the SRAM's timing or power are estimates, since its
 Liberty is typical only: setup, hold, insertion, power and IR drop. The
@@ -251,6 +253,18 @@ Also open, as listed in tb/pending:
   without the lone hit on every channel that the other runs send first, so
   no later word can carry the flag. The check asks more there than the
   interface specification, which puts the flag on the channel's next word.
+  The same run fails on the derivative's netlists, and since the sign-off
+  command starts its coverage and mutant runs only when every bench run
+  passes, the derivative's coverage and mutants were not measured in
+  release 1.8.
+- The dead-time revision misses the clock-pin slew at sign-off: 202.8 ps at
+  tt_025C_1v80 against 150 ps on group 1's new `DEAD_COUNT` counters and read
+  registers (43 pins; the own clock report reads 196 ps, 33 pins). The
+  counters lie 170 to 250 um from the nearest free leaf buffer of the
+  ungated clock, and their leaf copies share parent nets that already carry
+  0.29 ns of slew. Four other placements of the copies were tried on the
+  work tree and none reached 150 ps (*Register handshake and core reset* in
+  runs/). Release 1.7's dead-time revision read 142 ps.
 
 Weaknesses that no limit fails:
 
