@@ -29,31 +29,21 @@ $(PAIR_BENCH_DIR)/bench.f: $(PAIR)/rtl/patched $(PAIR)/tb/patched eco/pair_desig
 PAIR_EXTRA_RUNS := "+test=reset_transfer +seed=10 +reset_bounds" "+test=reset_transfer +seed=14 +reset_bounds" \
     "+test=reset_assert +seed=17 +reset_bounds"
 
-# A run listed as pair-bench:RUN in tb/pending is a miss:
-# its failure is printed and counted but does not fail the target, and a
-# listed run that passes fails it, so that the row is removed.
-PAIR_PENDING := tb/pending
-
 pair-bench: $(PAIR_BENCH_DIR)/bench.f
 	@python3 -c 'import json; print("\n".join(json.load(open("eco/pair_design.json"))["bench"]["plusargs"]))' > $(PAIR_BENCH_DIR)/runs
 	@printf '%s\n' $(PAIR_EXTRA_RUNS) >> $(PAIR_BENCH_DIR)/runs
-	@status=0; misses=0; \
+	@status=0; \
 	while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
-	    listed=0; grep -q "^pair-bench:$$name[[:space:]]" $(PAIR_PENDING) 2>/dev/null && listed=1; \
 	    tools/simulate.sh $(PAIR_BENCH_DIR)/$$name.log 120 tdc_tb $(PAIR_BENCH_DIR)/bench.f $$args +period_ns=10; code=$$?; \
 	    if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(PAIR_BENCH_DIR)/$$name.log && ! grep -q '^BENCH FAIL' $(PAIR_BENCH_DIR)/$$name.log; then \
-	        if [ $$listed -eq 1 ]; then echo "$$name: PASS, but listed as open in $(PAIR_PENDING)"; status=1; \
-	        else echo "$$name: PASS"; fi; \
-	    elif [ $$listed -eq 1 ] && [ $$code -ne 124 ] && grep -q '^BENCH FAIL' $(PAIR_BENCH_DIR)/$$name.log; then \
-	        echo "$$name: FAIL, listed in $(PAIR_PENDING) (exit $$code)"; grep '^BENCH FAIL' $(PAIR_BENCH_DIR)/$$name.log | head -8 | sed 's/^/  /'; misses=$$((misses + 1)); \
+	        echo "$$name: PASS"; \
 	    else \
 	        echo "$$name: FAIL (exit $$code)"; grep '^BENCH FAIL' $(PAIR_BENCH_DIR)/$$name.log | head -8 | sed 's/^/  /'; status=1; \
 	    fi; \
 	    grep '^FIGURE' $(PAIR_BENCH_DIR)/$$name.log | sed 's/^/  /'; \
 	done < $(PAIR_BENCH_DIR)/runs; \
-	if [ $$status -ne 0 ]; then echo "pair-bench: FAIL"; exit 1; \
-	elif [ $$misses -gt 0 ]; then echo "pair-bench: PASS with $$misses listed misses"; else echo "pair-bench: PASS"; fi
+	if [ $$status -eq 0 ]; then echo "pair-bench: PASS"; else echo "pair-bench: FAIL"; exit 1; fi
 
 # A partner that fires a fixed 3 ns after its channel: both channels calibrate
 # at 2^PAIR_D5_LOG2 counts, and the run prints the centers of the bins 3 ns and
