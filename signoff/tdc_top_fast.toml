@@ -71,7 +71,7 @@ scheme = "synchroniser"
 from = ["rst_core_n"]
 to = ["u_link_sync.first_stage"]
 modes = ["func"]
-reason = "the readout link sees rst_core_n as a level through a tdc_sync_no_reset on clk_core and clears its output registers at a clk_core edge before the core's reset asserts from the clk_axi side"
+reason = "the readout link sees rst_core_n as a level through a tdc_sync_no_reset on clk_core, which stops new beats from loading, with a held beat kept, before the core's reset asserts from the clk_axi side; the output registers clear at the second clk_core edge after the core enters reset, through core_up in the merger"
 
 [[crossing]]
 scheme = "synchroniser"
