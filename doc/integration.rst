@@ -80,7 +80,7 @@ Both resets assert asynchronously. ``rst_core_n`` must be held low for at
 least 120 ns and ``rst_axi_n`` for at least 100 ns, with both clocks running.
 The core enters reset up to five ``clk_axi`` periods after ``rst_core_n``
 falls, once the AXI slave has stopped taking accesses, and the hit path runs
-until then. The readout link offers no new beat from the second or third
+until then. The readout link offers no new beat after the second or third
 ``clk_core`` edge after the fall, and ``ro_valid``, ``ro_keep`` and
 ``ro_data`` clear at the second ``clk_core`` edge after the core enters
 reset, so they change only at ``clk_core`` edges. A reset of one domain alone

@@ -459,8 +459,9 @@ own reset path is independent of ``rst_axi_n``.
    * - Edge or event
      - What happens
    * - second or third ``clk_core`` edge after ``rst_core_n`` falls
-     - The readout link offers no new beat. A beat that ``ro_ready`` holds
-       stays, and a beat that is taken leaves ``ro_valid`` low.
+     - The readout link offers no new beat after this edge. A beat that
+       ``ro_ready`` holds stays, and a beat that is taken leaves ``ro_valid``
+       low.
    * - S
      - The slave raises no ready pulse after this edge. A ready pulse raised
        at S completes its handshake at S + 1, before the core enters reset.
