@@ -359,13 +359,17 @@ detailed_placement
 # A clock net into a clock gate or macro that passes within 2 um of a new
 # cell on the lower layers would have to be rerouted (see the routing
 # below). Routed round new cells, the leaf of groups[1]'s table write gate
-# came out 35 um longer and over the slew limit, so blockages along the
-# lower-layer wires of every such net push the new cells clear of them in
-# a second legalization, and the nets keep their wires.
+# came out 35 um longer and over the slew limit, and the net into group
+# 0's FIFO read gate over it too, so blockages along the lower-layer wires
+# of every such net, 3 um wide on each side, keep the new cells, the leaf
+# buffers and the repair's cells clear of them in every legalization from
+# here to the routing, and the nets keep their wires. A cell at the edge of
+# a 2 um blockage still counted as passing the net.
+# Fixed start cells lie under the blockages, which the placement check
+# refuses, so the blockages stand only while the legalizer runs.
 set clock_keepouts {}
-set new_boxes [new_cell_boxes]
 foreach net [$block getNets] {
-    if {[dict exists $changed [$net getName]] || ![sensitive_clock $net] || ![near_new_cell $net]} {
+    if {[dict exists $changed [$net getName]] || ![sensitive_clock $net]} {
         continue
     }
     set shapes [odb::dbWireShapeItr]
@@ -376,28 +380,34 @@ foreach net [$block getNets] {
         if {$layer eq "NULL" || [$layer getName] ni {li1 met1 met2}} {
             continue
         }
-        lappend clock_keepouts [odb::dbBlockage_create $block [expr {[$shape xMin] - 2 * $dbu}] \
-            [expr {[$shape yMin] - 2 * $dbu}] [expr {[$shape xMax] + 2 * $dbu}] [expr {[$shape yMax] + 2 * $dbu}]]
+        lappend clock_keepouts [list [expr {[$shape xMin] - 3 * $dbu}] [expr {[$shape yMin] - 3 * $dbu}] \
+            [expr {[$shape xMax] + 3 * $dbu}] [expr {[$shape yMax] + 3 * $dbu}]]
     }
 }
-puts "eco: [llength $clock_keepouts] blockages along clock wires that new cells came near"
-detailed_placement
-foreach blockage $clock_keepouts {
-    odb::dbBlockage_destroy $blockage
+puts "eco: [llength $clock_keepouts] blockages along the lower-layer wires of clock nets into gates and macros"
+proc legalize {} {
+    global block clock_keepouts
+    set blockages [lmap box $clock_keepouts { odb::dbBlockage_create $block {*}$box }]
+    detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    check_placement -verbose
 }
-check_placement -verbose
+legalize
 
 # clock leaves
-# The new flops hang on leaf buffers of their own, each a copy of an
-# existing leaf buffer of the ungated clk_core (one that reaches it through
-# buffers and inverters only), on that buffer's input net and placed beside
-# it, so that no existing leaf gains loads, which broke the clock-pin slew,
-# and the new flops arrive with that leaf's. A lane's window flops are port
-# registers, and copy the leaf of the lane's captured flag, one copy a
-# lane. The counters of the groups and the register file are
-# split into clusters of at most eco_leaf_loads, each on a copy of the
-# leaf buffer nearest to it. Each copied leaf's parent net gains one load
-# and almost no wire.
+# The new flops hang on leaf buffers of their own, so that no existing
+# leaf gains loads, which broke the clock-pin slew. A lane's window flops
+# are port registers: they hang on a copy of the leaf of the lane's
+# captured flag, on that leaf's input net and beside it, one copy a lane,
+# and arrive with that leaf's flops. The counters of the groups and the
+# register file are split into compact clusters of at most
+# eco_leaf_loads, each on a buffer among its flops, driven by a trunk
+# beside the driver of the nearest free leaf buffer of the ungated clk_core
+# (one that reaches it through buffers and inverters only), on that
+# driver's input net (below). Each such net gains a load or two and almost
+# no wire.
 set eco_leaf_loads 12
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -469,8 +479,9 @@ foreach inst [dict values $start_insts] {
     }
 }
 
-# The counters copy no leaf whose parent net also feeds clock gates, whose
-# clock pins lie near the slew limit, straight or through a sibling leaf.
+# The counters take no leaf whose input net, or the input net of whose
+# driver, also feeds clock gates, whose clock pins lie near the slew
+# limit, straight or through a sibling buffer.
 # A parent that gains a load is routed again in full, which took the net
 # into groups[1]'s table write gate 35 um longer and over the limit.
 proc feeds_gates {net} {
@@ -482,21 +493,58 @@ proc feeds_gates {net} {
     return 0
 }
 set counter_leaves {}
-dict for {name buffer} $leaf_buffers {
-    set parent [[$buffer findITerm A] getNet]
-    set gates [sensitive_clock $parent]
-    foreach iterm [$parent getITerms] {
+proc near_gates {net} {
+    if {[sensitive_clock $net]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
         set output [[$iterm getInst] findITerm X]
         if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL" && [feeds_gates [$output getNet]]} {
-            set gates 1
+            return 1
         }
     }
-    if {!$gates} {
-        dict set counter_leaves $name $buffer
+    return 0
+}
+# The trunk hangs on the input net of the leaf's driver, which is held to
+# the same rule: on a net next to group 3's request gate it took that
+# gate's pin to 189 ps.
+dict for {name buffer} $leaf_buffers {
+    set parent [[$buffer findITerm A] getNet]
+    if {[near_gates $parent]} {
+        continue
     }
+    set driver [driver_of $parent]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        continue
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+    if {$source eq "NULL" || [near_gates $source]} {
+        continue
+    }
+    dict set counter_leaves $name $buffer
 }
 puts "eco: [dict size $leaf_buffers] free clk_core leaf buffers, [dict size $counter_leaves] away from clock gates"
 
+# A counter unit's flops are halved across the longer side of their own
+# box until each part holds at most eco_leaf_loads within a box of at most
+# eco_leaf_span of width and height together. Slices of a whole unit along
+# its longer side spanned up to 330 um across it, since group 1's counters
+# lie scattered along a channel.
+set eco_leaf_span 80.0
+proc bisect {flops} {
+    global eco_leaf_loads eco_leaf_span
+    set xs [lmap flop $flops { lindex [center_of $flop] 0 }]
+    set ys [lmap flop $flops { lindex [center_of $flop] 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $flops] < 2 || ([llength $flops] <= $eco_leaf_loads && $width + $height <= $eco_leaf_span)} {
+        return [list $flops]
+    }
+    set axis [expr {$width > $height ? 0 : 1}]
+    set sorted [lmap entry [lsort -real -index 1 [lmap flop $flops { list $flop [lindex [center_of $flop] $axis] }]] { lindex $entry 0 }]
+    set half [expr {[llength $sorted] / 2}]
+    concat [bisect [lrange $sorted 0 [expr {$half - 1}]]] [bisect [lrange $sorted $half end]]
+}
 set unit_flops {}
 foreach flop $new_flops {
     regexp {^(groups\[\d\]|lanes\[\d+\]|u_regfile)} [plain_name $flop] -> unit
@@ -514,23 +562,72 @@ dict for {unit flops} $unit_flops {
         lappend clusters [list $unit $flops $sibling]
         continue
     }
-    set count [expr {int(ceil([llength $flops] / double($eco_leaf_loads)))}]
-    # clusters by position, in slices along the unit's longer side
-    set xs [lmap flop $flops { lindex [center_of $flop] 0 }]
-    set ys [lmap flop $flops { lindex [center_of $flop] 1 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -real -index 1 [lmap flop $flops { list $flop [lindex [center_of $flop] $axis] }]]
-    set size [expr {int(ceil([llength $flops] / double($count)))}]
-    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-        lappend clusters [list $unit [lmap entry [lrange $sorted $first [expr {$first + $size - 1}]] { lindex $entry 0 }] ""]
+    foreach part [bisect $flops] {
+        lappend clusters [list $unit $part ""]
     }
 }
+# Each counter cluster takes a buffer of its own at its flops' middle,
+# driven by a trunk in place of the nearest leaf buffer's driver (below);
+# the clusters of one leaf's input net share a trunk, up to
+# eco_trunk_loads of them. The driver's input net then gains one small
+# input per trunk, and the wires to the flops carry buffer inputs only. Copies of
+# the leaf beside it, one per cluster, left the flops of group 1's
+# counters, up to 250 um away, over the clock-pin slew limit, and five
+# copies on one parent net took it to 0.45 ns of slew at tt.
+set eco_trunk_loads 6
+set eco_trunk_master sky130_fd_sc_hd__clkbuf_16
+set eco_trunk_inverter sky130_fd_sc_hd__clkinv_16
+set eco_far_master sky130_fd_sc_hd__clkbuf_8
+# The trunk stands in for the leaf's driver, beside it and on its input
+# net, so that the cluster's flops pass as many stages as the leaf's: a
+# trunk on the leaf's own input net put group 2's counters 0.71 ns after
+# the mean arrival of the port registers at ss_100C_1v60. An inverting
+# driver takes an inverting trunk.
+proc trunk_tap {net} {
+    global eco_trunk_master eco_trunk_inverter
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm A] ne "NULL" && [regexp {__(clk)?buf_[0-9]+$} $master]} {
+            return [list [[$inst findITerm A] getNet] $eco_trunk_master [$inst getLocation]]
+        }
+        if {[$inst findITerm A] ne "NULL" && [regexp {__(clk)?inv_[0-9]+$} $master]} {
+            return [list [[$inst findITerm A] getNet] $eco_trunk_inverter [$inst getLocation]]
+        }
+    }
+    error "eco: the driver of [$net getName] is no buffer or inverter"
+}
+proc new_clock_buffer {master name input location} {
+    global block new_insts new_names dbu
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign $location x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    dict set new_names $name 1
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    set pin [$buffer findITerm X]
+    if {$pin eq "NULL"} {
+        set pin [$buffer findITerm Y]
+    }
+    $pin connect $output
+    mark $input
+    mark $output
+    return $output
+}
 set leaf_index 0
+set trunk_index 0
+set trunks {}
+set trunk_use {}
 set parents {}
 foreach cluster $clusters {
     lassign $cluster unit flops sibling
     set point [mean_point [lmap flop $flops { center_of $flop }]]
-    if {$sibling eq ""} {
+    set counter [expr {$sibling eq ""}]
+    if {$counter} {
         set best ""
         foreach buffer [dict values $counter_leaves] {
             set gap [distance [center_of $buffer] $point]
@@ -544,29 +641,60 @@ foreach cluster $clusters {
     }
     set input [[$sibling findITerm A] getNet]
     set name eco_clock_leaf_$leaf_index
-    set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
-    lassign [$sibling getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend new_insts $buffer
-    dict set new_names $name 1
-    [$buffer findITerm A] connect $input
-    set output [odb::dbNet_create $block ${name}_clk]
-    $output setSigType CLOCK
-    [$buffer findITerm X] connect $output
+    if {$counter} {
+        set key [$input getName]
+        set slot [expr {[dict exists $trunk_use $key] ? [dict get $trunk_use $key] : 0}]
+        set trunk_key "$key/[expr {$slot / $eco_trunk_loads}]"
+        dict incr trunk_use $key
+        if {![dict exists $trunks $trunk_key]} {
+            set trunk_name eco_clock_trunk_$trunk_index
+            lassign [trunk_tap $input] source master location
+            dict set trunks $trunk_key [new_clock_buffer [$db findMaster $master] $trunk_name $source $location]
+            dict incr parents [$source getName]
+            incr trunk_index
+        }
+        set x [expr {int([lindex $point 0] * $dbu)}]
+        set y [expr {int([lindex $point 1] * $dbu)}]
+        set output [new_clock_buffer [$db findMaster $eco_far_master] $name [dict get $trunks $trunk_key] [list $x $y]]
+        set master $eco_far_master
+        set via "[$sibling getName]/trunk"
+    } else {
+        set via [$sibling getName]
+        set parent_driver [driver_of $input]
+        if {!$counter && [sensitive_clock $input] && $parent_driver ne "NULL" && [[$parent_driver getInst] findITerm X] ne "NULL"} {
+            # A lane's leaf whose parent net also feeds a clock gate or
+            # macro: the copy hangs on a buffer beside that parent's
+            # driver and on its input net, which the lanes of that parent
+            # share, so that the gate's net gains no load and the lane
+            # keeps its stages.
+            # Three lanes' copies on the net into group 0's FIFO read gate
+            # took its pin from 120 to 169 ps.
+            set key [$input getName]
+            if {![dict exists $trunks $key]} {
+                set driver [$parent_driver getInst]
+                set trunk_name eco_clock_parent_$trunk_index
+                set source [[$driver findITerm A] getNet]
+                dict set trunks $key [new_clock_buffer [$db findMaster $eco_trunk_master] $trunk_name $source [$driver getLocation]]
+                dict incr parents [$source getName]
+                incr trunk_index
+            }
+            set input [dict get $trunks $key]
+            append via "/parent"
+        } else {
+            dict incr parents [$input getName]
+        }
+        set output [new_clock_buffer [$sibling getMaster] $name $input [$sibling getLocation]]
+        set master [[$sibling getMaster] getName]
+    }
     foreach flop $flops {
         [$flop findITerm CLK] connect $output
     }
-    mark $input
-    mark $output
-    dict incr parents [$input getName]
-    puts $file [format "%s %s %s %d %.1f" $name [[$sibling getMaster] getName] [$sibling getName] [llength $flops] $gap]
+    puts $file [format "%s %s %s %d %.1f" $name $master $via [llength $flops] $gap]
     incr leaf_index
 }
 close $file
-puts "eco: $leaf_index new leaf buffers on [dict size $parents] parent nets"
-detailed_placement
-check_placement -verbose
+puts "eco: $leaf_index new leaf buffers and $trunk_index trunk buffers on [dict size $parents] parent nets"
+legalize
 
 # reset and scan enable
 # Only flops whose reset and scan enable come from the same roots, with
@@ -815,8 +943,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-detailed_placement
-check_placement -verbose
+legalize
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -871,6 +998,7 @@ foreach net [$block getNets] {
         continue
     }
     if {[near_new_cell $net]} {
+        puts "eco: [$net getName] passes new cells and is routed again"
         incr near_clocks
         continue
     }

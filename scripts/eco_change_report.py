@@ -69,8 +69,17 @@ def main():
     for row in sorted(chains, key=lambda row: int(row[0])):
         print(f"  chain {row[0]:>2}: {row[1]} -> {row[2]} (+{row[3]})")
     leaves = [line.split() for line in open(f"{change_dir}/eco_leaves.txt").read().splitlines() if line.strip()]
+    # the third column names the copied leaf, with /trunk for a buffer of
+    # its own on a trunk beside that leaf and /parent for a copy on a copy
+    # of the leaf's driver
+    copies = [row for row in leaves if "/" not in row[2]]
+    parents = [row for row in leaves if row[2].endswith("/parent")]
+    trunks = [row for row in leaves if row[2].endswith("/trunk")]
     print(f"clock leaves     {len(leaves)} new leaf buffers take {sum(int(row[3]) for row in leaves)} flops "
-          f"(at most {max(int(row[3]) for row in leaves)} each), copies of {len(set(row[2] for row in leaves))} leaf buffers")
+          f"(at most {max(int(row[3]) for row in leaves)} each): {len(copies) + len(parents)} copies of "
+          f"{len(set(row[2].split('/')[0] for row in copies + parents))} leaf buffers ({len(parents)} of them on "
+          f"copies of their leaves' drivers) and {len(trunks)} among their flops on "
+          f"trunks beside {len(set(row[2].split('/')[0] for row in trunks))} leaf buffers")
 
     failures = []
     if removed:

@@ -13,8 +13,8 @@ gds = "build/deadtime/layout/final.gds"
 [frozen]
 start = "build/metal/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_clock_leaf_*", "lanes[*].u_lane.windows[0].u_window.*", "groups[*].u_group.channels[*].u_dead.*", "groups[*].u_group.dead_word*", "groups[*].u_group.dead_read*", "u_regfile.dead_cycles*"]
-reason = "the window counters, the DEAD_COUNT counters with their read registers and the DEAD_TIME register are the flops that the change adds, on leaf buffers of their own, each a copy of the nearest leaf buffer of the ungated clk_core on that buffer's input net"
+except = ["eco_clock_leaf_*", "eco_clock_trunk_*", "eco_clock_parent_*", "lanes[*].u_lane.windows[0].u_window.*", "groups[*].u_group.channels[*].u_dead.*", "groups[*].u_group.dead_word*", "groups[*].u_group.dead_read*", "u_regfile.dead_cycles*"]
+reason = "the window counters, the DEAD_COUNT counters with their read registers and the DEAD_TIME register are the flops that the change adds, on leaf buffers of their own: copies of a leaf buffer of the ungated clk_core on that buffer's input net, or on a copy of its driver where that net feeds a clock gate, and, for counters far from any such leaf, buffers among their flops on a trunk buffer beside the leaf"
 
 # cells added and nets rerouted are recorded; no start cell moves
 [[goal]]
