@@ -21,19 +21,19 @@ tdc_top_deadtime,bench_cycles,7661
 tdc_top_deadtime,bench_group_words_per_cycle,1
 tdc_top_deadtime,bench_latency_cycles,16
 tdc_top_deadtime,bench_readout_words_per_cycle,2
-tdc_top_deadtime,cell_area_um2,674594
+tdc_top_deadtime,cell_area_um2,674985
 tdc_top_deadtime,core_area_um2,5.11683e+06
 tdc_top_deadtime,die_area_um2,5.21901e+06
 tdc_top_deadtime,excepted_endpoints,20350
 tdc_top_deadtime,exceptions,20
-tdc_top_deadtime,hold_slack_ns,0.087238
+tdc_top_deadtime,hold_slack_ns,0.115571
 tdc_top_deadtime,max_delays_ns,10
 tdc_top_deadtime,period_ns,10
-tdc_top_deadtime,power_mw,132.589
-tdc_top_deadtime,setup_slack_ns,0.358652
+tdc_top_deadtime,power_mw,133.674
+tdc_top_deadtime,setup_slack_ns,0.319009
 tdc_top_deadtime,synth_cells,42362
 tdc_top_deadtime,timed_endpoints,72801
-tdc_top_deadtime,wire_length_um,3.81386e+06
+tdc_top_deadtime,wire_length_um,3.81672e+06
 tdc_top_dh,bench_cycles,7891
 tdc_top_dh,bench_group_words_per_cycle,1
 tdc_top_dh,bench_latency_cycles,16
