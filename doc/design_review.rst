@@ -661,11 +661,13 @@ before its RTL and layout.
        registers on it.
      - serious
      - Each new flop is clocked as its RTL says, on the ungated clk_core.
-       The flops hang on leaf buffers of their own, each a copy of an
-       ungated leaf buffer on that buffer's input net: a lane's window
-       flops copy the leaf of the lane's captured flag, with the lane's
-       other port registers, and no existing leaf gains loads, since
-       four more loads a leaf broke the clock-pin slew at 1,289 pins.
+       The flops hang on leaf buffers of their own on the ungated tree: a
+       lane's window flops on a copy of the leaf of the lane's captured
+       flag, with the lane's other port registers, and the counters on
+       buffers among their flops, driven by trunks beside the drivers of
+       ungated leaves, with as many stages as those leaves' flops. No
+       existing leaf gains loads, since four more loads a leaf broke the
+       clock-pin slew at 1,289 pins.
      - ``+test=dead_windows`` and ``+test=dead_limits`` with d at 1, 2 and
        15 on the RTL and both netlists; the ``window_on_gated_clock``
        fault fails the routed netlist's bench; sign-off's clocks check

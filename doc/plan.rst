@@ -1136,14 +1136,19 @@ spare cells, so the change is a script of its own
    are legalized beside the lane's captured flag, and the other units are
    spread by a global placement of their own at a density of 0.5, so that
    they settle where rows and routing have room.
-#. Each new flop hangs on a leaf buffer of its own, a copy of an ungated
-   clk_core leaf buffer on that buffer's input net, placed beside it. A
-   lane's window flops copy the leaf of the lane's captured flag, and the
-   counters copy the nearest leaf whose parent feeds no clock gate, in
-   clusters of at most 12. Reset and scan enable come from the start flop
-   nearest to each unit.
+#. Each new flop hangs on a leaf buffer of its own on the ungated
+   clk_core. A lane's window flops hang on a copy of the leaf of the
+   lane's captured flag, beside it and on its input net, or on a trunk
+   beside that net's driver where the net feeds a clock gate. The
+   counters, in clusters of at most 12 flops within 80 um, each hang on a
+   buffer among their flops, driven by a trunk beside the driver of the
+   nearest leaf whose nets one and two levels up feed no clock gate, so
+   that they pass as many stages as that leaf's flops. Blockages along
+   the wires into clock gates and macros keep every new cell 3 um clear
+   of them. Reset and scan enable come from the start flop nearest to
+   each unit.
 #. The new flops are appended to the clk_core chains that end nearest,
-   balanced so that the fifteen chains hold 845 or 846 flops (813 to 818
+   balanced so that the fifteen chains hold 846 or 847 flops (817 or 818
    before).
 #. Slew, capacitance, setup and hold are repaired with every start cell
    and every start net that the change leaves alone held, and the changed

@@ -104,8 +104,8 @@ own report's 152 ps at the gate stays as a listed miss.
 Kept layout
 -----------
 
-Figures of the layout that the release builds, from
-``make deadtime-compare`` and the stages' logs.
+Figures of the layout of release 1.5, from ``make deadtime-compare`` and
+the stages' logs. Release 1.9's are in the last section below.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +200,70 @@ The figures of release 1.6 are from ``make deadtime-layout``,
 commit cb12f3c. Fourteen gate and macro clock nets still pass new cells
 after the second legalization, mostly beside the copied leaf buffers, which
 are placed after it, and are routed again; none of them is over the limit.
+
+Leaves on trunks (release 1.9)
+------------------------------
+
+On the metal revision of release 1.8 the counters' leaf copies of release
+1.6 put 43 clock pins over 150 ps at sign-off (202.8 ps at
+``groups[1].u_group.dead_word[9]``). Group 1's counters lie scattered along
+a channel 170 to 250 um from the nearest free leaf buffer, the copies stood
+beside the copied leaf, and five of them hung on one parent net. Each run
+below changed the stage ``flow/eco_deadtime.tcl`` alone and was judged by
+the own clock report at tt_025C_1v80 on the routed layout (limit 150 ps at
+register, gate and macro clock pins); sign-off's clocks check was run on two
+of them. All runs were made with the layout tool at eight threads on the
+metal revision's layout of this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pins over 150 ps
+     - Worst
+   * - counter clusters whose middle lies over 100 um from their leaf on a
+       clkbuf_8 among their flops, driven by a clkbuf_16 beside the leaf on
+       its input net; clusters as slices of each unit along its longer side
+     - 58
+     - 242 ps, in a slice of group 1 that spans 313 um across the unit
+   * - the same with each unit's flops halved across the longer side of
+       their own box until at most 12
+     - 32
+     - 236 ps, in a part of 10 flops spread over 310 um
+   * - halved until each part also spans at most 80 um (width and height
+       together), the farthest flop deciding; blockages along the wires
+       of every gate and macro clock net in every legalization
+     - 1
+     - 169 ps, group 0's FIFO read gate, whose net gained the leaf copies
+       of lanes 0 to 2 (120 ps in the metal revision)
+   * - lanes whose leaf's input net feeds a clock gate hang on a clkbuf_16
+       beside that net's driver, on the driver's input net
+     - 0
+     - 147 ps; sign-off: slew passed, but the port registers' spread
+       failed at 0.706 ns against 0.5 ns at ss_100C_1v60 (group 2's
+       counters on trunks, one stage later than their leaves); five copies
+       on one parent net took it to 0.451 ns of slew
+   * - every counter cluster on a clkbuf_8 among its flops, with the trunk
+       beside the leaf's driver, on the driver's input net, so that the
+       flops pass as many stages as the leaf's; up to six clusters a trunk
+     - 2
+     - 189 ps at group 3's request gate and 151 ps at group 0's histogram
+       read gate; sign-off's clocks check passed in full (slew and spread)
+   * - leaves also left out where the input net of their driver feeds a
+       clock gate, straight or through a sibling buffer
+     - 1
+     - 150.3 ps at group 0's histogram read gate, 143 ps in the metal
+       revision with the same loads; 11 gate and macro clock nets passed
+       new cells and were routed again, since a cell at the edge of a 2 um
+       blockage still counts as passing a wire
+   * - blockages 3 um on each side (kept)
+     - 0
+     - 150 ps (rounded) at tt; all 120 gate and macro clock nets keep
+       their wires
+
+The kept stage adds 102 leaf buffers, 16 copies of 12 leaves for the lanes
+(4 of them on trunks beside their leaf's driver) and 86 among the
+counters' flops, and 21 trunks on 18 nets (``make deadtime-compare`` and
+the stage's log). The
+figures of the kept layout at sign-off are those of release 1.9 (*Release
+1.9* in runs/).
