@@ -336,8 +336,9 @@ Records
   unchanged.
 - *Dead-time revision*: the routing of the change on the metal revision's
   layout, the faults found on the way, the clock leaves of the new flops,
-  the figures and picture of the kept change, and the fix of the table
-  write gate's leaf in release 1.6.
+  the figures and picture of the change of release 1.5, the fix of the
+  table write gate's leaf in release 1.6, and the leaves on trunks of
+  release 1.9.
 - *Release 1.6*: ``make signoff`` on a clean checkout, the seven builds from
   synthesis to sign-off, views and own checks, five of release 1.5
   unchanged.
@@ -353,6 +354,9 @@ Records
   meet, the forms of the mend that the locked testbench admits, the directed
   bench, the layout faults that the new netlists showed and their fixes, and
   the paired-lane testbench's two listed misses.
+- *Release 1.9*: ``make signoff`` on a clean checkout, the seven builds
+  with the dead-time revision's new leaf stage and the model's lost-flag
+  check, views and own checks.
 
 Checks seen to fail
 -------------------

@@ -139,13 +139,6 @@ the stages' logs. Release 1.9's are in the last section below.
      -
      - 100,560 lifted, 97,604 restored, 2,956 dropped
 
-.. image:: deadtime_cells.png
-
-The new cells: window units of the lanes (red), ``DEAD_COUNT`` units of the
-groups (blue), the ``DEAD_TIME`` unit of the register file (green), new leaf
-buffers (black) and the buffers and diodes of repair (orange), over the
-macros (grey) and the start cells (light grey). Made by
-``make runs/deadtime_cells.png`` from the kept layout.
 
 The table write gate's leaf (release 1.6)
 -----------------------------------------
@@ -267,3 +260,14 @@ counters' flops, and 21 trunks on 18 nets (``make deadtime-compare`` and
 the stage's log). The
 figures of the kept layout at sign-off are those of release 1.9 (*Release
 1.9* in runs/).
+
+.. image:: deadtime_cells.png
+
+The new cells of release 1.9's layout: window units of the lanes (red),
+``DEAD_COUNT`` units of the groups (blue), the ``DEAD_TIME`` unit of the
+register file (green), new leaf and trunk buffers (black) and the buffers
+and diodes of repair (orange), over the macros (grey) and the start cells
+(light grey), north up. Group 1's counters lie in the gap between the first
+and second macro columns and along the row channel east of it. Made by ``make
+runs/deadtime_cells.png`` from the layout that the work tree built at
+commit 1b0caa2.

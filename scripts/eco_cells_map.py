@@ -6,7 +6,8 @@ usage: eco_cells_map.py FINAL.def START_CELLS.txt OUT.png
 Macros are grey, start cells a faint dot each, and each new cell a dot in
 the colour of its part: window units of the lanes (red), DEAD_COUNT units
 of the groups (blue), the DEAD_TIME unit of the register file (green), new
-clock leaf buffers (black) and the buffers and diodes of repair (orange).
+clock leaf and trunk buffers (black) and the buffers and diodes of repair
+(orange).
 """
 import re
 import struct
@@ -21,7 +22,7 @@ COLOURS = {"lane": (220, 30, 30), "group": (30, 60, 220), "regfile": (20, 160, 4
 
 
 def part_of(name):
-    if name.startswith("eco_clock_leaf_"):
+    if name.startswith("eco_clock_"):
         return "clock"
     if re.match(r"lanes\[\d+\]\.u_lane\.windows", name):
         return "lane"
