@@ -53,6 +53,7 @@ logic.
 | 1.6 | commit ca1ff49 | the shallow-FIFO derivative `tdc_top_fifo64` (1 KB FIFO macros, 64 words a channel, `ID` 0x5444_4315) in its own outline, its own level and limits; the dead-time revision's leaf of the table write gate mended and the base's saturate and reset_transfer runs on it; die-area goals of 4.57 mm2 (base outline) and 4.41 mm2 (paired-lane derivative); the five other builds of 1.5 unchanged |
 | 1.7 | commit ca1ff49 (release 1.6's run; documents at ffd1364) | the interface specification states six rules seen at the ports that it had left open: when an input buffer is full, that a word read by the drain no longer counts toward the FIFO's depth, the first channel served after a core reset, which lookups use the table's read port, the edge at which a register write acts, and the engine's last histogram cycle; documents only, no build changed |
 | 1.8 | commit b166851 | the resets and register handshake where `clk_axi` and `clk_core` meet, mended in every build: the register file takes no request that the slave held across a core reset, the request fields keep their values under `rst_axi_n` and the request leaves with the handshake, and the link's outputs change only at `clk_core` edges; a directed bench of these resets on every build in CI; the routed repair stage with slew repair in rounds in the double-hit revision, the grade and the shallow-FIFO derivative; all seven builds laid out again |
+| 1.9 | commit 188b077 | the dead-time revision's new flops on leaf buffers of their own in compact clusters, driven by trunks beside the drivers of free leaves, which meets the clock-pin slew; the model's lost-flag check owes a flag only where a later word of the channel follows, as the interface specification says, so the paired-lane derivative's bench, netlist runs, coverage and mutants run in full again; the reason of the link's reset crossing and the reset table's words on the link's last beat; all seven builds signed off from one commit |
 
 Each release builds from its own commit. Release 1.2 changes the RTL of the
 base (a clock gate for each macro port in the SRAM wrapper) and the flow,
@@ -76,65 +77,71 @@ revisions of release 1.6 byte for byte and ended the first three
 sign-offs as in release 1.6, and the other three builds had not run
 (*Release 1.7* in runs/). Release 1.8 changes the RTL that every build
 shares, so all seven are new layouts by the flow of that release, whose
-fixes are given in *Register handshake and core reset* in runs/.
+fixes are given in *Register handshake and core reset* in runs/. Release
+1.9 changes the dead-time revision's scripted stage, so that build is a
+new layout on the metal revision's, and the model, which every build's
+bench runs; the routed repair of the double-hit revision, the grade and the
+shallow-FIFO derivative judges slews 10% under the limit since commit
+f1e7740, after release 1.8's run, which changed the routed DEFs of the
+double-hit revision and the shallow-FIFO derivative. The routed DEFs of the
+metal revision, which is made on the base's, the grade and the paired-lane
+derivative equal those of release 1.8's run. Release 1.8's leaf stage of the dead-time
+revision runs at its commit 7b6ceed.
 
 ## Targets and results
 
-The figures of this section belong to release 1.8. `make signoff` on a
-clean checkout of commit b166851, with the locked limits beside it, built
+The figures of this section belong to release 1.9. `make signoff` on a
+clean checkout of commit 188b077, with the locked limits beside it, built
 the seven layouts, ran the sign-off command and the project's own checks on
-each, and built and read back the hand-off views (*Release 1.8* in runs/).
-No build is signed off. The base, the metal revision, the double-hit
-revision and the 125 MHz grade ended SIGNOFF OPEN, with the die area the
-only open goal (30, 31, 31 and 31 checks passed). Three ended SIGNOFF FAIL.
-The dead-time revision failed on the clock-pin slew of group 1's new
-counters (202.8 ps at tt_025C_1v80 against 150 ps). The paired-lane
-derivative failed because the locked testbench's `reset` run seed 9,
-listed for its bench, also fails on the netlists and keeps the coverage and
-mutant runs from starting. The shallow-FIFO derivative failed on one slew
-of 1.534 ns against 1.5 ns, on a net that the routed repair stage of that
-commit had judged under 5% below the limit. Commit f1e7740 judges 10% below
-it, and the work tree's layout of that commit reads no pin over at
-sign-off's electrical check; it was not run through `make signoff` again.
-The first two failures are listed in tb/pending since commit 602b5e3, with
-which a clean run of `make signoff-deadtime` ended SIGNOFF OPEN (30 passed,
-clocks and goals open); the same run of `make signoff-pair` was refused by
-the sign-off command, whose output folder held files of a stopped earlier
-run, and was not repeated. The die areas are those of release 1.7: 5.219 mm2 against at
-most 4.57 mm2 in the five builds of the base outline, 5.041 mm2 against at
-most 4.41 mm2 in the paired-lane derivative and 4.542 mm2 against at most
-4.19 mm2 in the shallow-FIFO derivative, because no floorplan in the outline
-of the 52% rule routed (*Floorplan redesign*, *Paired-lane derivative* and
-*Shallow-FIFO derivative* in runs/).
+each, and built and read back the hand-off views (*Release 1.9* in runs/).
+No build is signed off: all seven ended SIGNOFF OPEN, with the die area the
+only open goal (30 checks passed in the base, 31 in each of the others).
+The base's first sign-off in that run failed its fault check, which could
+not copy the project for lack of disk space; the same sign-off command,
+run again in the same checkout after space was freed, ended SIGNOFF OPEN
+with every fault caught. The die areas are 5.219 mm2 against at most
+4.57 mm2 in the five builds of the base outline, 5.041 mm2 against at most
+4.41 mm2 in the paired-lane derivative and 4.542 mm2 against at most
+4.19 mm2 in the shallow-FIFO derivative, because no floorplan in the
+outline of the 52% rule routed (*Floorplan redesign*, *Paired-lane
+derivative* and *Shallow-FIFO derivative* in runs/).
 
 | Target | Required | Base | Metal revision | Dead-time revision | Double-hit revision | 125 MHz grade | Paired-lane derivative | Shallow-FIFO derivative | Source |
 |---|---|---|---|---|---|---|---|---|---|
-| power on the workload, tt_025C_1v80 | at most 140, 140, 140, 150, 160, 140 and 140 mW | 129.3 mW | 129.3 mW | 132.6 mW | 135.8 mW | 148.0 mW | 125.9 mW | 131.9 mW | sign-off |
-| power at the full hit rate, every channel calibrated, tt_025C_1v80 | no limit | 212 mW | | | | | 205 mW | 212 mW | full-rate run |
-| core clock, setup at ss_100C_1v60 | 100 MHz, 125 MHz for the grade | +0.883 ns | +0.891 ns | +0.359 ns | +0.540 ns | +0.387 ns at 8.0 ns | +1.058 ns | +0.587 ns | sign-off |
-| hold, every corner | 0 ns | +0.116 ns at ff_n40C_1v95 | +0.116 ns | +0.087 ns | +0.033 ns | +0.126 ns | +0.136 ns | +0.096 ns | sign-off |
-| clock-pin slew at tt_025C_1v80 | 150 ps | 133 ps | 133 ps | 203 ps (missed) | 137 ps | 137 ps | 130 ps | 128 ps | sign-off |
-| port registers round the mean arrival | 0.5 ns | 0.346 ns | 0.344 ns | 0.464 ns | 0.237 ns | 0.143 ns | 0.175 ns | 0.148 ns | sign-off |
-| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.45, 2.49, 1.65 ns | 4.47, 2.50, 1.65 ns | 4.56, 2.55, 1.68 ns | 4.73, 2.64, 1.75 ns | 4.52, 2.52, 1.66 ns | 4.61, 2.57, 1.69 ns | 4.70, 2.65, 1.76 ns | sign-off (mean of the registers' arrivals) |
-| static IR drop at the feed points, workload | 3% per rail | 0.39% | 0.39% | 0.40% | 0.40% | 0.48% | 0.46% | 0.57% | sign-off |
-| static IR drop at the full hit rate | 3% per rail | 0.98% VDD, 0.91% VSS | | | | | 1.17%, 0.99% | 212 mWIR | full-rate run |
-| routing, DRC, LVS, antennas, slew and capacitance | clean | clean | clean | clean | clean | clean | clean | clean but one slew of 1.534 ns (missed at b166851) | sign-off |
-| die area | at most 4.57 mm2, 4.41 mm2 for the paired-lane and 4.19 mm2 for the shallow-FIFO derivative | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.041 mm2 (missed) | 4.542 mm2 (missed) | sign-off |
-| utilization of the placed design, spares included, buffers left out | 52%, 56% after the drop | 34.0% (missed) | the base's | the base's | 37.0% (missed) | 34.1% (missed) | 32.2% (missed) | 40.9% (missed) | floorplan check |
-| metal-only change | no cell added, removed or moved | | 0 added, 0 removed, 0 moved; 265 nets rerouted, 104 changed and the rest released over used spares |  | | | |  | sign-off (frozen, goals), compare script |
-| change of all layers | no start cell removed, resized or moved | | | 2,444 cells added by sign-off's count (424 flops, 45 leaf buffers); 0 removed, 0 resized, 0 moved | | | |  | sign-off (frozen, goals), change report |
-| line and branch coverage | 90% each | 99.7%, 99.4% | 99.7%, 99.4% | 99.5%, 98.8% | 99.7%, 99.4% | 99.7%, 99.4% | not measured (listed) | 99.2%, 98.5% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | not measured (listed) | 27 of 30, 20 of 20 | sign-off |
-| size | about 80,000 cells (planned), 70,000 for the paired-lane derivative | 40,425 cells | 40,304 synthesized from the patched RTL, layout as the base | 42,362 synthesized from the patched RTL | 45,437 cells | 40,885 cells | 35,405 cells | 40,090 cells | synthesis |
+| power on the workload, tt_025C_1v80 | at most 140, 140, 140, 150, 160, 140 and 140 mW | 129.3 mW | 129.3 mW | 133.7 mW | 135.8 mW | 148.0 mW | 125.9 mW | 131.9 mW | sign-off |
+| power at the full hit rate, every channel calibrated, tt_025C_1v80 | no limit | 212.4 mW | | | | | 205.1 mW | 212.4 mW | full-rate run |
+| core clock and AXI4-Lite clock, setup at ss_100C_1v60, func mode | core 100 MHz (125 MHz for the grade), AXI4-Lite 50 MHz | +0.883 ns | +0.891 ns | +0.319 ns | +0.548 ns | +0.387 ns at 8.0 ns | +1.058 ns | +0.577 ns | sign-off |
+| scan shift, setup at ss_100C_1v60, shift mode | 25 MHz | +2.763 ns | +2.744 ns | +2.193 ns | +2.435 ns | +4.384 ns | +2.799 ns | +2.177 ns | sign-off |
+| hold, every corner and mode | 0 ns, with 50 ps of uncertainty | +0.116 ns | +0.116 ns | +0.116 ns | +0.033 ns | +0.126 ns | +0.136 ns | +0.095 ns | sign-off |
+| clock-pin slew at tt_025C_1v80 | 150 ps | 133 ps | 133 ps | 134 ps | 137 ps | 137 ps | 130 ps | 128 ps | sign-off |
+| clock pins of registers, gates and macros at tt_025C_1v80 | 150 ps | 143 ps | 143 ps | 150 ps | 137 ps | 137 ps | 130 ps | 128 ps | own clock report |
+| port registers round the mean arrival, ss_100C_1v60 | 0.5 ns | 0.346 ns | 0.344 ns | 0.484 ns | 0.237 ns | 0.143 ns | 0.175 ns | 0.151 ns | sign-off |
+| clk_core insertion window | 4.1 to 5.0 ns ss, 2.3 to 2.8 tt, 1.5 to 1.8 ff | 4.45, 2.49, 1.65 ns | 4.47, 2.50, 1.65 ns | 4.54, 2.54, 1.68 ns | 4.73, 2.64, 1.75 ns | 4.52, 2.52, 1.66 ns | 4.61, 2.57, 1.69 ns | 4.70, 2.65, 1.76 ns | sign-off (mean of the port registers' arrivals) |
+| static IR drop at the feed points, workload | 3% per rail, 5 mW per macro | 0.39% | 0.39% | 0.40% | 0.40% | 0.48% | 0.46% | 0.57% | sign-off (worst rail) |
+| static IR drop at the full hit rate | 3% per rail | 0.98% VDD, 0.91% VSS | | | | | 1.17%, 0.99% | 1.11%, 0.99% | full-rate run |
+| signals on met1 to met4, grid on met4 and met5 | no signal above met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off (routing, grid) |
+| router violations, DRC with metal density, LVS, antennas | clean | 0, 0, clean, clean | 0, 0, clean, clean | 0, 0, clean, clean | 0, 0, clean, clean | 0, 0, clean, clean | 0, 0, clean, clean | 0, 0, clean, clean | sign-off |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | met | met | met | sign-off (electrical) |
+| die area | at most 4.57 mm2, 4.41 mm2 for the paired-lane and 4.19 mm2 for the shallow-FIFO derivative | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.219 mm2 (missed) | 5.041 mm2 (missed) | 4.542 mm2 (missed) | sign-off (goals) |
+| utilization of the placed design, spares included | 52%, 56% after the drop | 34.0% (missed) | the base's | 34.0% (missed) | 37.0% (missed) | 34.1% (missed) | 32.2% (missed) | 40.9% (missed) | floorplan check |
+| outline | about 2:1, long side north | core 3,177.7 x 1,610.2 um (1.97) | the base's, frozen | the base's, frozen | the base's, frozen | the base's, frozen | core 3,147.8 x 1,569.4 um (2.01) | core 3,037.8 x 1,463.4 um (2.08) | floorplan check, sign-off (frozen) |
+| latency, snapshot pin to FIFO write | at most 12 cycles | 9 | 9 | 9 | 9 and 10 (both words) | 9 | 9 | 9 | latency checks on the RTL and the routed netlist |
+| readout words per cycle | at least 1.98 (the readout drains two) | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | sign-off (bench figure) |
+| group words per cycle | at least 0.99 (one hit per clock) | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | sign-off (bench figure) |
+| line and branch coverage | 90% each | 99.7%, 99.4% | 99.7%, 99.4% | 99.5%, 98.8% | 99.7%, 99.4% | 99.7%, 99.4% | 99.2%, 98.5% | 99.2%, 98.5% | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off |
+| size | about 80,000 cells (planned), 70,000 for the paired-lane derivative | 40,425 cells | 40,304 cells | 42,362 cells | 45,437 cells | 40,885 cells | 35,405 cells | 40,090 cells | synthesis |
+| change on the start layout | metal revision: no cell added, removed or moved; dead-time revision: no start cell removed, resized or moved |  | 0 added, 0 removed, 0 moved; 265 nets rerouted | 2,399 added, 0 removed, 0 moved; 5,686 nets rerouted |  |  |  |  | sign-off (frozen, goals) |
 
-Every own check of `make signoff` passed on each build but one, the
-dead-time revision's own clock report (33 pins over 150 ps at tt, listed):
-scan chains, four-state runs, latency (9 cycles, 9 and 10 in the double-hit
-revision, against 12), gating, the engine checks, equivalence of every
-routed netlist with its RTL, the floorplan checks, the view read-backs, the
-directed bench of the resets where the clocks meet on all seven builds, and
-the paired-lane testbench with its two listed misses. The readout and group
-word rates stay at 2.000 and 1.000 words per cycle in every build's bench.
+Every own check of `make signoff` passed on each build: clock reports,
+scan chains, four-state runs, latency, gating, the engine checks,
+equivalence of every routed netlist with its RTL, the floorplan checks
+(with the listed utilization and the shallow-FIFO derivative's listed
+aspect), the view read-backs, the directed bench of the resets where the
+clocks meet on all seven builds, the paired-lane testbench and the power
+and drop at the full hit rate. The base's mutant count is that of its
+second sign-off: 28 of 30 with one survivor proved equivalent, where the
+first, under the same checkout, proved two and caught 29.
 
 Figures that rest on the SRAM's timing or power are estimates, since its
 Liberty is typical only: setup, hold, insertion, power and IR drop. The
@@ -163,15 +170,14 @@ the base's would give 12.9, 25.9, 34.4 and 16.0 mW. Its power goal of
 160 mW keeps the base's energy per cycle (*Speed grade* in the plan). The
 derivative saves 5.2 mW against the base, mostly in the registers of its
 eight lanes and their share of the tree, against the plan's 3.4 mW and a
-share of 20 mW. The dead-time revision took 134.6 mW in release 1.5 (macros 69.9, clock 22.6,
-registers 29.4, logic 12.7; 134.7 mW in release 1.6), 3.2 mW over the metal revision against the
-plan's estimate of 2 to 3 mW: 1.9 mW more in the registers and 1.9 mW
-more in the clock network, which now drives 424 more registers through 45
-more leaf buffers. The shallow-FIFO derivative takes 133.2 mW, 1.8 mW over
-the base, where the plan expected a little under it: its macros' clock
-energy fell from 10.3 to 9.1 mW, and `make power-report` gives 27.2 mW in
-its registers and 21.3 mW in the clock tree's buffers (*Shallow-FIFO
-derivative* in runs/).
+share of 20 mW. The dead-time revision takes 133.7 mW (macros 69.8, clock
+22.7, registers 29.4, logic 11.9), 4.4 mW over the metal revision against
+the plan's estimate of 2 to 3 mW: 1.9 mW more in the registers and 3.1 mW
+more in the clock network, which now drives 424 more registers through 102
+more leaf buffers and 21 trunks. The shallow-FIFO derivative takes 131.9 mW
+(macros 69.0, clock 20.6, registers 27.5, logic 14.8), 2.6 mW over the
+base, where the plan expected a little under it (*Shallow-FIFO derivative*
+in runs/).
 
 ## State
 
@@ -188,8 +194,10 @@ routed base, the dead-time revision's change of all layers on the metal
 revision's routed layout with every start cell in its place, the 125 MHz grade with its setup met at 8.0 ns, equivalence of
 each routed netlist with its RTL, crossings, scan chains, four-state,
 latency, gating and engine checks, IR drop on the workload and at the full
-hit rate, the power goals of all seven builds, the hand-off views of all
-seven builds, and the own checks' bad inputs planted by the sign-off command.
+hit rate, the power goals and the clock limits of all seven builds, the
+testbench's runs, coverage and mutants on every build, the hand-off views of
+all seven builds, and the own checks' bad inputs planted by the sign-off
+command.
 
 Open, as listed in tb/pending:
 
@@ -227,44 +235,6 @@ Open, as listed in tb/pending:
   The rise from 646 edges in release 1.1 is a draw of global placement that
   stopped its routability loop early, not the macro port gates (*Speed
   grade* in runs/).
-
-Releases 1.6 and 1.7 carry three faults where `clk_axi` and `clk_core`
-meet, in every build, which release 1.8 mends (*Register handshake and core
-reset* in runs/, cases H1 to H3 of the design review):
-
-- A write taken at edge S of a core reset of the minimum length ends with
-  SLVERR, but the slave still holds its request when the register file
-  leaves reset, which then does the write.
-- `rst_axi_n` clears the slave's request fields together with the request,
-  while the register file can still sample them, so with skews on the
-  fields it can do a write of data that was never written.
-- The link's output registers reset from the core's reset, which falls at a
-  `clk_axi` edge, so `ro_data`, `ro_keep` and `ro_valid` change between
-  `clk_core` edges when the core enters reset.
-
-Also open, as listed in tb/pending:
-
-- The locked testbench's `reset` run seed 9 fails on the paired-lane
-  derivative in both simulators, and its `random` run seed 8 in the
-  simulator of the own checks, since release 1.8 made register accesses one
-  `clk_axi` period longer and so changed their draws of hits. In each a
-  channel's last hit loses a lane collision, which `lane_lost` and
-  `LOST_COUNT` report as the model does, and the run reads the lost flags
-  without the lone hit on every channel that the other runs send first, so
-  no later word can carry the flag. The check asks more there than the
-  interface specification, which puts the flag on the channel's next word.
-  The same run fails on the derivative's netlists, and since the sign-off
-  command starts its coverage and mutant runs only when every bench run
-  passes, the derivative's coverage and mutants were not measured in
-  release 1.8.
-- The dead-time revision misses the clock-pin slew at sign-off: 202.8 ps at
-  tt_025C_1v80 against 150 ps on group 1's new `DEAD_COUNT` counters and read
-  registers (43 pins; the own clock report reads 196 ps, 33 pins). The
-  counters lie 170 to 250 um from the nearest free leaf buffer of the
-  ungated clock, and their leaf copies share parent nets that already carry
-  0.29 ns of slew. Four other placements of the copies were tried on the
-  work tree and none reached 150 ps (*Register handshake and core reset* in
-  runs/). Release 1.7's dead-time revision read 142 ps.
 
 Weaknesses that no limit fails:
 
@@ -311,25 +281,32 @@ Weaknesses that no limit fails:
   writes to the other counters (`index == 6` stuck at 1) a survivor; its
   bench now clears each channel's other counters and expects `DEAD_COUNT`
   unchanged, which fails on that mutant.
-- The dead-time revision's new flops hang on 45 new leaf buffers, each a
-  copy of an ungated leaf buffer on that buffer's input net, and not on the
-  existing leaves as the plan had it, since four more loads a leaf put
-  1,289 clock pins over 150 ps (*Dead-time revision* in runs/). No existing
-  leaf gained loads. The change kept every cone's cells and added one gate
-  at a clock gate's enable or a register's data pin, so no cell was
-  removed, and the groups' read multiplexers were not rebuilt: the
-  addressed count joins the answer register.
-- Routing the change moved the wires of 3,572 of the metal revision's
-  54,743 nets (3,549 in release 1.5): the router makes room round the new
-  wiring and moves its neighbours. The clock nets into clock gates and
-  macros keep their wires where no new cell passes (93 of 107). In release
-  1.5 the net into `groups[1]`'s table write gate gained three of the
-  counters' leaf copies, was routed again in full and read 152 ps at the
-  gate's clock pin in the own clock report. Since release 1.6 the counters
-  copy no leaf on such a net, and blockages along the gate and macro clock
-  wires push new cells clear of them; the worst clock pin now reads 142 ps
-  at tt_025C_1v80. Fourteen gate and macro clock nets still pass new cells,
-  mostly the copied leaf buffers, and are routed again.
+- The dead-time revision's new flops hang on leaf buffers of their own,
+  and not on the existing leaves as the plan had it, since four more loads
+  a leaf put 1,289 clock pins over 150 ps (*Dead-time revision* in runs/).
+  The lanes' window flops hang on copies of the leaf of the lane's captured
+  flag; the counters, in clusters of at most 12 flops within 80 um, each
+  hang on a buffer among their flops, driven by a trunk beside the driver
+  of the nearest free leaf, so that they pass as many stages as that
+  leaf's flops. No existing leaf gained loads. The change kept every
+  cone's cells and added one gate at a clock gate's enable or a register's
+  data pin, so no cell was removed, and the groups' read multiplexers were
+  not rebuilt: the addressed count joins the answer register.
+- Routing the change moved the wires of 3,349 of the metal revision's
+  55,240 nets: the router makes room round the new wiring and moves its
+  neighbours. Blockages 3 um wide along the lower-layer wires of every
+  clock net into a clock gate or macro keep the new cells clear of them,
+  so all 120 such nets keep their wires. The own clock report's worst
+  clock pin reads 150 ps at tt_025C_1v80, at the limit, at group 0's
+  histogram read gate, whose net reads 143 ps in the metal revision with
+  the same loads; the counters' trunks carry up to 0.32 ns of slew in the
+  tree at tt (*Dead-time revision* in runs/).
+- The dead-time revision meets its clock limits with little to spare: its
+  counters' flops stand 0.484 ns from the port registers' mean arrival at
+  ss_100C_1v60 against 0.5 ns, since their trunks add wire to the leaves'
+  stages, and the own clock report reads 150 ps at group 0's histogram
+  read gate (sign-off's clocks check reads at most 134 ps at register
+  pins).
 - The dead-time revision's bench holds twelve runs, so the base's
   `saturate` and two `reset_transfer` runs are not in its list; since
   release 1.6 `make deadtime-extra-bench` runs them on its RTL in CI and on
@@ -349,7 +326,7 @@ Weaknesses that no limit fails:
   the shallow-FIFO derivative, against 8 on the other builds, since its
   64-word FIFOs lose words under the base's stalls; the derivative's own
   testbench runs fill its FIFOs on purpose. Its hold margin at sign-off is
-  +0.075 ns, and its FIFO macro, like the 2 KB one, has a typical Liberty
+  +0.095 ns, and its FIFO macro, like the 2 KB one, has a typical Liberty
   only.
 - The derivative is restricted to channel pairs whose hits are uncorrelated
   within a clock period. A partner firing 3 ns after its channel moves a
@@ -377,10 +354,9 @@ Weaknesses that no limit fails:
   balanced them. The grade places a feed buffer beside every gate and the
   macro pin buffers before the tree, which the builder then balances; the
   released builds keep their trees.
-- The grade meets setup by 0.147 ns at ss_100C_1v60. Its repair stage on
-  the routed layout found nothing to mend in this layout, but an earlier
-  draw needed it to close (*Speed grade* in runs/), and the trial route
-  reads -0.145 ns with ideal clocks. The gating check runs on the RTL of
+- The grade meets setup by 0.387 ns at ss_100C_1v60 after the routed
+  repair stage, which an earlier draw needed to close (*Speed grade* in
+  runs/); its trial route read -0.145 ns with ideal clocks in release 1.3. The gating check runs on the RTL of
   each build, not on its netlists, whose equivalence with the RTL is proved.
 - A used spare flop is a plain flop and leaves an unscanned register. Spare
   reach is uneven: 90% of the cells of groups 0 and 3 lie within 455 and
