@@ -439,10 +439,6 @@ Every check that the project writes was run once on a bad input:
        the priority fixed to channel 2p
      - 10 of 12 runs fail in each, all three of the derivative's runs among
        them
-   * - derivative's testbench, listed misses
-     - a pending list that names the passing run ``axi`` seed 2 and leaves
-       out the failing run ``reset`` seed 9
-     - fails on both runs, and prints the listed ``random`` seed 8 as a miss
    * - resets where the clocks meet (``make reset-bench``)
      - the RTL of release 1.7; copies of the mended RTL with the request
        synchronizer's reset value 0, the wait for a low request dropped,
